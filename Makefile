@@ -5,7 +5,7 @@ include scripts/checks.mk
 SIGNOFF_CONFIG := signoff/ldpc_decoder.toml
 SIGNOFF_BUILD := build/signoff
 
-.PHONY: all bench function coverage model-check early ci ci-flow signoff own-checks
+.PHONY: all bench function coverage model-check early ci ci-flow signoff own-checks own-faults
 
 all: layout
 
@@ -52,6 +52,13 @@ own-checks: layout
 	$(MAKE) scan-shift
 	$(MAKE) four-state
 
+# Each own check is seen to fail on a damaged input.
+own-faults: layout
+	$(MAKE) check-floorplan-fault
+	$(MAKE) check-clock-fault
+	$(MAKE) scan-shift-fault
+	$(MAKE) four-state-fault
+
+# The own checks run whatever the command's verdict, and either failure fails the target.
 signoff: layout
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) own-checks
+	signoff run $(SIGNOFF_CONFIG); verdict=$$?; $(MAKE) own-checks || exit 1; exit $$verdict

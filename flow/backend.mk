@@ -21,7 +21,7 @@ ECO_SPEF ?= $(FLOW_BUILD)/6_route_%s.spef
 
 export TYPICAL_CORNER TYPICAL_LIB RCX_RULES ROUTE_THREADS CTS_ODB ROUTE_ODB ECO_ODB FINAL_DIR ECO_SPEF
 
-.PHONY: cts route eco finish layout check-clock-trunks check-clock-tree clean-backend
+.PHONY: cts route eco finish layout check-clock-trunks check-clock-tree check-clock-fault clean-backend
 
 # CLOCK TREE
 
@@ -85,6 +85,9 @@ check-clock-tree: $(FINAL_ODB)
 	        > $(FLOW_LOGS)/clock_tree_$$corner.log 2>&1 || exit 1; \
 	    cat $(FLOW_BUILD)/reports/clock_tree_$$corner.txt; \
 	done
+
+check-clock-fault: $(FINAL_ODB)
+	bash tests/clock_tree_fault.sh
 
 clean-backend:
 	rm -rf $(CTS_ODB) $(ROUTE_ODB) $(ECO_ODB) $(FINAL_DIR) $(FLOW_BUILD)/5_1_tree.odb $(FLOW_BUILD)/6_route.* \

@@ -27,6 +27,9 @@ proc sink_latency {iterm corner} {
         }
         $paths finish
     }
+    if {![llength $times]} {
+        error "no rising clock edge reaches [sta::get_full_name $pin] at $corner"
+    }
     return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0 * 1e9}]
 }
 
@@ -115,4 +118,26 @@ proc remove_trunk_rule {} {
     dict for {name class} [clock_net_classes] {
         [$block findNet $name] setNonDefaultRule NULL
     }
+}
+
+# Latencies of a clock's register and SRAM clock pins, as two lists
+proc clock_pin_latencies {clock corner} {
+    set block [ord::get_db_block]
+    sta::worst_slack -max
+    set registers {}
+    set macros {}
+    dict for {name class} [clock_net_classes $clock] {
+        if {$class ne "leaf"} continue
+        foreach iterm [[$block findNet $name] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[clock_gate [$master getName]] || [antenna_diode [$master getName]]} continue
+            if {[$master isBlock]} {
+                lappend macros [sink_latency $iterm $corner]
+            } else {
+                lappend registers [sink_latency $iterm $corner]
+            }
+        }
+    }
+    return [list $registers $macros]
 }

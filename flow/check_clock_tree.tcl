@@ -14,40 +14,24 @@ set corner $::env(CHECK_CORNER)
 set libraries [dict create $::env(SLOW_CORNER) $::env(SLOW_LIB) $::env(TYPICAL_CORNER) $::env(TYPICAL_LIB) \
     $::env(FAST_CORNER) $::env(FAST_LIB)]
 set_thread_count $::env(FLOW_THREADS)
-read_liberty [dict get $libraries $corner]
+define_corners $corner
+read_liberty -corner $corner [dict get $libraries $corner]
 foreach macro_lib $::env(MACRO_LIBS) {
-    read_liberty $macro_lib
+    read_liberty -corner $corner $macro_lib
 }
 read_db $::env(FINAL_DIR)/$::env(DESIGN).odb
-read_spef $::env(FINAL_DIR)/$::env(DESIGN)_$corner.spef
+read_spef -corner $corner $::env(FINAL_DIR)/$::env(DESIGN)_$corner.spef
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-sta::worst_slack -max
 
 # CLOCK PINS
 
-# Register and SRAM clock pins of each clock, found through the clock network
-set block [ord::get_db_block]
 set failures {}
-set report [open $::env(FLOW_BUILD)/reports/clock_tree_$corner.txt w]
+set report_dir [expr {[info exists ::env(CHECK_REPORT_DIR)] ? $::env(CHECK_REPORT_DIR) : "$::env(FLOW_BUILD)/reports"}]
+set report [open $report_dir/clock_tree_$corner.txt w]
 puts $report "clock latency at $corner from extracted parasitics, midway between early and late arrival"
 foreach clock {dec_clk hclk} {
-    set registers {}
-    set macros {}
-    dict for {name class} [clock_net_classes $clock] {
-        if {$class ne "leaf"} continue
-        foreach iterm [[$block findNet $name] getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set master [[$iterm getInst] getMaster]
-            if {[clock_gate [$master getName]] || [antenna_diode [$master getName]]} continue
-            set latency [sink_latency $iterm $corner]
-            if {[$master isBlock]} {
-                lappend macros $latency
-            } else {
-                lappend registers $latency
-            }
-        }
-    }
+    lassign [clock_pin_latencies $clock $corner] registers macros
     if {![llength $registers]} {
         error "no register clock pins found on $clock"
     }

@@ -191,7 +191,7 @@ proc add_driver {name master x y items} {
     set inst [odb::dbInst_create $block $master $name]
     $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     foreach item $items {
         set iterm [lindex $item 0]
@@ -423,53 +423,9 @@ proc pad {item delay prefix} {
     return [list $count $added]
 }
 
-# Loads of a driver's output that belong to the tree
-proc tree_loads {inst} {
-    set output [$inst findITerm Y]
-    if {$output eq "NULL"} {
-        set output [$inst findITerm X]
-    }
-    return [lmap iterm [[$output getNet] getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set iterm
-    }]
-}
-
-# The least delay that every leaf driver below an input still needs
-proc least_need {iterm} {
-    global need least
-    set name [[$iterm getInst] getName]
-    if {[dict exists $need $name]} {
-        return [dict get $need $name]
-    }
-    if {![info exists least($name)]} {
-        set least($name) [tcl::mathfunc::min {*}[lmap load [tree_loads [$iterm getInst]] {least_need $load}]]
-    }
-    return $least($name)
-}
-
-# Delay goes in as high up the tree as every leaf driver below can take it, so that one set of
-# delay cells serves a whole early subtree.
-proc pad_tree {iterm applied prefix} {
-    global need
-    set inst [$iterm getInst]
-    set wanted [expr {[least_need $iterm] - $applied}]
-    set count 0
-    if {$wanted >= 0.15} {
-        lassign [pad [item_of $iterm] $wanted $prefix] count added
-        set applied [expr {$applied + $added}]
-    }
-    if {![dict exists $need [$inst getName]]} {
-        set index 0
-        foreach load [tree_loads $inst] {
-            incr count [pad_tree $load $applied ${prefix}_[incr index]]
-        }
-    }
-    return $count
-}
-
 # Early branches are delayed to a common latency, chosen so that the registers' mean meets the
-# insertion target where the spread allows it.
+# insertion target where the spread allows it. The delay cells go right ahead of each leaf
+# driver: higher up, they would change the load and so the delay of the branches beside them.
 set branch_items [dict get $branches dec_clk]
 for {set round 1} {$round <= 2} {incr round} {
     set measured [branch_latencies $branch_items $slow_corner]
@@ -499,12 +455,11 @@ for {set round 1} {$round <= 2} {incr round} {
         }
     }
     set common [expr {max($common, $latest - $skew_goal_ns)}]
-    set need {}
+    set pads 0
+    set index 0
     foreach item $branch_items branch_mean $means {
-        dict set need [[[lindex $item 0] getInst] getName] [expr {max(0.0, $common - $branch_mean)}]
+        incr pads [lindex [pad $item [expr {$common - $branch_mean}] dec_clk_pad_${round}_[incr index]] 0]
     }
-    array unset least
-    set pads [pad_tree [[$block findInst dec_clk_split] findITerm A] 0.0 dec_clk_pad_$round]
     puts [format "balance round %d: mean %.3f ns, spread %.3f ns, common latency %.3f ns, %d delay cells" \
         $round $mean $spread $common $pads]
     estimate_parasitics -placement

@@ -50,7 +50,35 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The incremental global route stops with GRT-0183 on the trunks' non-default rule, so the rule
+# is off until the changed nets have their guides; the routed trunks keep their wires.
+remove_trunk_rule
 global_route -start_incremental
+
+# The tree was balanced on placement estimates. On the routed database the mean latency of
+# dec_clk's registers at the aged corner is brought back to the target with delay cells ahead of
+# the splitter beside the pin.
+set insertion_target_ns 3.5
+set slow_corner $::env(SLOW_CORNER)
+set registers [lindex [clock_pin_latencies dec_clk $slow_corner] 0]
+set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+puts $report [format "dec_clk mean latency at %s before %.3f ns" $slow_corner $mean]
+set splitter [$block findInst dec_clk_split]
+lassign [$splitter getLocation] split_x split_y
+set shortfall [expr {$insertion_target_ns - $mean}]
+set trims 0
+foreach {cell delay} {sky130_fd_sc_hd__clkdlybuf4s25_1 0.55 sky130_fd_sc_hd__clkdlybuf4s15_1 0.38
+                      sky130_fd_sc_hd__clkbuf_2 0.22 sky130_fd_sc_hd__clkbuf_1 0.15} {
+    while {$shortfall >= $delay - 0.07} {
+        incr trims
+        insert_buffer -buffer_cell $cell -load_pins [get_pins dec_clk_split/A] \
+            -location [list [expr {$split_x / 1000.0}] [expr {$split_y / 1000.0}]] \
+            -buffer_name dec_clk_trim_$trims -net_name dec_clk_trim_${trims}_net
+        set shortfall [expr {$shortfall - $delay}]
+    }
+}
+puts $report "dec_clk delay cells added at the pin: $trims"
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.1 -setup_margin 0.05
@@ -85,12 +113,15 @@ dict for {name net} $changed {
 }
 puts $report "cells added or changed: [expr {[llength [$block getInsts]] - [dict size $before]}] added, [dict size $changed] nets rerouted"
 global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
+apply_trunk_rule
 
 if {[dict size $changed]} {
     set_thread_count $::env(ROUTE_THREADS)
     detailed_route -output_drc $report_dir/7_eco_drc.rpt -verbose 1
     for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+        remove_trunk_rule
         repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+        apply_trunk_rule
         detailed_route -output_drc $report_dir/7_eco_drc.rpt -verbose 1
     }
 }

@@ -39,9 +39,13 @@ check_placement -verbose
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $report_dir/6_route_drc.rpt -verbose 1
 
-# A long net rerouted in the last passes can break the antenna rule again.
+# A long net rerouted in the last passes can break the antenna rule again. The incremental
+# global route inside that repair stops with GRT-0183 once it drops the trunk rule from a few
+# clock nets, so the rule is off while it runs; the routed trunks keep their wires.
 for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
+    remove_trunk_rule
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    apply_trunk_rule
     detailed_route -output_drc $report_dir/6_route_drc.rpt -verbose 1
 }
 check_antennas -report_file $report_dir/6_antennas.txt
@@ -61,7 +65,7 @@ write_def [file rootname $::env(ROUTE_ODB)].def
 set spef_corners [list $::env(SLOW_CORNER) max $::env(TYPICAL_CORNER) nom $::env(FAST_CORNER) min]
 define_process_corner -ext_model_index 0 X
 foreach {corner rc} $spef_corners {
-    extract_parasitics -ext_model_file [string map [list RC $rc] $::env(RCX_RULES)]
+    extract_parasitics -ext_model_file [format $::env(RCX_RULES) $rc]
     write_spef [file rootname $::env(ROUTE_ODB)]_$corner.spef
 }
 foreach corner [list $::env(SLOW_CORNER) $::env(FAST_CORNER)] {

@@ -6,7 +6,7 @@ The tree has to bring dec_clk to about 11,000 flip-flops, 20 SRAM clock pins and
 Stock tree builder
 ------------------
 
-We first ran ``clock_tree_synthesis`` on the placed database with the sky130hd clock buffers, sink clustering and several settings of cluster size, cluster diameter and buffer distance. Its tree came out 4.6 to 5.7 ns deep with 1.2 to 2.0 ns of skew at the aged corner (0.46 to 0.77 ns at ff). Three causes showed in the paths:
+We first ran ``clock_tree_synthesis`` on an early placed database (before the read-capture bands of run 003) with the sky130hd clock buffers, sink clustering and several settings of cluster size, cluster diameter and buffer distance. Its tree came out 4.6 to 5.7 ns deep with 1.2 to 2.0 ns of skew at the aged corner (0.46 to 0.77 ns at ff). Three causes showed in the paths:
 
 - The SDC drives every input, the clock ports too, with ``sky130_fd_sc_hd__buf_2``. The builder left the port net running 0.38 pF to two roots in the middle of the die, which gave a 2.2 ns port delay and a 3.0 ns transition::
 
@@ -23,9 +23,9 @@ Designed tree
 
 - Every register and SRAM clock pin hangs on a leaf driver placed at the centroid of its cluster (at most 0.07 pF): a clkbuf_16, or for gated registers a copy of their clock gate. Each gate is split into copies that share its enable and scan enable, one for each cluster of its registers, so that every gated net is a leaf net.
 - Above the leaves, a binary tree of clkinv_16 halves the leaf drivers along the longer side until each group suits one inverter, so every branch has the same number of inverters. The two top halves each get their own spine of inverters from the pin, so that no branch runs to a central root and back. A buffer at the pin isolates the port's weak driver.
-- The early branches are then delayed with clock delay cells to a common latency, chosen so that the mean meets 3.5 ns where the spread allows. Delay cells that a whole subtree needs go in once, ahead of that subtree.
+- The early branches are then delayed with clock delay cells, right ahead of their leaf drivers, to a common latency chosen so that the mean meets 3.5 ns where the spread allows (two rounds). A variant that put the delay a whole subtree needs once ahead of that subtree used 705 cells instead of 1,389 but left a spread of 1.15 ns: a delay cell ahead of a clkinv_16 takes 0.04 pF off the net above, which speeds up the branches beside it.
 
-Figures on the placement of 01:52 (the 00:50 placement gave the same picture):
+Figures for the stock builder are from that early placement, those for the designed tree from the placement of run 003 (on the early placement it gave 3.51 ns and 0.50 ns):
 
 ==========================================  ==============  ====================
 figure                                      stock builder   designed tree

@@ -1,0 +1,55 @@
+import sys
+
+import odb
+
+sys.path.insert(0, "flow")
+from check_clock_trunks import clock_nets, load  # noqa: E402
+
+# TRUNK ON THE WRONG LAYER
+
+# The first trunk net in name order loses its non-default rule, and its wire is replaced by one
+# long met2 segment from its driver. The trunk check must report both.
+if len(sys.argv) != 4:
+    sys.exit("usage: damage.py DATABASE OUTPUT MODE (trunk or skew)")
+database, block = load(sys.argv[1])
+tech = database.getTech()
+dbu = block.getDbUnitsPerMicron()
+classes = clock_nets(block)
+mode = sys.argv[3]
+
+if mode == "trunk":
+    name = sorted(name for name, (net, kind) in classes.items() if kind == "trunk")[0]
+    net = classes[name][0]
+    net.setNonDefaultRule(None)
+    driver = next(iterm for iterm in net.getITerms() if iterm.isOutputSignal())
+    found, x, y = driver.getAvgXY()
+    if not found:
+        sys.exit("driver of %s has no pin shape" % name)
+    wire = net.getWire()
+    if wire is not None:
+        odb.dbWire_destroy(wire)
+    wire = odb.dbWire_create(net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    encoder.newPath(tech.findLayer("met2"), "ROUTED")
+    encoder.addPoint(x, y)
+    encoder.addPoint(x, y + 200 * dbu)
+    encoder.end()
+    print("damaged trunk net %s" % name)
+
+# SLOW LEAF DRIVER
+
+# The first leaf buffer of dec_clk becomes a delay cell of the same pins, which delays its
+# registers by well over the skew limit.
+elif mode == "skew":
+    slow = database.findMaster("sky130_fd_sc_hd__clkdlybuf4s50_1")
+    inst = block.findInst("dec_clk_leaf_1")
+    if inst is None or slow is None:
+        sys.exit("dec_clk_leaf_1 or the delay cell is missing")
+    if not inst.swapMaster(slow):
+        sys.exit("could not swap dec_clk_leaf_1")
+    print("dec_clk_leaf_1 is now %s" % slow.getName())
+else:
+    sys.exit("unknown mode %s" % mode)
+
+odb.write_db(database, sys.argv[2])
