@@ -115,14 +115,18 @@ puts $report "cells added or changed: [expr {[llength [$block getInsts]] - [dict
 global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
 apply_trunk_rule
 
+# The router's count stops falling after about ten passes on the routed design (run 008: 233 at
+# the fifth pass, 203 to 233 up to the 64th, whose last passes took minutes each), so the
+# passes are capped.
+set route_passes 20
 if {[dict size $changed]} {
     set_thread_count $::env(ROUTE_THREADS)
-    detailed_route -output_drc $report_dir/7_eco_drc.rpt -verbose 1
+    detailed_route -output_drc $report_dir/7_eco_drc.rpt -verbose 1 -droute_end_iter $route_passes
     for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
         remove_trunk_rule
         repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
         apply_trunk_rule
-        detailed_route -output_drc $report_dir/7_eco_drc.rpt -verbose 1
+        detailed_route -output_drc $report_dir/7_eco_drc.rpt -verbose 1 -droute_end_iter $route_passes
     }
 }
 check_antennas -report_file $report_dir/7_eco_antennas.txt

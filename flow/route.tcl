@@ -31,7 +31,11 @@ write_guides $::env(FLOW_BUILD)/6_route.guide
 
 # ANTENNAS
 
+# The incremental global route inside the repair stops with GRT-0183 on a trunk net that keeps
+# its non-default rule, so the rule is off while it runs.
+remove_trunk_rule
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+apply_trunk_rule
 check_placement -verbose
 
 # DETAILED ROUTE
@@ -39,9 +43,8 @@ check_placement -verbose
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $report_dir/6_route_drc.rpt -verbose 1
 
-# A long net rerouted in the last passes can break the antenna rule again. The incremental
-# global route inside that repair stops with GRT-0183 once it drops the trunk rule from a few
-# clock nets, so the rule is off while it runs; the routed trunks keep their wires.
+# A long net rerouted in the last passes can break the antenna rule again. The trunks keep
+# their routed wires while the rule is off.
 for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
     remove_trunk_rule
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30

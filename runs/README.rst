@@ -17,9 +17,11 @@ run     change                      stage reached      WNS       TNS         hol
 006     tree, SRAMs as placed       global route       n/a       n/a         n/a          179       n/a    n/a
 006     R0 SRAMs 0.3 um lower       global route       n/a       n/a         n/a          0         n/a    n/a
 007     south row in the floorplan  global route       +0.007    0           +0.077 (ff)  0         n/a    n/a
+008     tree on the run 007 place   clock tree         +0.066    0           +0.094 (ff)  n/a       n/a    n/a
+008     first detailed route        detailed route     n/a       n/a         n/a          0         221    n/a
 ======  ==========================  =================  ========  ==========  ===========  ========  =====  =========
 
-Records: ``001_register_file_depth.rst``, ``002_mutants.rst`` (testbench), ``003_placement.rst``, ``004_congestion_probe.rst``, ``005_clock_tree.rst``, ``006_sram_edge_overflow.rst``, ``007_south_row_fix.rst``.
+Records: ``001_register_file_depth.rst``, ``002_mutants.rst`` (testbench), ``003_placement.rst``, ``004_congestion_probe.rst``, ``005_clock_tree.rst``, ``006_sram_edge_overflow.rst``, ``007_south_row_fix.rst``, ``008_tree_and_route.rst``.
 
 ``make ci`` from a clean clone (empty ``build/``, empty HOME) took 22 minutes with the function checks beside the flow, and repeated the placed figures of run 003 exactly (WNS +0.000 ns at the aged corner, +1.915 ns at ff), because every tool runs with a pinned thread count and seed.
 

@@ -4,22 +4,25 @@ A layered offset min-sum LDPC decoder for the IEEE 802.11 LDPC codes (lifting fa
 
 ![placed layout](runs/layout.png)
 
-The block is **not signed off**. The figures below come from the runs named in `runs/`, made with the flow scripts as committed here (run 007 for placement, run 005 for the tree). `make ci` on a clean clone of `54384d3` passed in 26 minutes (beside a detailed-routing run) and repeated the placed figures of run 007 exactly.
+The block is **not signed off**. The figures below come from the runs named in `runs/`, made with the flow scripts as committed here: run 007 for placement, run 008 for the clock tree and the first detailed route. `make place` on a fresh build folder repeated run 007 exactly in this round too.
+
+RTL freeze: the RTL (`rtl/`, `design.json`) is frozen at commit `b7a9c1e`, the last commit that changed it. Later RTL changes need a reason from a report, a review finding or a failing test.
 
 ## Targets
 
 | target | specification | measured | from |
 |---|---|---|---|
 | Throughput, Z = 81, rate 1/2, 8 iterations | 3,000 cycles a codeword | 2,476 | `signoff --only bench`, FIGURE codeword_cycles |
-| dec_clk setup, aged corner | 12.82 ns | WNS +0.007 ns placed (ideal clocks), +0.055 ns after the tree (placement parasitics) | runs 007, 005 |
-| Setup at ff | 12.82 ns | WNS +1.969 ns placed | run 007 |
-| Hold at ff | 50 ps uncertainty | WNS +0.090 ns after the tree (placement parasitics) | run 005 |
-| dec_clk insertion delay, aged | 3.5 ns mean | 3.48 ns (placement parasitics) | run 005 |
-| Skew | 0.6 ns | 0.45 ns aged, 0.21 ns ff (spread of register and SRAM pins, placement parasitics) | run 005 |
+| dec_clk setup, aged corner | 12.82 ns | WNS +0.007 ns placed (ideal clocks), +0.066 ns after the tree (placement parasitics) | runs 007, 008 |
+| Setup at ff | 12.82 ns | WNS +1.962 ns after the tree | run 008 |
+| Hold at ff | 50 ps uncertainty | WNS +0.094 ns after the tree (placement parasitics) | run 008 |
+| dec_clk insertion delay, aged | 3.5 ns mean | 3.488 ns (placement parasitics) | run 008 |
+| Skew | 0.6 ns | 0.450 ns aged (spread of register and SRAM pins, placement parasitics) | run 008 |
 | Starting utilization | 45% | 45.0% | run 007, `make check-floorplan` |
-| Global-route overflow | 0 | 0 (placed design, before the tree) | run 007 |
+| Global-route overflow | 0 | 0 after the tree | run 008 |
+| Detailed-route markers | 0 | 221 after the first detailed route, all at the met4 pins of the three turned SRAMs | run 008 |
 | Cells | about 37,000 (estimate) | 51,534 logic cells at RF_DEPTH 22 | runs 001, 003 |
-| Max transition | 1.0 ns data, 0.5 ns clock | not measured after routing | |
+| Max transition | 1.0 ns data, 0.5 ns clock | no violator after the tree (placement parasitics) | run 008 |
 | Static IR drop | 2% per rail | not run | |
 
 None of these figures comes from extracted parasitics of a routed layout yet.
@@ -28,15 +31,15 @@ None of these figures comes from extracted parasitics of a routed layout yet.
 
 Closed:
 - Specification, interface, review table, reference model and the searched firmware schedule (2,474 cycles a codeword in the model).
-- Full RTL and the self-checking testbench. `signoff run --only lock,design,bench,mutants,coverage` passes: 11 runs, mutants 29 of 30 and 19 of 20, coverage above 90% of lines and branches. Gate simulation passes on the synthesized and the placed netlists, and structure and crossings pass on the placed netlist.
+- Full RTL and the self-checking testbench. `signoff run --only lock,design,bench,mutants,coverage` passes (run again in this round): 11 runs, mutants 29 of 30 and 19 of 20, coverage above 90% of lines and branches. Coverage is part of `make ci`. Gate simulation passes on the synthesized and the placed netlists, and structure and crossings pass on the placed netlist.
 - The flow through placement on the designed floorplan, with placed timing met at the aged corner. `make ci` passes from a clean clone in 22 to 26 minutes.
-- The project's own checks: floorplan and scan targets, scan shift through all 40 chains, four-state reset simulation, each with a fault test that must fail.
+- The designed clock tree on the run 007 placement (run 008): 3.488 ns mean insertion delay and 0.450 ns spread at the aged corner, setup +0.066 ns and hold +0.094 ns after repair, with placement parasitics.
+- The project's own checks: floorplan and scan targets, scan shift through all 40 chains, four-state reset simulation, the clock trunk report and the skew and insertion check, each with a fault test that must fail (`make own-faults`). The clock fault test has not run yet, since it needs the final database.
 
 Open:
-- Detailed routing, ECO, GDS and the hand-off views: the scripts exist (`flow/route.tcl`, `flow/eco.tcl`, `flow/finish.tcl`), but no routed database has been signed off. The full `signoff run` has not been run, so `signoff/pending` is not written yet.
-- The clock tree of run 005 was built on the placement before the floorplan change of run 007, and has not been rebuilt on it.
-- RTL freeze is not declared. The write-back path into the early-stop flag has no margin at placement (run 003) and is the first candidate for an RTL change.
-- Known weaknesses: register-file entry 21 is never used by a test case, and `ahb_hrdata` has a path from the peer reset synchronizer (runs 002, 003).
+- Detailed routing leaves markers at the three SRAMs that the floorplan turns by 90 degrees (run 008, review finding R12). Their met4 data pins then stand on a vertical face, which met4 reaches only sideways. The seven upright SRAMs route clean.
+- ECO, GDS, the hand-off views and the whole `signoff run` on a routed database have not been run, so `signoff/pending` is not written yet.
+- Known weaknesses: register-file entry 21 is never used by a test case, and `ahb_hrdata` has a path from the peer reset synchronizer (runs 002, 003). The write-back path into the early-stop flag is the worst setup path after the tree (+0.066 ns).
 
 ## Use
 
@@ -48,6 +51,7 @@ The tools come with the machine: Yosys with read_slang, OpenROAD, Verilator, Ica
 | `make place` | synthesis, floorplan, power grid and placement into `build/flow/` |
 | `make layout` | clock tree, routing, ECO and the hand-off views |
 | `make signoff` | every stage from a clean checkout, the sign-off command and the project's own checks |
+| `make own-faults` | each own check on a damaged input, where it must fail |
 
 `build/` is where every result goes, and it is never committed.
 
