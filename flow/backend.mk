@@ -9,6 +9,7 @@ CELL_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
 BACKEND_TCL := flow/setup.tcl flow/backend_common.tcl constraints/func.sdc
 
 CTS_ODB := $(FLOW_BUILD)/5_cts.odb
+DROUTE_ODB := $(FLOW_BUILD)/6_1_droute.odb
 ROUTE_ODB := $(FLOW_BUILD)/6_route.odb
 ECO_ODB := $(FLOW_BUILD)/7_eco.odb
 FINAL_DIR := $(FLOW_BUILD)/final
@@ -19,7 +20,14 @@ FINAL_LIB := $(FINAL_DIR)/$(DESIGN)_$(SLOW_CORNER).lib
 # Parasitics the ECO stage starts from; sign-off's are build/signoff/$(DESIGN)/parasitics/%s.spef
 ECO_SPEF ?= $(FLOW_BUILD)/6_route_%s.spef
 
-export TYPICAL_CORNER TYPICAL_LIB RCX_RULES ROUTE_THREADS CTS_ODB ROUTE_ODB ECO_ODB FINAL_DIR ECO_SPEF
+export TYPICAL_CORNER TYPICAL_LIB RCX_RULES ROUTE_THREADS CTS_ODB DROUTE_ODB ROUTE_ODB ECO_ODB FINAL_DIR ECO_SPEF
+
+STAMP_INPUTS_cts := flow/cts.tcl $(BACKEND_TCL)
+STAMP_INPUTS_route := flow/route.tcl $(BACKEND_TCL)
+STAMP_INPUTS_antenna := flow/antenna.tcl $(BACKEND_TCL)
+STAMP_INPUTS_eco := flow/eco.tcl $(BACKEND_TCL)
+STAMP_INPUTS_finish := flow/finish.tcl flow/setup.tcl
+STAMP_INPUTS_timing_model := flow/timing_model.tcl constraints/func.sdc
 
 .PHONY: cts route eco finish layout check-clock-trunks check-clock-tree check-clock-fault clean-backend
 
@@ -27,7 +35,7 @@ export TYPICAL_CORNER TYPICAL_LIB RCX_RULES ROUTE_THREADS CTS_ODB ROUTE_ODB ECO_
 
 cts: $(CTS_ODB)
 
-$(CTS_ODB): flow/cts.tcl $(BACKEND_TCL) $(PLACE_ODB)
+$(CTS_ODB): $(call stamp,cts) $(PLACE_ODB)
 	$(OPENROAD) flow/cts.tcl > $(FLOW_LOGS)/5_cts.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_cts.log; exit 1)
 	cat $(FLOW_BUILD)/reports/5_cts_timing.txt
 
@@ -35,8 +43,13 @@ $(CTS_ODB): flow/cts.tcl $(BACKEND_TCL) $(PLACE_ODB)
 
 route: $(ROUTE_ODB)
 
-$(ROUTE_ODB): flow/route.tcl $(BACKEND_TCL) $(CTS_ODB)
-	$(OPENROAD) flow/route.tcl > $(FLOW_LOGS)/6_route.log 2>&1 || (tail -20 $(FLOW_LOGS)/6_route.log; exit 1)
+# Global and detailed route, then antenna repair with its reroutes, fill and extraction, each
+# with its own database, so that a stopped run resumes after the first detailed route.
+$(DROUTE_ODB): $(call stamp,route) $(CTS_ODB)
+	$(OPENROAD) flow/route.tcl > $(FLOW_LOGS)/6_1_droute.log 2>&1 || (tail -20 $(FLOW_LOGS)/6_1_droute.log; exit 1)
+
+$(ROUTE_ODB): $(call stamp,antenna) $(DROUTE_ODB)
+	$(OPENROAD) flow/antenna.tcl > $(FLOW_LOGS)/6_route.log 2>&1 || (tail -20 $(FLOW_LOGS)/6_route.log; exit 1)
 	python3 flow/layout_image.py $(FLOW_BUILD)/6_route.def $(FLOW_BUILD)/reports/6_route.png \
 	    $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),--lef $(lef))
 	cat $(FLOW_BUILD)/reports/6_route_timing.txt
@@ -45,7 +58,7 @@ $(ROUTE_ODB): flow/route.tcl $(BACKEND_TCL) $(CTS_ODB)
 
 eco: $(ECO_ODB)
 
-$(ECO_ODB): flow/eco.tcl $(BACKEND_TCL) $(ROUTE_ODB)
+$(ECO_ODB): $(call stamp,eco) $(ROUTE_ODB)
 	$(OPENROAD) flow/eco.tcl > $(FLOW_LOGS)/7_eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/7_eco.log; exit 1)
 	cat $(FLOW_BUILD)/reports/7_eco.txt
 
@@ -53,10 +66,10 @@ $(ECO_ODB): flow/eco.tcl $(BACKEND_TCL) $(ROUTE_ODB)
 
 finish: $(FINAL_GDS) $(FINAL_LIB)
 
-$(FINAL_ODB): flow/finish.tcl flow/setup.tcl $(ECO_ODB)
+$(FINAL_ODB): $(call stamp,finish) $(ECO_ODB)
 	$(OPENROAD) flow/finish.tcl > $(FLOW_LOGS)/8_finish.log 2>&1 || (tail -20 $(FLOW_LOGS)/8_finish.log; exit 1)
 
-$(FINAL_LIB): flow/timing_model.tcl constraints/func.sdc $(FINAL_ODB)
+$(FINAL_LIB): $(call stamp,timing_model) $(FINAL_ODB)
 	$(OPENROAD) flow/timing_model.tcl > $(FLOW_LOGS)/8_timing_model.log 2>&1 || (tail -20 $(FLOW_LOGS)/8_timing_model.log; exit 1)
 
 # The stream reads the DEF with LEF paths from a copy of the platform's technology file, made
@@ -90,5 +103,5 @@ check-clock-fault: $(FINAL_ODB)
 	bash tests/clock_tree_fault.sh
 
 clean-backend:
-	rm -rf $(CTS_ODB) $(ROUTE_ODB) $(ECO_ODB) $(FINAL_DIR) $(FLOW_BUILD)/5_1_tree.odb $(FLOW_BUILD)/6_route.* \
+	rm -rf $(CTS_ODB) $(DROUTE_ODB) $(ROUTE_ODB) $(ECO_ODB) $(FINAL_DIR) $(FLOW_BUILD)/5_1_tree.odb $(FLOW_BUILD)/6_route.* \
 	    $(FLOW_BUILD)/6_route_*.spef $(FLOW_BUILD)/7_eco.* $(FLOW_BUILD)/7_eco_*.spef

@@ -115,10 +115,8 @@ puts $report "cells added or changed: [expr {[llength [$block getInsts]] - [dict
 global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
 apply_trunk_rule
 
-# The router's count stops falling after about ten passes on the routed design (run 008: 233 at
-# the fifth pass, 203 to 233 up to the 64th, whose last passes took minutes each), so the
-# passes are capped.
-set route_passes 20
+# Each detailed route is capped at ten passes, as in flow/route.tcl.
+set route_passes 10
 if {[dict size $changed]} {
     set_thread_count $::env(ROUTE_THREADS)
     detailed_route -output_drc $report_dir/7_eco_drc.rpt -verbose 1 -droute_end_iter $route_passes

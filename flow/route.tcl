@@ -40,53 +40,9 @@ check_placement -verbose
 
 # DETAILED ROUTE
 
+# In run 008 the count stopped falling after the fifth pass (233, then 203 to 263 up to the
+# 64th), and the late passes took minutes each, so each call is capped at ten passes.
+set route_passes 10
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $report_dir/6_route_drc.rpt -verbose 1
-
-# A long net rerouted in the last passes can break the antenna rule again. The trunks keep
-# their routed wires while the rule is off.
-for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
-    remove_trunk_rule
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-    apply_trunk_rule
-    detailed_route -output_drc $report_dir/6_route_drc.rpt -verbose 1
-}
-check_antennas -report_file $report_dir/6_antennas.txt
-
-# FILL
-
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-global_connect
-check_placement -verbose
-
-# The database and the DEF are written before extraction, which drops the router's patches.
-write_db $::env(ROUTE_ODB)
-write_def [file rootname $::env(ROUTE_ODB)].def
-
-# PARASITICS
-
-set spef_corners [list $::env(SLOW_CORNER) max $::env(TYPICAL_CORNER) nom $::env(FAST_CORNER) min]
-define_process_corner -ext_model_index 0 X
-foreach {corner rc} $spef_corners {
-    extract_parasitics -ext_model_file [format $::env(RCX_RULES) $rc]
-    write_spef [file rootname $::env(ROUTE_ODB)]_$corner.spef
-}
-foreach corner [list $::env(SLOW_CORNER) $::env(FAST_CORNER)] {
-    read_spef -corner $corner [file rootname $::env(ROUTE_ODB)]_$corner.spef
-}
-
-# REPORTS
-
-set report [open $report_dir/6_route_timing.txt w]
-puts $report "extracted parasitics, propagated clocks, OCV derates and uncertainty from the SDC, scan controls free"
-foreach corner [list $::env(SLOW_CORNER) $::env(FAST_CORNER)] {
-    puts $report "setup_wns_ns $corner [format %.3f [sta::worst_slack -max -corner $corner]]"
-    puts $report "setup_tns_ns $corner [format %.3f [sta::total_negative_slack -max -corner $corner]]"
-    puts $report "hold_wns_ns $corner [format %.3f [sta::worst_slack -min -corner $corner]]"
-    puts $report "hold_tns_ns $corner [format %.3f [sta::total_negative_slack -min -corner $corner]]"
-}
-close $report
-report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 > $report_dir/6_route_paths.txt
-report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 3 >> $report_dir/6_route_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_route_electrical.txt
-report_design_area > $report_dir/6_route_area.txt
+detailed_route -output_drc $report_dir/6_1_droute_drc.rpt -verbose 1 -droute_end_iter $route_passes
+write_db $::env(DROUTE_ODB)

@@ -48,10 +48,11 @@ posterior SRAMs 4 and 5, R90, write face (2857.6)  59             2 (+2 short)
 
 The SRAMs' data pins are met4 rectangles 0.38 x 1.06 um on the long faces. In R0 and MX those faces are horizontal and met4, which runs vertically, reaches each pin end-on; the seven upright SRAMs have no marker. Turned by 90 degrees, the pins stand on a vertical face and met4 has to reach them sideways, which leaves notches under the minimum step (NS Metal) and wires too close to the macro's met4 obstruction.
 
-Antenna repair after the detailed route found 148 nets over the ratio, put in 990 diodes and routed again. That second call also stopped falling after its fifth pass, at 425 to 476 markers, all on the same three faces, and took another 1 h 45 min; its antenna check then found 20 nets, and a third call was running when this record was written.
+Antenna repair after the detailed route found 148 nets over the ratio, put in 990 diodes and routed again. That second call also stopped falling after its fifth pass, at 425 to 476 markers, all on the same three faces, and took another 1 h 45 min. Its antenna check then found 20 nets, and a third call began. We stopped the run there, since it could not end within the session, and the script had written no database after the first detailed route.
 
 Fixes that follow
 -----------------
 
-- The ECO stage caps each detailed route at 20 passes (``-droute_end_iter``), since later passes changed nothing here and cost minutes each. ``flow/route.tcl`` is left as it ran.
-- The markers need a change at the turned SRAMs (review finding R12): either those SRAMs stand upright, or the router drops its vias inside their pins from met3 (``detailed_route -via_in_pin_bottom_layer``/``-via_in_pin_top_layer``). Neither has been tried yet.
+- Each detailed route is capped at ten passes (``-droute_end_iter``), in routing and in the ECO stage, since later passes changed nothing here and cost minutes each.
+- Routing is split in two stages with a database each: ``flow/route.tcl`` (global route, antenna repair on the guides, detailed route) writes ``6_1_droute.odb``, and ``flow/antenna.tcl`` (antenna rounds, fill, extraction, reports) writes ``6_route.odb``. The clock-tree, routing, ECO and finishing stages now rerun only when the content of their scripts changes, as the stages up to placement already did, so a later session resumes from the last database it finds.
+- The markers need a change at the turned SRAMs (review finding R12): either those SRAMs stand upright, or the router drops its vias inside their pins from met3 (``detailed_route -via_in_pin_bottom_layer``/``-via_in_pin_top_layer``).
