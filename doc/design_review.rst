@@ -70,5 +70,5 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R12
      - Found at the first detailed route (run 008), after the review. The three SRAMs turned by 90 degrees stand with their met4 data pins (0.38 x 1.06 um) on a vertical face, so met4 must reach each pin sideways. The router leaves 221 markers there (NS Metal and spacing to the macro's met4 obstruction) and none at the seven upright SRAMs.
      - serious
-     - Open. Either the turned SRAMs stand upright (the east pair then cannot face the middle of the die with its read pins), or the router drops its vias inside those pins from met3. Decided by the next routed run.
+     - Open. Letting the router drop vias inside those pins from met3 changed nothing (run 008). The turned SRAMs are to stand upright, although the east pair then cannot face the middle of the die with its read pins.
      - Run 008, and sign-off's routing and drc checks.

@@ -38,13 +38,14 @@ Detailed routing (8 threads) fell from 47,468 markers after the first pass to 23
         srcs: net:u_post_store.g_macro\[5\].u_sram.rd_data\[16\]
         bbox = (2460.0800, 796.9300) - (2460.2300, 797.1200) on Layer met4
 
-=================================================  =============  ===========
-SRAM face (x of the face)                          NS Metal       spacing
-=================================================  =============  ===========
-message SRAM 0, R270, read face (486.9 um)         49             49
-posterior SRAM 5, R90, read face (2460.1 um)       53             7
-posterior SRAMs 4 and 5, R90, write face (2857.6)  59             2 (+2 short)
-=================================================  =============  ===========
+=================================================  ========  =======  =====
+SRAM face (x of the face)                          NS Metal  spacing  short
+=================================================  ========  =======  =====
+message SRAM 0, R270, write face (70.4 um)         49        0        0
+message SRAM 0, R270, read face (486.9 um)         0         49       0
+posterior SRAM 5, R90, read face (2460.1 um)       53        7        0
+posterior SRAMs 4 and 5, R90, write face (2857.6)  59        2        2
+=================================================  ========  =======  =====
 
 The SRAMs' data pins are met4 rectangles 0.38 x 1.06 um on the long faces. In R0 and MX those faces are horizontal and met4, which runs vertically, reaches each pin end-on; the seven upright SRAMs have no marker. Turned by 90 degrees, the pins stand on a vertical face and met4 has to reach them sideways, which leaves notches under the minimum step (NS Metal) and wires too close to the macro's met4 obstruction.
 
@@ -55,4 +56,11 @@ Fixes that follow
 
 - Each detailed route is capped at ten passes (``-droute_end_iter``), in routing and in the ECO stage, since later passes changed nothing here and cost minutes each.
 - Routing is split in two stages with a database each: ``flow/route.tcl`` (global route, antenna repair on the guides, detailed route) writes ``6_1_droute.odb``, and ``flow/antenna.tcl`` (antenna rounds, fill, extraction, reports) writes ``6_route.odb``. The clock-tree, routing, ECO and finishing stages now rerun only when the content of their scripts changes, as the stages up to placement already did, so a later session resumes from the last database it finds.
-- The markers need a change at the turned SRAMs (review finding R12): either those SRAMs stand upright, or the router drops its vias inside their pins from met3 (``detailed_route -via_in_pin_bottom_layer``/``-via_in_pin_top_layer``).
+- The markers need a change at the turned SRAMs (review finding R12). We probed one candidate: two detailed routes of the tree database side by side (7 threads each, no antenna repair, three passes), one with ``-via_in_pin_bottom_layer met3 -via_in_pin_top_layer met4``. After the first pass both reported exactly the same 41,108 markers, with the same 179 NS Metal on met4, so that option does not change how the router reaches these pins. Both probes were then stopped. What is left is to stand those SRAMs upright.
+
+=====================================  ===================  ====================
+probe, first pass                      default              via in pin, met3-4
+=====================================  ===================  ====================
+markers                                41,108               41,108
+NS Metal on met4                       179                  179
+=====================================  ===================  ====================

@@ -19,6 +19,7 @@ run     change                      stage reached      WNS       TNS         hol
 007     south row in the floorplan  global route       +0.007    0           +0.077 (ff)  0         n/a    n/a
 008     tree on the run 007 place   clock tree         +0.066    0           +0.094 (ff)  n/a       n/a    n/a
 008     first detailed route        detailed route     n/a       n/a         n/a          0         221    n/a
+008     probe, via in pin met3-4    detailed route     n/a       n/a         n/a          n/a       41,108 n/a
 ======  ==========================  =================  ========  ==========  ===========  ========  =====  =========
 
 Records: ``001_register_file_depth.rst``, ``002_mutants.rst`` (testbench), ``003_placement.rst``, ``004_congestion_probe.rst``, ``005_clock_tree.rst``, ``006_sram_edge_overflow.rst``, ``007_south_row_fix.rst``, ``008_tree_and_route.rst``.

@@ -37,8 +37,8 @@ Closed:
 - The project's own checks: floorplan and scan targets, scan shift through all 40 chains, four-state reset simulation, the clock trunk report and the skew and insertion check, each with a fault test that must fail (`make own-faults`). The clock fault test has not run yet, since it needs the final database.
 
 Open:
-- Detailed routing leaves markers at the three SRAMs that the floorplan turns by 90 degrees (run 008, review finding R12). Their met4 data pins then stand on a vertical face, which met4 reaches only sideways. The seven upright SRAMs route clean.
-- ECO, GDS, the hand-off views and the whole `signoff run` on a routed database have not been run, so `signoff/pending` is not written yet.
+- Detailed routing leaves markers at the three SRAMs that the floorplan turns by 90 degrees (run 008, review finding R12). Their met4 data pins then stand on a vertical face, which met4 reaches only sideways. The seven upright SRAMs route clean. A router option that lets vias drop inside those pins changed nothing, so the next step is to stand the turned SRAMs upright in `flow/floorplan.tcl`.
+- No routed database exists yet: the run 008 route was stopped in its third detailed-route call, before it wrote one. ECO, GDS, the hand-off views and the whole `signoff run` have not been run, so `signoff/pending` and `runs/signoff.csv` are not written yet.
 - Known weaknesses: register-file entry 21 is never used by a test case, and `ahb_hrdata` has a path from the peer reset synchronizer (runs 002, 003). The write-back path into the early-stop flag is the worst setup path after the tree (+0.066 ns).
 
 ## Use
