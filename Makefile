@@ -11,8 +11,8 @@ all: layout
 
 # FUNCTION
 
-# Sign-off reads the aged library and the flow's SRAM LEF copies in every run.
-SIGNOFF_INPUTS := $(SLOW_LIB) $(MACRO_LEFS)
+# Sign-off reads the aged library, the SRAM corner views and the flow's SRAM LEF copies in every run.
+SIGNOFF_INPUTS := $(SLOW_LIB) $(SRAM_CORNER_LIBS) $(MACRO_LEFS)
 
 bench: $(SIGNOFF_INPUTS)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_BUILD)/bench
@@ -51,6 +51,7 @@ own-checks: layout
 	$(MAKE) check-clock-tree
 	$(MAKE) scan-shift
 	$(MAKE) four-state
+	$(MAKE) peer-reset-paths
 
 # Each own check is seen to fail on a damaged input.
 own-faults: layout

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each finding below came with a failing case, and the plan was fixed before the RTL was written. The last column names the testbench run, assertion or flow run that covers the finding. Bench runs are the ``+test=`` entries of ``design.json``, and assertions sit in the RTL module named.
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Findings R1 to R11 came from that round, each with a failing case, and the plan was fixed before the RTL was written. R12 came from the first detailed route. R13 to R18 came from a second review of the plan by the same method during layout work, and each was checked against the design as it then stood. The last column names the testbench run, assertion or flow run that covers the finding. Bench runs are the ``+test=`` entries of ``design.json``, and assertions sit in the RTL module named.
 
 .. list-table::
    :header-rows: 1
@@ -72,3 +72,33 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - serious
      - Open. Letting the router drop vias inside those pins from met3 changed nothing (run 008). The turned SRAMs are to stand upright, although the east pair then cannot face the middle of the die with its read pins.
      - Run 008, and sign-off's routing and drc checks.
+   * - R13
+     - Second review. The stop rule fires on pass A's last write while pass B has issued 18 of its 21 row-cycles. If B's last EDGE were dropped, B would never reach its last read, its write-back slots would never come, its pending bits would stay set and the next codeword in the buffer would wait for ever.
+     - serious
+     - Already handled in the RTL: EDGEs after a stop are dropped only from the next pass boundary, so a partly issued pass is issued to its end and written back with write enables off. The specification now states it, and ``ldpc_issue`` asserts that no pending bit of a buffer is set when its result is produced.
+     - Runs ``early``, ``z27``, ``z54`` and ``split`` (stops with a pass partly issued, up to 14 of its row-cycles, followed by another codeword in the same buffer). With EDGEs dropped at once after a stop the ``early`` run leaves 14 rows pending and stops on an assertion.
+   * - R14
+     - Second review. Each domain sees the other's reset through a reset synchronizer, whose output asserts asynchronously. On the hclk side that output also feeds the request flip-flop, the read-data register and ahb_hrdata directly, so a dec_clk reset that lands near an hclk edge can leave the AHB side in a mixed or metastable state.
+     - serious
+     - Open. The dec_clk side uses the fabric reset only through a two-flop synchronizer. On the hclk side the raw indication keeps the bridge from serving an access that was raised during a short decoder reset, and removing it needs a reset handshake between the two sides (the dec_clk side serves requests again only after the hclk side has acknowledged the reset).
+     - ``make peer-reset-paths`` (timing paths from each domain's reset through the peer synchronizer's asynchronous assertion): 65 hclk endpoints outside a synchronizer first stage, listed in ``signoff/pending``.
+   * - R15
+     - Second review. hresetn was released through a reset synchronizer, so an address phase in the first cycle after hresetn rose was accepted by the fabric while the slave was still in reset and the write was lost.
+     - serious
+     - hresetn is released synchronously to hclk, as AHB defines it, and resets the slave directly. Its release is timed by recovery and removal checks with the AHB input budget.
+     - Run ``h_reset`` (a CONFIG write and an ID read in the first cycle after hresetn rises).
+   * - R16
+     - Second review. Nothing tied the lifting factor to a codeword buffer. With buffer 0 decoding at Z = 81 and a Z = 27 codeword loading into buffer 1, CONFIG could be right for only one of them.
+     - serious
+     - The loader takes the lifting factor with a codeword's first LLR beat and the buffer keeps it for decoding and unloading. Instructions behind a START are decoded only once it has executed.
+     - Run ``mixed_z`` (codewords of Z = 81 and 27 back to back, CONFIG written while the previous codeword decodes).
+   * - R17
+     - Second review. A leaf net was any net with only register, SRAM or clock-gate clock pins as loads, so a buffer driving twenty register-file clock gates counted as a leaf and could be routed at single width on met1 and met2 with a clean report.
+     - serious
+     - A leaf net has only register and SRAM clock pins as loads. A net that drives a clock gate or a clock buffer is a trunk net, in the flow's rule and in the per-net report.
+     - ``tests/clock_tree_fault.sh``: a damaged net that feeds only clock gates must fail the trunk report.
+   * - R18
+     - Second review. A 10% derate on the SRAMs' typical view cannot stand for slow silicon at 1.60 V and 100 C on the half-cycle read.
+     - serious
+     - At the aged and fast corners the SRAM views are the typical view scaled by the kit's median cell delay ratio to typical (2.60 aged, 0.70 fast), with 10% OCV on top. The figures are marked as estimates.
+     - Every timing run from run 009 on, and sign-off's timing check.

@@ -12,7 +12,7 @@ port                dir    width  clock     edge   function
 dec_clk             in     1                south  decoder clock, 78 MHz
 dec_rst_n           in     1                south  decoder reset, active low, asynchronous assertion
 hclk                in     1                south  fabric clock, 50 MHz
-hresetn             in     1                south  fabric reset, active low, asynchronous assertion
+hresetn             in     1                south  fabric reset, active low, asynchronous assertion, released synchronously to hclk
 iss_valid           in     1      dec_clk   south  instruction offered
 iss_ready           out    1      dec_clk   south  instruction taken
 iss_instr           in     32     dec_clk   south  instruction word (funct3 in bits 14:12)
@@ -65,27 +65,28 @@ offset   name         type  reset       fields
 
 ID, BRIDGE and unused offsets answer with no wait state. Unused offsets read 0 and ignore writes, and so do writes to read-only registers. CONFIG, STATUS, DECODED, FAILED and LAST_RESULT live in the dec_clk domain. An access to one of them holds ``ahb_hreadyout`` low while a four-phase handshake crosses to dec_clk and back, typically 6 to 10 hclk cycles. BRIDGE resets to 1 and reads 0 once the dec_clk domain has left reset and the synchronizer has passed that on.
 
-Both resets are released inside the block through two-flop reset synchronizers. The AHB-Lite slave takes transfers from the third rising edge of hclk after hresetn rises, and a transfer offered earlier completes as if to an unused offset. The streaming ports show the same release through their ready and valid outputs, which rise no earlier than the third rising edge of dec_clk after dec_rst_n rises. After either reset, software reads BRIDGE until bit 0 is 0 before it accesses a dec_clk register.
+hresetn is asserted asynchronously and released synchronously to hclk, as the AHB specification defines HRESETn, with the AHB input budget of 10 ns. The AHB-Lite slave is reset by it directly, so it captures an address phase in the first hclk cycle after hresetn rises. A dec_clk register accessed then completes once the handshake has crossed, like any other access. dec_rst_n is released inside the block through a two-flop reset synchronizer, and the streaming ports show the release through their ready and valid outputs, which rise no earlier than the third rising edge of dec_clk after dec_rst_n rises. A streaming port refuses transfers until then, so nothing offered early is lost. After a dec_clk reset, software reads BRIDGE until bit 0 is 0 before it accesses a dec_clk register.
 
 Order at shared resources
 -------------------------
 
-======================================  ==========================================================================================
-requests that meet                      outcome
-======================================  ==========================================================================================
-write-back and loader, posterior port 0  write-back writes, the loader waits for the next free cycle
-issue and unloader, posterior port 1     the issue stage reads, the unloader waits
-read and write of one posterior row      never at one edge: the read is held until the edge after the write is captured
-message row written and read again       the read comes at least three passes later, after the write (M >= 3 and issue rule 3)
-FINISH and an untaken result             FINISH waits (iss_ready low) until res_valid has been taken
-CONFIG write and a later read            the write completes only after the dec_clk side has applied it, so the read returns it
-CONFIG write while a codeword is open    the new value applies to later row-cycles and the result of the open codeword is not defined
-STATUS or counter read and an update     the value is sampled at one dec_clk edge, an update at that edge is not included
-counter update                           DECODED or FAILED counts up at the edge at which the result is produced
-AHB access while dec_clk is in reset     completes at once, reads return 0, writes are dropped
-dec_rst_n during an AHB access           the access completes at once as above, whatever phase the handshake was in
-hresetn during an AHB access             the access is abandoned, a CONFIG write is applied whole or not at all
-dec_rst_n during streaming               the ports drop ready and valid at once, and the dec_clk state restarts from reset
-======================================  ==========================================================================================
+============================================  ========================================================================================================================
+requests that meet                            outcome
+============================================  ========================================================================================================================
+write-back and loader, posterior port 0       write-back writes, the loader waits for the next free cycle
+issue and unloader, posterior port 1          the issue stage reads, the unloader waits
+read and write of one posterior row           never at one edge: the read is held until the edge after the write is captured
+message row written and read again            the read comes at least three passes later, after the write (M >= 3 and issue rule 3)
+FINISH and an untaken result                  FINISH waits (iss_ready low) until res_valid has been taken
+CONFIG write and a later read                 the write completes only after the dec_clk side has applied it, so the read returns it
+CONFIG write and the loader                   the loader takes the lifting factor with a codeword's first LLR beat, and its buffer keeps it for decoding and unloading
+CONFIG offset write while a codeword is open  the new offset applies to later write-backs and the result of the open codeword is not defined
+STATUS or counter read and an update          the value is sampled at one dec_clk edge, an update at that edge is not included
+counter update                                DECODED or FAILED counts up at the edge at which the result is produced
+AHB access while dec_clk is in reset          completes at once, reads return 0, writes are dropped
+dec_rst_n during an AHB access                the access completes at once as above, whatever phase the handshake was in
+hresetn during an AHB access                  the access is abandoned, a CONFIG write is applied whole or not at all
+dec_rst_n during streaming                    the ports drop ready and valid at once, and the dec_clk state restarts from reset
+============================================  ========================================================================================================================
 
 The result of a codeword is produced before its first hard-decision word, because the unloader takes a buffer only once it is ``decoded``. The core may take the result later than the sink takes the words.

@@ -15,16 +15,16 @@ We process 27 lanes a cycle. With S = Z / 27 (1, 2 or 3), value k of block colum
 Quantization
 ------------
 
-=========================  ========  =========================================
-value                      width     format
-=========================  ========  =========================================
-LLR at the port            7 bits    two's complement, -64 is taken as -63
-posterior P                7 bits    two's complement, saturated to [-63, 63]
-check message R            4 bits    sign and magnitude, value (-1)^s x m
-variable message Q = P - R 8 bits    two's complement, range [-70, 70]
-minima                     3 bits    magnitude of Q saturated to 7
-offset                     3 bits    CONFIG.offset, reset value 0
-=========================  ========  =========================================
+==========================  ======  ========================================
+value                       width   format
+==========================  ======  ========================================
+LLR at the port             7 bits  two's complement, -64 is taken as -63
+posterior P                 7 bits  two's complement, saturated to [-63, 63]
+check message R             4 bits  sign and magnitude, value (-1)^s x m
+variable message Q = P - R  8 bits  two's complement, range [-70, 70]
+minima                      3 bits  magnitude of Q saturated to 7
+offset                      3 bits  CONFIG.offset, reset value 0
+==========================  ======  ========================================
 
 A positive value favours bit 0. The hard decision of a value is its sign bit (1 when negative, 0 for zero).
 
@@ -33,10 +33,10 @@ Check-node update
 
 Each check node is updated once per pass (see below). For every row-cycle of the pass the lane of the check node computes Q = P - R and stores Q and the hard decision of P in the register file entry of the row-cycle. It also updates the check node's running state:
 
-- The first row-cycle of the check node in the pass loads min1 = |Q|, idx = entry, min2 = 7, sign = sign(Q), parity = hd(P).
-- Each later row-cycle sets min2 = min1, min1 = |Q|, idx = entry when |Q| < min1, and otherwise min2 = |Q| when |Q| < min2. sign and parity are XORed with sign(Q) and hd(P).
+- The first row-cycle of the check node in the pass loads min1 = ``|Q|``, idx = entry, min2 = 7, sign = sign(Q), parity = hd(P).
+- Each later row-cycle sets min2 = min1, min1 = ``|Q|``, idx = entry when ``|Q|`` < min1, and otherwise min2 = ``|Q|`` when ``|Q|`` < min2. sign and parity are XORed with sign(Q) and hd(P).
 
-Here |Q| is the magnitude saturated to 7. At write-back, entry e of the check node gives
+Here ``|Q|`` is the magnitude saturated to 7. At write-back, entry e of the check node gives
 
 - m = min2 when e = idx, else min1, and m' = max(m - offset, 0)
 - R' = (sign XOR sign(Q_e), m'), stored in the message row of the entry (a sign of 1 with m' = 0 stands for zero)
@@ -138,7 +138,7 @@ Passes of a codeword are numbered 1, 2, ... in issue order. At the end of the wr
 
 Rule 3 of the issue rules guarantees that no write older than pass p-M-1 can land after the first read of pass p-M+1, so every value read in the window equals the value left in the buffer. The rule cannot declare a non-codeword decoded. It depends only on pass order, never on stalls, so the model gives the same pass for every timing of the issue port. A codeword that converges during its last allowed iteration is reported decoded only if a whole window closes before the last pass ends; otherwise FINISH reports it not decoded with every pass counted.
 
-When the rule fires, the codeword's remaining row-cycles are squashed: each still passes its write-back slot with its write enables off and clears its pending bit, and it is not counted in the result. The issue stage accepts and drops the codeword's later EDGEs until FINISH. Nothing of the other buffer is touched.
+When the rule fires, the codeword's remaining row-cycles are squashed: each still passes its write-back slot with its write enables off and clears its pending bit, and it is not counted in the result. The rule usually fires while the next pass is partly issued. That pass is issued to its last EDGE, so its write-back slots are timed from its last read like any other, and the issue stage accepts and drops the codeword's later EDGEs only from the next pass boundary until FINISH. Every issued row-cycle therefore retires, and when FINISH produces the result no pending bit of the buffer is set. Nothing of the other buffer is touched.
 
 Codeword buffers
 ----------------
@@ -168,13 +168,13 @@ The unloader reads the information columns (0 to info columns - 1) of the decode
 Configuration, status and resets
 --------------------------------
 
-CONFIG (lifting factor and offset) lives in the dec_clk domain and must only be changed while both buffers are free and no codeword is open. The AHB-Lite slave on hclk reaches it, the status and the counters through a four-phase handshake with held data. The held data carries no reset.
+CONFIG (lifting factor and offset) lives in the dec_clk domain. The loader takes the lifting factor with the first LLR beat offered for a codeword, and the buffer keeps it for the codeword's decoding and unloading. Codewords of different lifting factors can therefore follow each other without a pause: firmware writes CONFIG for the next codeword once its write has completed and before that codeword's first beat is offered, while the previous codeword is still decoding. An instruction after a START is decoded with the lifting factor of the buffer that the START opens. The offset applies to every write-back after the write, so it is changed only while no codeword is open. The AHB-Lite slave on hclk reaches CONFIG, the status and the counters through a four-phase handshake with held data. The held data carries no reset.
 
 =============================  ===========================================================================
 event                          effect
 =============================  ===========================================================================
 dec_rst_n alone                every dec_clk register returns to reset: buffers free, pending bits clear, pipeline empty, CONFIG to its reset value, counters zero. SRAM contents are kept but unused. iss_ready, llr_ready, res_valid and hd_valid are low from the assertion until two dec_clk edges after release. An AHB access to a dec_clk register completes at once while the domain is in reset (reads return 0, writes are dropped).
-hresetn alone                  the AHB slave returns to idle. A CONFIG write in flight is applied whole or not at all. Nothing in the dec_clk domain changes.
+hresetn alone                  the AHB slave returns to idle. A CONFIG write in flight is applied whole or not at all. Nothing in the dec_clk domain changes. hresetn is released synchronously to hclk and resets the slave directly, so the slave takes an address phase in the first hclk cycle after the release.
 scan_mode = 1                  the synchronized resets follow their raw ports
 =============================  ===========================================================================
 
@@ -215,18 +215,26 @@ Counting standard cells alone over the free area, 45% would need a core of about
 
 The macros take most of the outline, so the floorplan follows the data flow:
 
-- Four posterior SRAMs stand in a row along the north edge west of the keep-out, mirrored (MX) so that their read pins face south. Two more stand under the keep-out on the east side, turned R90.
-- Three message SRAMs stand along the south edge, upright, with a gap near the centre for the south pins. The fourth stands on the west side, turned R270. Every read face points at the middle of the die, where the rotators, lanes and register file are placed.
+- Every SRAM stands upright (R0, or MX for the north row). Turned by 90 degrees, an SRAM's met4 data pins stand on a vertical face, and the detailed router could not reach them (design review R12).
+- Four posterior SRAMs stand in a row along the north edge west of the keep-out, mirrored (MX) so that their read pins face south. Two more stand one above the other on the east side below the keep-out, read pins north. The lower one's read pins face the middle of the die. The upper one's face the free area below the keep-out, because facing south they would share the lower one's channel.
+- Three message SRAMs stand along the south edge with a gap near the centre for the south pins, read pins north. The fourth stands on the west side above the first of them, read pins north. Every read face looks away from its nearest die edge, and the rotators, lanes and register file are placed in the middle of the die.
 - The read-capture registers are held in 40 um bands in front of each SRAM's read pins, so the half-cycle read path is short.
-- Channels between SRAMs are 60 um, and each top edge sits 0.8 um above a multiple of 6.9 um, where the SRAM pins route cleanly.
+- Channels between SRAMs are 60 um, and 120 um where a read-capture band faces another SRAM's write pins. Each top edge sits 0.8 um above a multiple of 6.9 um, where the SRAM pins route cleanly.
 - LLR pins are on the west edge, hard-decision pins on the east edge, and every other pin on the south edge.
 - The 400 x 400 um keep-out at the north-east corner has a hard placement blockage and routing blockages on met1 to met4 out to the die edge. Only met5 straps cross it.
 
-Signals route on met1 to met4. The power grid has met1 rails, met4 straps at 27.14 um and met5 straps at 27.2 um pitch (1.6 um wide), with the block's power pins on met5. Upright and mirrored SRAMs are joined where the met5 straps cross their met4 rings. A turned SRAM's ring sides run parallel to the met5 straps, so it gets a met4/met5 ring of its own, which the core straps are extended to. Static IR drop is limited to 2% of the supply per rail with each SRAM at 5 mW.
+Signals route on met1 to met4. The power grid has met1 rails, met4 straps at 27.14 um and met5 straps at 27.2 um pitch (1.6 um wide), with the block's power pins on met5. The SRAMs' met4 rings are joined where the met5 straps cross them. Static IR drop is limited to 2% of the supply per rail with each SRAM at 5 mW.
+
+Timing corners
+--------------
+
+Setup is closed at ss_100C_1v60_aged, the kit's ss_100C_1v60 library with every cell delay and output transition raised 6% by ``flow/aged_liberty.py``. Hold is closed there and at ff_n40C_1v95, and power and IR drop are taken at tt_025C_1v80. Every cell and net has 5% OCV each way.
+
+The SRAMs have a typical view only (1.80 V, 25 C). A fixed derate on it cannot stand for slow silicon at 1.60 V and 100 C, which the half-cycle read in cycle 1 depends on. At the aged and fast corners the flow and sign-off therefore use views made by ``flow/sram_liberty.py``: its delay, transition, setup and pulse-width tables are scaled by the median ratio of the kit's cell delays at that corner to typical, taken over every delay table of the cell library. The ratio is 2.60 at the aged corner (ageing included) and 0.70 at the fast corner. Hold tables keep their typical values. The SRAMs' own delays then get 10% OCV each way on top. Every timing figure that passes through an SRAM rests on these views and is an estimate.
 
 Clock trees
 -----------
 
-Both clocks enter on the south edge. Every clock net above the leaf level (a leaf net has only register, SRAM or clock-gate clock pins as loads) is a trunk net, routed on met3 and met4 only apart from pin access, at double width and double spacing, for electromigration margin over the 15-year grade. The register file's clock gates sit one per entry and lane group, so each gated net is a leaf net inside its group. dec_clk's mean insertion delay is 3.5 ns at the aged corner, matched to the control core's tree, and skew is at most 0.6 ns at every corner. The port budgets count from the mean clock arrival at the registers, so the SDC is read again once the tree is built.
+Both clocks enter on the south edge. Every clock net above the leaf level is a trunk net. A leaf net has only register and SRAM clock pins as loads, and a net that drives a clock gate or a clock buffer has another clock level below it, so it is a trunk net. Trunk nets are routed on met3 and met4 only apart from pin access, at double width and double spacing, for electromigration margin over the 15-year grade. The register file's clock gates sit one per entry and lane group, so each gated net is a leaf net inside its group. dec_clk's mean insertion delay is 3.5 ns at the aged corner, matched to the control core's tree, and skew is at most 0.6 ns at every corner. The port budgets count from the mean clock arrival at the registers, so the SDC is read again once the tree is built.
 
 The design is one flat level, so the sign-off command's timing, which reads the flat layout, is the flat timing of the block.

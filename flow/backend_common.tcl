@@ -49,8 +49,9 @@ proc antenna_diode {master_name} {
 }
 
 # Every net of the clock network below the clock ports, as a dict of net name to class. A leaf
-# net has only clock pins of registers, SRAMs or clock gates as loads; every other clock net is
-# a trunk net. Antenna diodes count as no load.
+# net has only clock pins of registers and SRAMs as loads; a net that drives a clock gate or a
+# clock buffer has another clock level below it and is a trunk net. Antenna diodes count as no
+# load.
 proc clock_net_classes {{ports {dec_clk hclk}}} {
     set block [ord::get_db_block]
     set classes [dict create]
@@ -76,6 +77,7 @@ proc clock_net_classes {{ports {dec_clk hclk}}} {
                     set output [$inst findITerm Y]
                 }
             } elseif {[clock_gate $master_name] && $pin_name eq "CLK"} {
+                set class trunk
                 set output [$inst findITerm GCLK]
             } else {
                 continue

@@ -16,7 +16,9 @@ set libraries [dict create $::env(SLOW_CORNER) $::env(SLOW_LIB) $::env(TYPICAL_C
 set_thread_count $::env(FLOW_THREADS)
 define_corners $corner
 read_liberty -corner $corner [dict get $libraries $corner]
-foreach macro_lib $::env(MACRO_LIBS) {
+set macro_libraries [dict create $::env(SLOW_CORNER) $::env(MACRO_LIBS_SLOW) $::env(TYPICAL_CORNER) $::env(MACRO_LIBS) \
+    $::env(FAST_CORNER) $::env(MACRO_LIBS_FAST)]
+foreach macro_lib [dict get $macro_libraries $corner] {
     read_liberty -corner $corner $macro_lib
 }
 read_db $::env(FINAL_DIR)/$::env(DESIGN).odb

@@ -31,7 +31,8 @@ def output_of(inst):
 
 def clock_nets(block):
     """Each clock net below the clock ports with its class: leaf when every load is a clock pin
-    of a register, an SRAM or a clock gate, trunk otherwise. Antenna diodes count as no load."""
+    of a register or an SRAM, trunk when it drives a clock gate or a clock buffer. Antenna
+    diodes count as no load."""
     classes = {}
     pending = []
     for port in CLOCK_PORTS:
@@ -51,9 +52,9 @@ def clock_nets(block):
             master = inst.getMaster().getName()
             if DIODE.search(master):
                 continue
-            if REPEATER.search(master):
+            if REPEATER.search(master) or (CLOCK_GATE.search(master) and iterm.getMTerm().getName() == "CLK"):
                 kind = "trunk"
-            elif not (CLOCK_GATE.search(master) and iterm.getMTerm().getName() == "CLK"):
+            else:
                 continue
             output = output_of(inst)
             if output is not None and output.getNet() is not None:

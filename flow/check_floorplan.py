@@ -14,6 +14,7 @@ MAX_CHAIN_LENGTH = 400
 DEC_CLK_CHAINS = 39
 PIN_SIDES = (("llr_", "west"), ("hd_", "east"), ("", "south"))
 READ_PINS = "dout1["
+UPRIGHT_ORIENTS = ("R0", "MX")
 BUFFER_MASTERS = ("__buf_", "__clkbuf_", "__dlygate", "__dlymetal")
 INVERTER_MASTERS = ("__inv_", "__clkinv_")
 
@@ -169,14 +170,14 @@ def check_routing_layers(report, block):
 
 def check_macros(report, block):
     die = block.getDieArea()
-    center_x = (die.xMin() + die.xMax()) / 2
-    center_y = (die.yMin() + die.yMax()) / 2
     problems = []
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     if len(macros) != 10:
         problems.append("%d macros placed (10)" % len(macros))
     for inst in macros:
         box = inst.getBBox()
+        if inst.getOrient() not in UPRIGHT_ORIENTS:
+            problems.append("%s is placed %s, not upright (%s)" % (inst.getName(), inst.getOrient(), " or ".join(UPRIGHT_ORIENTS)))
         read = [iterm.getBBox() for iterm in inst.getITerms() if iterm.getMTerm().getName().startswith(READ_PINS)]
         if not read:
             problems.append("%s has no %s pins" % (inst.getName(), READ_PINS.rstrip("[")))
@@ -184,16 +185,17 @@ def check_macros(report, block):
         read_x = sum((pin.xMin() + pin.xMax()) / 2 for pin in read) / len(read)
         read_y = sum((pin.yMin() + pin.yMax()) / 2 for pin in read) / len(read)
         face = side_of(odb.Rect(int(read_x), int(read_y), int(read_x), int(read_y)), box)
-        beyond = {
-            "west": center_x < box.xMin(),
-            "east": center_x > box.xMax(),
-            "south": center_y < box.yMin(),
-            "north": center_y > box.yMax(),
-        }[face]
-        if not beyond:
-            problems.append("%s (%s) has its read pins on its %s face, away from the datapath"
+        edge_distance = {
+            "west": box.xMin() - die.xMin(),
+            "east": die.xMax() - box.xMax(),
+            "south": box.yMin() - die.yMin(),
+            "north": die.yMax() - box.yMax(),
+        }
+        nearest = min(edge_distance, key=edge_distance.get)
+        if face == nearest:
+            problems.append("%s (%s) has its read pins on its %s face, towards the nearest die edge"
                             % (inst.getName(), inst.getOrient(), face))
-    report.item("macros: read pins (dout1) face the middle of the die", problems)
+    report.item("macros: upright, read pins (dout1) away from the nearest die edge", problems)
 
 
 def is_buffer(inst):

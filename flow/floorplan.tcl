@@ -134,8 +134,9 @@ set post_height [expr {[$post_master getHeight] / double($dbu)}]
 set msg_width [expr {[$msg_master getWidth] / double($dbu)}]
 set msg_height [expr {[$msg_master getHeight] / double($dbu)}]
 
-# Read port 1 (dout1) is on the north face in R0. Each SRAM is turned so that face looks
-# towards the datapath in the middle, and its write face looks towards the die edge.
+# Read port 1 (dout1) is on the north face in R0. Every SRAM stands upright (R0 or MX), because
+# the met4 pins on the faces of a turned SRAM could not be reached by the detailed router. Each
+# read face looks away from the nearest die edge, towards the datapath where the outline allows.
 set placements {}
 
 # Message SRAMs 1 to 3 along the south edge, read pins north
@@ -153,9 +154,13 @@ lappend placements [lindex $message 3] $msg3_x $south_y R0
 set port_gap_x0 [expr {$msg2_x + $msg_width}]
 set port_gap_x1 $msg3_x
 
-# Message SRAM 0 on the west side above the south row, read pins east
-set west_top [snapped_top [expr {$south_top + $channel + $msg_width}] up]
-lappend placements [lindex $message 0] [snapped_x [expr {$core_x0 + $channel}] up] [expr {$west_top - $msg_width}] R270
+# A channel where a read-capture band (5 um off the read face, 40 um deep) meets another SRAM's
+# write face is made twice the width, so the write pins keep a clear channel of their own.
+set band_channel [expr {2 * $channel}]
+
+# Message SRAM 0 on the west side above message SRAM 1, read pins north
+set west_top [snapped_top [expr {$south_top + $band_channel + $msg_height}] up]
+lappend placements [lindex $message 0] [snapped_x [expr {$core_x0 + $channel}] up] [expr {$west_top - $msg_height}] R0
 
 # Posterior SRAMs 0 to 3 along the north edge west of the keep-out, read pins south
 set north_top [snapped_top [expr {$core_y1 - $channel}] down]
@@ -167,12 +172,14 @@ foreach name [lrange $posterior 0 3] {
 }
 set north_end [expr {$north_x - $channel}]
 
-# Posterior SRAMs 4 and 5 stacked under the keep-out on the east side, read pins west
-set east_x [snapped_x [expr {$core_x1 - $channel - $post_height}] down]
-set post5_top [snapped_top [expr {$south_top + $channel + $post_width}] up]
-set post4_top [snapped_top [expr {$post5_top + $channel + $post_width}] up]
-lappend placements [lindex $posterior 4] $east_x [expr {$post4_top - $post_width}] R90
-lappend placements [lindex $posterior 5] $east_x [expr {$post5_top - $post_width}] R90
+# Posterior SRAMs 5 and 4 stacked on the east side below the keep-out, read pins north. Facing
+# south, post 4's read pins would share post 5's channel; facing north they open on to the free
+# area below the keep-out.
+set east_x [snapped_x [expr {$core_x1 - $channel - $post_width}] down]
+set post5_top [snapped_top [expr {$south_top + $band_channel + $post_height}] up]
+set post4_top [snapped_top [expr {$post5_top + $band_channel + $post_height}] up]
+lappend placements [lindex $posterior 4] $east_x [expr {$post4_top - $post_height}] R0
+lappend placements [lindex $posterior 5] $east_x [expr {$post5_top - $post_height}] R0
 
 # Pin windows on the die edge, beside the channels that lead in to the datapath
 set pin_inset 10.0
@@ -182,7 +189,8 @@ foreach {label low high minimum} [list \
     "south port gap" $port_gap_x0 $port_gap_x1 [expr {2 * $channel + 150}] \
     "west LLR window" {*}$llr_window 100 \
     "east hard-decision window" {*}$hd_window 60 \
-    "north row clearance to the keep-out" $north_end $keepout_x0 $channel] {
+    "north row clearance to the keep-out" $north_end $keepout_x0 $channel \
+    "east column clearance to the keep-out" $post4_top $keepout_y0 $channel] {
     if {$high - $low < $minimum} {
         error "floorplan does not fit: $label is [format %.1f [expr {$high - $low}]] um (at least $minimum)"
     }

@@ -17,7 +17,11 @@ SLOW_CORNER := ss_100C_1v60_aged
 FAST_CORNER := ff_n40C_1v95
 SLOW_LIB := $(LIB_BUILD)/sky130_fd_sc_hd__$(SLOW_CORNER).lib
 FAST_LIB := $(KIT_LIB_DIR)/sky130_fd_sc_hd__$(FAST_CORNER).lib
+TYPICAL_CELL_LIB := $(KIT_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 MACRO_LIBS := $(MACROS:%=$(FLOW_BUILD)/views/%.lib)
+MACRO_LIBS_SLOW := $(MACROS:%=$(FLOW_BUILD)/views/%_$(SLOW_CORNER).lib)
+MACRO_LIBS_FAST := $(MACROS:%=$(FLOW_BUILD)/views/%_$(FAST_CORNER).lib)
+SRAM_CORNER_LIBS := $(foreach corner,$(SLOW_CORNER) $(FAST_CORNER),$(MACROS:%=$(LIB_BUILD)/%_$(corner).lib))
 MACRO_LEFS := $(MACROS:%=$(FLOW_BUILD)/views/%.lef)
 TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
@@ -36,10 +40,10 @@ SCAN_ODB := $(FLOW_BUILD)/4_1_scan.odb
 PLACE_ODB := $(FLOW_BUILD)/4_place.odb
 
 export DESIGN_JSON DESIGN FLOW_BUILD FLOW_THREADS PDK_ROOT FLOW_HOME PLATFORM_DIR
-export SLOW_CORNER FAST_CORNER SLOW_LIB FAST_LIB MACRO_LIBS MACRO_LEFS TECH_LEF CELL_LEF
+export SLOW_CORNER FAST_CORNER SLOW_LIB FAST_LIB MACRO_LIBS MACRO_LIBS_SLOW MACRO_LIBS_FAST MACRO_LEFS TECH_LEF CELL_LEF
 export SYNTH_DIR SYNTH_NETLIST FLOORPLAN_ODB PDN_ODB SCAN_ODB PLACE_ODB
 
-.PHONY: aged-lib views synth floorplan pdn place check-floorplan check-floorplan-fault clean-flow FORCE
+.PHONY: aged-lib sram-libs views synth floorplan pdn place check-floorplan check-floorplan-fault clean-flow FORCE
 
 # CONTENT STAMPS
 
@@ -57,6 +61,7 @@ $(STAMP_DIR)/%.sum: FORCE
 FORCE:
 
 STAMP_INPUTS_aged_lib := flow/aged_liberty.py
+STAMP_INPUTS_sram_lib := flow/sram_liberty.py
 STAMP_INPUTS_synth := flow/synth.tcl $(DESIGN_JSON) $(RTL_FILES)
 STAMP_INPUTS_floorplan := flow/floorplan.tcl flow/setup.tcl constraints/func.sdc
 STAMP_INPUTS_pdn := flow/pdn.tcl flow/setup.tcl
@@ -69,6 +74,19 @@ aged-lib: $(SLOW_LIB)
 $(SLOW_LIB): $(call stamp,aged_lib) $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 	python3 flow/aged_liberty.py $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $@
 
+# SRAM CORNER VIEWS
+
+# The SRAMs have a typical view only. At the aged and fast corners their delays, transitions,
+# setup and pulse-width tables are scaled by the median ratio of the kit's cell delays at that
+# corner to typical (the aged library's 6% included). The figures are estimates.
+$(LIB_BUILD)/%_$(SLOW_CORNER).lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib $(SLOW_LIB) $(call stamp,sram_lib)
+	python3 flow/sram_liberty.py $< $@ --typical-cells $(TYPICAL_CELL_LIB) --corner-cells $(SLOW_LIB) --corner $(SLOW_CORNER)
+
+$(LIB_BUILD)/%_$(FAST_CORNER).lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib $(FAST_LIB) $(call stamp,sram_lib)
+	python3 flow/sram_liberty.py $< $@ --typical-cells $(TYPICAL_CELL_LIB) --corner-cells $(FAST_LIB) --corner $(FAST_CORNER)
+
+sram-libs: $(SRAM_CORNER_LIBS)
+
 # MACRO VIEWS
 
 # The SRAMs' 0.04 ns limit on address and mask pins is met by no cell and stops repair_design,
@@ -77,12 +95,20 @@ $(FLOW_BUILD)/views/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
 	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
 
+$(FLOW_BUILD)/views/%_$(SLOW_CORNER).lib: $(LIB_BUILD)/%_$(SLOW_CORNER).lib
+	@mkdir -p $(@D)
+	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+
+$(FLOW_BUILD)/views/%_$(FAST_CORNER).lib: $(LIB_BUILD)/%_$(FAST_CORNER).lib
+	@mkdir -p $(@D)
+	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+
 # The SRAM LEFs carry no antenna data, so each input pin gets a gate area for antenna repair.
 $(FLOW_BUILD)/views/%.lef: $(SRAM_DIR)/lef/%.lef
 	@mkdir -p $(@D)
 	sed -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
 
-views: $(MACRO_LIBS) $(MACRO_LEFS)
+views: $(MACRO_LIBS) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST) $(MACRO_LEFS)
 
 # SYNTHESIS
 
@@ -97,7 +123,7 @@ $(SYNTH_NETLIST): $(call stamp,synth) $(SLOW_LIB) $(MACRO_LIBS)
 
 floorplan: $(FLOORPLAN_ODB)
 
-$(FLOORPLAN_ODB): $(call stamp,floorplan) $(SYNTH_NETLIST) $(MACRO_LEFS)
+$(FLOORPLAN_ODB): $(call stamp,floorplan) $(SYNTH_NETLIST) $(MACRO_LEFS) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)
 	@mkdir -p $(FLOW_LOGS)
 	$(OPENROAD) flow/floorplan.tcl > $(FLOW_LOGS)/2_floorplan.log 2>&1 || (tail -20 $(FLOW_LOGS)/2_floorplan.log; exit 1)
 

@@ -2,7 +2,7 @@
 # the slow corner's clock-to-output at the fast one too.
 set_thread_count $::env(FLOW_THREADS)
 read_liberty $::env(SLOW_LIB)
-foreach macro_lib $::env(MACRO_LIBS) {
+foreach macro_lib $::env(MACRO_LIBS_SLOW) {
     read_liberty $macro_lib
 }
 

@@ -8,6 +8,7 @@ module ldpc_buffers (
   output logic       load_buffer,
   input  logic       load_take,
   input  logic       load_done,
+  input  logic [1:0] load_lifting,
 
   // DECODER
   output logic       decode_full,
@@ -21,6 +22,8 @@ module ldpc_buffers (
   output logic       unload_ready,
   output logic       unload_buffer,
   output logic [4:0] unload_info_columns,
+  output logic [1:0] unload_lifting,
+  output logic [3:0] buffer_liftings,     // buffer 1 in the upper half
   input  logic       unload_take,
   input  logic       unload_done,
 
@@ -37,6 +40,7 @@ module ldpc_buffers (
 
   logic [2:0] state [2];
   logic [4:0] info_columns [2];
+  logic [1:0] lifting [2];
 
   // The loader and unloader indices advance when their codeword is complete, so each index
   // names the buffer in use for the whole load or unload.
@@ -86,10 +90,23 @@ module ldpc_buffers (
     end
   end
 
+  // Each buffer keeps the lifting factor that its codeword was loaded with, for decoding and
+  // unloading, so CONFIG can be changed for the next codeword while this one is in use.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lifting[0] <= 2'd2;
+      lifting[1] <= 2'd2;
+    end else if (load_done) begin
+      lifting[load_buffer] <= load_lifting;
+    end
+  end
+
   assign load_free = state[load_buffer] == FREE;
   assign decode_full = state[decode_buffer] == FULL;
   assign unload_ready = state[unload_buffer] == DECODED;
   assign unload_info_columns = info_columns[unload_buffer];
+  assign unload_lifting = lifting[unload_buffer];
+  assign buffer_liftings = {lifting[1], lifting[0]};
   assign buffer0_state = state[0];
   assign buffer1_state = state[1];
 

@@ -37,7 +37,6 @@ module ldpc_decoder #(parameter int RF_DEPTH = 22) (
 
   // RESETS
   logic dec_reset_n;
-  logic h_reset_n;
   logic dec_reset_on_hclk_n;
   logic h_reset_on_dec_n;
 
@@ -48,15 +47,10 @@ module ldpc_decoder #(parameter int RF_DEPTH = 22) (
     .rst_n_sync (dec_reset_n)
   );
 
-  ldpc_reset_sync u_h_reset (
-    .clk        (hclk),
-    .rst_n      (hresetn),
-    .scan_mode  (scan_mode),
-    .rst_n_sync (h_reset_n)
-  );
-
-  // The peer synchronizers take the other domain's synchronized reset, so a
-  // domain is seen out of reset only after its own release.
+  // hresetn is released synchronously to hclk, so the AHB slave takes it directly and can
+  // capture an address phase in the first cycle after its release. Each peer synchronizer takes
+  // the other domain's reset as that domain sees it, and holds it for two of its own edges after
+  // release, so a short reset still reaches the level synchronizer behind it.
   ldpc_reset_sync u_dec_reset_on_hclk (
     .clk        (hclk),
     .rst_n      (dec_reset_n),
@@ -66,7 +60,7 @@ module ldpc_decoder #(parameter int RF_DEPTH = 22) (
 
   ldpc_reset_sync u_h_reset_on_dec (
     .clk        (dec_clk),
-    .rst_n      (h_reset_n),
+    .rst_n      (hresetn),
     .scan_mode  (scan_mode),
     .rst_n_sync (h_reset_on_dec_n)
   );
@@ -95,7 +89,7 @@ module ldpc_decoder #(parameter int RF_DEPTH = 22) (
 
   ldpc_ahb_regs u_ahb_regs (
     .clk           (hclk),
-    .rst_n         (h_reset_n),
+    .rst_n         (hresetn),
     .peer_in_reset (!dec_reset_on_hclk_n),
     .hsel          (ahb_hsel),
     .haddr         (ahb_haddr),
@@ -152,6 +146,9 @@ module ldpc_decoder #(parameter int RF_DEPTH = 22) (
   logic [4:0] unload_info_columns;
   logic       unload_take;
   logic       unload_done;
+  logic [1:0] load_lifting;
+  logic [3:0] buffer_liftings;
+  logic [1:0] unload_lifting;
 
   ldpc_buffers u_buffers (
     .clk                 (dec_clk),
@@ -160,6 +157,7 @@ module ldpc_decoder #(parameter int RF_DEPTH = 22) (
     .load_buffer         (load_buffer),
     .load_take           (load_take),
     .load_done           (load_done),
+    .load_lifting        (load_lifting),
     .decode_full         (decode_full),
     .decode_buffer       (decode_buffer),
     .decode_start        (decode_start),
@@ -169,6 +167,8 @@ module ldpc_decoder #(parameter int RF_DEPTH = 22) (
     .unload_ready        (unload_ready),
     .unload_buffer       (unload_buffer),
     .unload_info_columns (unload_info_columns),
+    .unload_lifting      (unload_lifting),
+    .buffer_liftings     (buffer_liftings),
     .unload_take         (unload_take),
     .unload_done         (unload_done),
     .buffer0_state       (buffer0_state),
@@ -201,7 +201,7 @@ module ldpc_decoder #(parameter int RF_DEPTH = 22) (
   ldpc_issue u_issue (
     .clk                 (dec_clk),
     .rst_n               (dec_reset_n),
-    .lifting             (lifting),
+    .buffer_liftings     (buffer_liftings),
     .iss_valid           (iss_valid),
     .iss_ready           (iss_ready),
     .iss_instr           (iss_instr),
@@ -326,6 +326,7 @@ module ldpc_decoder #(parameter int RF_DEPTH = 22) (
     .load_buffer (load_buffer),
     .load_take   (load_take),
     .load_done   (load_done),
+    .load_lifting (load_lifting),
     .wr_req      (load_wr_req),
     .wr_row      (load_wr_row),
     .wr_data     (load_wr_data),
@@ -341,7 +342,7 @@ module ldpc_decoder #(parameter int RF_DEPTH = 22) (
   ldpc_unloader u_unloader (
     .clk           (dec_clk),
     .rst_n         (dec_reset_n),
-    .lifting       (lifting),
+    .lifting       (unload_lifting),
     .unload_ready  (unload_ready),
     .unload_buffer (unload_buffer),
     .info_columns  (unload_info_columns),

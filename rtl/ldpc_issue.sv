@@ -2,7 +2,7 @@
 module ldpc_issue (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic [1:0]  lifting,
+  input  logic [3:0]  buffer_liftings,      // lifting of each buffer's codeword, buffer 1 in the upper half
 
   // ISSUE AND RESULT PORTS
   input  logic        iss_valid,
@@ -156,6 +156,7 @@ module ldpc_issue (
   // EDGE DECODE
   // Split over two registers: the shift is divided into lanes and sub-row in the first, and rows
   // and rotations are formed in the second.
+  logic [1:0] lifting;
   logic [1:0] sub_rows;
   logic [6:0] shift;
   logic [6:0] column;
@@ -289,8 +290,12 @@ module ldpc_issue (
   logic [1:0] slot;
   logic [2:0] remaining;
   logic       last_slot;
+  logic       start_ahead;
 
-  assign p_load = (queue_count != 2'd0) && (!p_valid || d_load);
+  // An instruction behind a START is decoded only once the START has executed, because it takes
+  // the lifting factor of the buffer that the START opens.
+  assign start_ahead = (p_valid && p_funct == FUNCT_START) || (d_valid && d_funct == FUNCT_START);
+  assign p_load = (queue_count != 2'd0) && (!p_valid || d_load) && !start_ahead;
   assign queue_pop = p_load;
   assign d_load = p_valid && (!d_valid || d_done);
 
@@ -416,6 +421,7 @@ module ldpc_issue (
   end
 
   assign codeword_open = cw_open;
+  assign lifting = cw_buffer ? buffer_liftings[3:2] : buffer_liftings[1:0];
   assign decode_start = exec_start;
   assign start_info_columns = d_info_columns;
   assign start_passes = d_passes;
@@ -629,6 +635,7 @@ module ldpc_issue (
     assert (!h_valid || h_pending == pending[h_cycle.row]) else $error("head pending bit out of step for row %0d", h_cycle.row);
     assert (!n_valid || n_pending == pending[n_cycle.row]) else $error("queued pending bit out of step for row %0d", n_cycle.row);
     assert (!(pass_written && outstanding[pass_written_buffer] == 2'd0)) else $error("pass write-back ended with no pass outstanding");
+    assert (!produce_result || pending[{finish_buffer, 7'd0} +: 128] == 128'd0) else $error("result of buffer %0d produced with rows still pending", finish_buffer);
   end
 
 endmodule

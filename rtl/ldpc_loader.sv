@@ -10,6 +10,7 @@ module ldpc_loader (
   input  logic         load_buffer,
   output logic         load_take,
   output logic         load_done,
+  output logic [1:0]   load_lifting,        // CONFIG lifting taken with the codeword's first beat
   output logic         wr_req,
   output logic [7:0]   wr_row,
   output logic [188:0] wr_data,
@@ -201,6 +202,7 @@ module ldpc_loader (
       wr_req <= 1'b0;
       load_take <= 1'b0;
       load_done <= 1'b0;
+      load_lifting <= 2'd2;
       llr_ready <= 1'b0;
     end else begin
       active <= active_next;
@@ -213,6 +215,7 @@ module ldpc_loader (
 
       if (take) begin
         buffer <= load_buffer;
+        load_lifting <= lifting;
         case (lifting)
           2'd0: sub_rows <= 2'd1;
           2'd1: sub_rows <= 2'd2;

@@ -23,14 +23,18 @@ sdc = ["constraints/shift.sdc"]
 
 # MACROS
 # The flow's copies of the SRAM LEFs give each input pin an antenna gate area, which the
-# kit's LEFs lack, so that antenna repair protects the macro pins.
+# kit's LEFs lack, so that antenna repair protects the macro pins. The SRAMs have a typical
+# view only; the aged and fast views are that view scaled by the kit's cell delay ratio to
+# typical at the corner (flow/sram_liberty.py), and their figures are estimates.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lib = { ss_100C_1v60_aged = "build/lib/sky130_sram_1kbyte_1rw1r_32x256_8_ss_100C_1v60_aged.lib", tt_025C_1v80 = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib", ff_n40C_1v95 = "build/lib/sky130_sram_1kbyte_1rw1r_32x256_8_ff_n40C_1v95.lib" }
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = { ss_100C_1v60_aged = "build/lib/sky130_sram_2kbyte_1rw1r_32x512_8_ss_100C_1v60_aged.lib", tt_025C_1v80 = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", ff_n40C_1v95 = "build/lib/sky130_sram_2kbyte_1rw1r_32x512_8_ff_n40C_1v95.lib" }
 
 [[timing.macro_pin]]
 name = ["*/addr0*", "*/addr1*", "*/wmask0*"]
@@ -73,8 +77,13 @@ reason = "request and acknowledge of the four-phase register bridge, each throug
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
-to = ["u_h_reset.released_reg", "u_h_reset.u_sync.stage1_reg"]
-reason = "the raw fabric reset reaches only its reset synchronizer"
+to = ["u_h_reset_on_dec.released_reg", "u_h_reset_on_dec.u_sync.stage1_reg"]
+reason = "in the dec_clk domain the fabric reset reaches only the peer reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+reason = "hresetn is released synchronously to hclk, as AHB defines it, and resets the AHB slave directly; its release is timed there by recovery and removal checks with the AHB input budget"
 
 [[crossing]]
 scheme = "reset"
@@ -84,8 +93,8 @@ reason = "the raw decoder reset reaches only its reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_dec_reset.released_reg", "u_h_reset.released_reg"]
-reason = "each domain's synchronized reset reaches the other domain only through a reset synchronizer there, which tells the bridge that its peer is in reset"
+from = ["u_dec_reset.released_reg"]
+reason = "the decoder's synchronized reset reaches the hclk domain only through a reset synchronizer there, which tells the bridge that its peer is in reset"
 
 [[crossing]]
 scheme = "qualified"

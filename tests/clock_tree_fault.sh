@@ -14,17 +14,20 @@ fail() {
 
 [ -f $final/$design.odb ] || fail "missing design $final/$design.odb"
 
-# TRUNK REPORT ON A DAMAGED COPY
-openroad -python -no_init -exit tests/clock_tree/damage.py $final/$design.odb $work/trunk.odb trunk \
-    > $work/trunk_damage.log 2>&1 || fail "could not damage a trunk net, see $work/trunk_damage.log"
-net=$(sed -n 's/^damaged trunk net //p' $work/trunk_damage.log)
-openroad -python -no_init -exit flow/check_clock_trunks.py $work/trunk.odb $work/trunks.txt > $work/trunks.log 2>&1 \
-    && fail "check_clock_trunks passed a trunk net on met2 without its rule, see $work/trunks.log"
-grep -q "$net: has no non-default rule" $work/trunks.log \
-    || fail "the missing rule on $net was not reported, see $work/trunks.log"
-grep -q "$net: met2 segment 200.00 um long" $work/trunks.log \
-    || fail "the met2 segment on $net was not reported, see $work/trunks.log"
-echo "trunk report: $net fails as expected"
+# TRUNK REPORT ON DAMAGED COPIES
+# The second copy damages a net that feeds only clock gates, which must count as a trunk net.
+for mode in trunk gate_feed; do
+    openroad -python -no_init -exit tests/clock_tree/damage.py $final/$design.odb $work/$mode.odb $mode \
+        > $work/${mode}_damage.log 2>&1 || fail "could not damage a $mode net, see $work/${mode}_damage.log"
+    net=$(sed -n 's/^damaged trunk net //p' $work/${mode}_damage.log)
+    openroad -python -no_init -exit flow/check_clock_trunks.py $work/$mode.odb $work/${mode}_trunks.txt > $work/${mode}_trunks.log 2>&1 \
+        && fail "check_clock_trunks passed a $mode net on met2 without its rule, see $work/${mode}_trunks.log"
+    grep -q "$net: has no non-default rule" $work/${mode}_trunks.log \
+        || fail "the missing rule on $net was not reported, see $work/${mode}_trunks.log"
+    grep -q "$net: met2 segment 200.00 um long" $work/${mode}_trunks.log \
+        || fail "the met2 segment on $net was not reported, see $work/${mode}_trunks.log"
+    echo "trunk report ($mode): $net fails as expected"
+done
 
 # SKEW CHECK ON A DAMAGED COPY
 # The damaged database keeps its net names, so the clean extraction still applies to it.

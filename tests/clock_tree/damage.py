@@ -10,15 +10,28 @@ from check_clock_trunks import clock_nets, load  # noqa: E402
 # The first trunk net in name order loses its non-default rule, and its wire is replaced by one
 # long met2 segment from its driver. The trunk check must report both.
 if len(sys.argv) != 4:
-    sys.exit("usage: damage.py DATABASE OUTPUT MODE (trunk or skew)")
+    sys.exit("usage: damage.py DATABASE OUTPUT MODE (trunk, gate_feed or skew)")
 database, block = load(sys.argv[1])
 tech = database.getTech()
 dbu = block.getDbUnitsPerMicron()
 classes = clock_nets(block)
 mode = sys.argv[3]
 
-if mode == "trunk":
-    name = sorted(name for name, (net, kind) in classes.items() if kind == "trunk")[0]
+def feeds_only_gates(net):
+    loads = [iterm for iterm in net.getITerms() if not iterm.isOutputSignal()
+             and "__diode_" not in iterm.getInst().getMaster().getName()]
+    return loads and all("dlclkp_" in iterm.getInst().getMaster().getName()
+                         and iterm.getMTerm().getName() == "CLK" for iterm in loads)
+
+
+# A net that drives only clock gates has a clock level below it, so it is a trunk net and is
+# damaged in the same way in mode gate_feed.
+if mode in ("trunk", "gate_feed"):
+    names = sorted(name for name, (net, kind) in classes.items() if kind == "trunk"
+                   and (mode == "trunk" or feeds_only_gates(net)))
+    if not names:
+        sys.exit("no %s net found" % mode)
+    name = names[0]
     net = classes[name][0]
     net.setNonDefaultRule(None)
     driver = next(iterm for iterm in net.getITerms() if iterm.isOutputSignal())
