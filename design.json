@@ -69,7 +69,8 @@
       "+test=ahb",
       "+test=dec_reset",
       "+test=h_reset",
-      "+test=offset0"
+      "+test=offset0",
+      "+test=mixed_z"
     ]
   },
   "spec": "doc/specification.rst",

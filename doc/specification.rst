@@ -168,7 +168,7 @@ The unloader reads the information columns (0 to info columns - 1) of the decode
 Configuration, status and resets
 --------------------------------
 
-CONFIG (lifting factor and offset) lives in the dec_clk domain. The loader takes the lifting factor with the first LLR beat offered for a codeword, and the buffer keeps it for the codeword's decoding and unloading. Codewords of different lifting factors can therefore follow each other without a pause: firmware writes CONFIG for the next codeword once its write has completed and before that codeword's first beat is offered, while the previous codeword is still decoding. An instruction after a START is decoded with the lifting factor of the buffer that the START opens. The offset applies to every write-back after the write, so it is changed only while no codeword is open. The AHB-Lite slave on hclk reaches CONFIG, the status and the counters through a four-phase handshake with held data. The held data carries no reset.
+CONFIG (lifting factor and offset) lives in the dec_clk domain. The loader takes the lifting factor with the first LLR beat offered for a codeword, and the buffer keeps it for the codeword's decoding and unloading. Codewords of different lifting factors can therefore follow each other without a pause: while the previous codeword is still decoding, firmware writes CONFIG for the next one, waits until the AHB write has completed, and only then lets the first beat of that codeword be offered. An instruction after a START is decoded with the lifting factor of the buffer that the START opens. The offset applies to every write-back after the write, so a new offset is written only while no codeword is open. A write that keeps the offset, such as one that changes only the lifting factor, leaves an open codeword unaffected. The AHB-Lite slave on hclk reaches CONFIG, the status and the counters through a four-phase handshake with held data. The held data carries no reset.
 
 =============================  ===========================================================================
 event                          effect

@@ -60,9 +60,16 @@ $(STAMP_DIR)/%.sum: FORCE
 
 FORCE:
 
+# Synthesis reads only the top and the file list of design.json, so its bench settings are left
+# out of the stamp.
+$(STAMP_DIR)/synth.sum: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(STAMP_INPUTS_synth); python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print(design["top"], *design["files"])' $(DESIGN_JSON); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 STAMP_INPUTS_aged_lib := flow/aged_liberty.py
 STAMP_INPUTS_sram_lib := flow/sram_liberty.py
-STAMP_INPUTS_synth := flow/synth.tcl $(DESIGN_JSON) $(RTL_FILES)
+STAMP_INPUTS_synth := flow/synth.tcl $(RTL_FILES)
 STAMP_INPUTS_floorplan := flow/floorplan.tcl flow/setup.tcl constraints/func.sdc
 STAMP_INPUTS_pdn := flow/pdn.tcl flow/setup.tcl
 STAMP_INPUTS_place := flow/place.tcl flow/scan.tcl flow/capture.tcl flow/setup.tcl constraints/func.sdc

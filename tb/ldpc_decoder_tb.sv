@@ -48,6 +48,7 @@ module ldpc_decoder_tb;
   localparam real HCLK_PERIOD = 20.0;
   localparam real SLOW_DEC_PERIOD = 25.0;
   localparam real SHORT_RESET = 2.0;
+  localparam real H_RELEASE_DELAY = 1.0;   // hresetn rises this long after an hclk edge
   localparam longint HCLK_START_PS = 13700;   // first rising edge, half a period after the 3.7 ns delay
   localparam longint HCLK_PERIOD_PS = 20000;
 
@@ -57,6 +58,7 @@ module ldpc_decoder_tb;
   logic hclk = 1'b0;
   logic dec_rst_n = 1'b1;
   logic hresetn = 1'b1;
+  realtime h_release_time = 0.0;
   longint dec_cycle = 0;
   longint watchdog_limit = 300000;
 
@@ -399,6 +401,27 @@ module ldpc_decoder_tb;
     end
   endtask
 
+  // Codeword k of the loaded case as codeword n of a sequence, which decodes in buffer n mod 2
+  task automatic queue_codeword(input int k, input int n);
+    int first_word;
+    if (codeword_start_line[k] >= codeword_finish_line[k])
+      give_up($sformatf("case %s: FINISH of codeword %0d before its START", case_name, k));
+    for (int i = codeword_start_line[k] + 1; i < codeword_finish_line[k]; i++)
+      if (funct3_of(case_program[i]) inside {1, 2})
+        give_up($sformatf("case %s: program line %0d inside codeword %0d is a START or FINISH", case_name, i, k));
+    for (int i = codeword_start_line[k]; i <= codeword_finish_line[k]; i++)
+      issue_queue.push_back(case_program[i]);
+    for (int i = k * beats_per_codeword; i < (k + 1) * beats_per_codeword; i++)
+      beat_queue.push_back(case_beats[i]);
+    first_word = k == 0 ? 0 : codeword_word_end[k - 1];
+    for (int i = first_word; i < codeword_word_end[k]; i++) begin
+      word_queue.push_back(case_words[i]);
+      word_codeword.push_back(n);
+    end
+    result_queue.push_back({case_results[k][31:17], 1'(n % 2), case_results[k][15:0]});
+    result_codeword.push_back(n);
+  endtask
+
   // Hard-decision words of codeword k of the case when no EDGE has touched it
   task automatic queue_llr_signs(input int codeword, input int info_columns);
     int bits;
@@ -464,6 +487,15 @@ module ldpc_decoder_tb;
       @(posedge dec_clk);
       if (++waited > STEP_LIMIT)
         give_up($sformatf("%s: %0d of %0d results taken", step, result_seen, results));
+    end
+  endtask
+
+  task automatic wait_words(input int words, input string step);
+    int waited = 0;
+    while (word_seen < words) begin
+      @(posedge dec_clk);
+      if (++waited > STEP_LIMIT)
+        give_up($sformatf("%s: %0d of %0d hard-decision words taken", step, word_seen, words));
     end
   endtask
 
@@ -786,16 +818,21 @@ module ldpc_decoder_tb;
   endtask
 
   // RESETS
+  task automatic release_hresetn();
+    @(posedge hclk);
+    #(H_RELEASE_DELAY);
+    hresetn = 1'b1;
+    h_release_time = $realtime;
+  endtask
+
   task automatic reset_all();
     ahb_idle();
     dec_rst_n = 1'b0;
     hresetn = 1'b0;
-    repeat (4)
+    repeat (3)
       @(posedge hclk);
-    #7.1;
-    hresetn = 1'b1;
+    release_hresetn();
     ahb_monitor_on = 1'b1;
-    wait_h_release();
     repeat (3)
       @(posedge dec_clk);
     #(dec_period * 0.3);
@@ -812,18 +849,41 @@ module ldpc_decoder_tb;
     background_running = 1'b0;
     background_active = 1'b0;
     $display("hresetn asserted %s", when);
-    repeat (4)
+    repeat (3)
       @(posedge hclk);
-    #6.1;
-    hresetn = 1'b1;
-    wait_h_release();
+    release_hresetn();
   endtask
 
-  // The slave takes transfers from the third hclk edge after hresetn rises, so
-  // the first address phase is driven after the second.
-  task automatic wait_h_release();
-    repeat (2)
-      @(posedge hclk);
+  // The address phase is driven as hresetn rises, so the slave samples it at the first hclk edge
+  // after the release. ahb_hready is taken just before that edge, as the slave sees it.
+  task automatic first_cycle_access(input ahb_transfer_t transfer, output logic [31:0] data, output int waits,
+                                    input string what);
+    ahb_transfer_t transfers [$];
+    logic [31:0] read_data [$];
+    int data_waits [$];
+    logic ready;
+    if (hresetn !== 1'b1 || $realtime != h_release_time)
+      give_up({what, ": address phase not driven as hresetn rises"});
+    transfers.push_back(transfer);
+    fork
+      ahb_burst(transfers, read_data, data_waits);
+      begin
+        #(HCLK_PERIOD - 2.0 * H_RELEASE_DELAY);
+        ready = ahb_hready;
+      end
+    join
+    if (ready !== 1'b1)
+      fail($sformatf("%s: ahb_hready %b at the first hclk edge after hresetn", what, ready));
+    data = read_data[0];
+    waits = data_waits[0];
+  endtask
+
+  task automatic first_cycle_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    int waits;
+    first_cycle_access(ahb_single(1'b0, address), data, waits, what);
+    if (data !== expected)
+      fail($sformatf("%s: 0x%03h reads %08h, expected %08h", what, address, data, expected));
   endtask
 
   // ONE CASE
@@ -908,6 +968,73 @@ module ldpc_decoder_tb;
     expect_counters(result_queue.size(), "after back-pressure");
   endtask
 
+  // MIXED LIFTING FACTORS
+  task automatic run_mixed_z();
+    string names [3];
+    int source [3];
+    logic [31:0] configs [3];
+    logic [31:0] stops [3];
+    int start_line [3];
+    int finish_line [3];
+    int beat_end [3];
+    int word_end [3];
+    logic [31:0] data;
+
+    names = '{"early", "z27", "early"};
+    source = '{0, 0, 1};
+    reset_all();
+    clear_streams();
+    foreach (names[n]) begin
+      load_case(names[n]);
+      if (case_codewords <= source[n])
+        give_up($sformatf("case %s has no codeword %0d", case_name, source[n]));
+      configs[n] = case_config[0];
+      stops[n] = case_stops[source[n]];
+      start_line[n] = issue_queue.size();
+      queue_codeword(source[n], n);
+      finish_line[n] = issue_queue.size() - 1;
+      beat_end[n] = beat_queue.size();
+      word_end[n] = word_queue.size();
+    end
+    for (int n = 1; n < 3; n++) begin
+      if ((configs[n] & ~32'h3) !== (configs[0] & ~32'h3))
+        give_up($sformatf("cases %s and %s: CONFIG %08h and %08h differ outside the lifting factor",
+                          names[0], names[n], configs[0], configs[n]));
+      if (configs[n][1:0] === configs[n - 1][1:0])
+        give_up($sformatf("codewords %0d and %0d of the sequence have the same lifting factor", n - 1, n));
+    end
+
+    // The result sink looks up the model's stop by codeword, which here is the place in the sequence.
+    foreach (stops[n])
+      case_stops[n] = stops[n];
+    case_name = {names[0], " and ", names[1]};
+
+    // Each codeword's FINISH is held until CONFIG for the next codeword has been written, so the
+    // write lands while the codeword decodes and before the next one's first beat is offered.
+    // The write also waits until the codeword two back is unloaded, so that its whole unload runs
+    // while CONFIG holds another lifting factor.
+    set_config(configs[0]);
+    for (int n = 0; n < 3; n++) begin
+      if (n > 0) begin
+        wait_beats(beat_end[n - 1], $sformatf("codeword %0d loaded", n - 1));
+        wait_issued(start_line[n - 1] + 1, $sformatf("START of codeword %0d", n - 1));
+        if (n > 1)
+          wait_words(word_end[n - 2], $sformatf("codeword %0d unloaded", n - 2));
+        set_config(configs[n]);
+        ahb_read(STATUS_ADDRESS, data);
+        if (data[4 * ((n - 1) % 2) +: 3] != 3'(DECODING) || data[8] !== 1'b1)
+          fail($sformatf("STATUS %08h after CONFIG for codeword %0d, expected codeword %0d decoding in buffer %0d",
+                         data, n, n - 1, (n - 1) % 2));
+      end
+      beat_limit = beat_end[n];
+      issue_limit = finish_line[n];
+    end
+    issue_limit = issue_queue.size();
+    wait_streams_done(500);
+    expect_counters(result_queue.size(), "after mixed lifting factors");
+    ahb_expect(STATUS_ADDRESS, 32'd0, ALL_BITS, "STATUS after mixed lifting factors");
+  endtask
+
   // REGISTERS
   task automatic run_ahb();
     logic [31:0] data;
@@ -925,13 +1052,10 @@ module ldpc_decoder_tb;
     ahb_idle();
     dec_rst_n = 1'b0;
     hresetn = 1'b0;
-    repeat (4)
-      @(posedge hclk);
-    #7.1;
-    hresetn = 1'b1;
-    ahb_monitor_on = 1'b1;
     repeat (3)
       @(posedge hclk);
+    release_hresetn();
+    ahb_monitor_on = 1'b1;
     ahb_expect(ID_ADDRESS, ID_VALUE, ALL_BITS, "ID with dec_clk in reset");
     ahb_expect(BRIDGE_ADDRESS, 32'd1, ALL_BITS, "BRIDGE with dec_clk in reset");
     ahb_expect(CONFIG_ADDRESS, 32'd0, ALL_BITS, "CONFIG with dec_clk in reset");
@@ -1337,15 +1461,30 @@ module ldpc_decoder_tb;
   task automatic run_h_reset();
     logic [31:0] old_value;
     logic [31:0] new_value;
+    logic [31:0] data;
     logic [31:0] first;
     logic [31:0] second;
     int done_before;
+    int waits;
     bit completed;
     real delay;
 
     reset_all();
 
-    // hresetn in the middle of a CONFIG write, then a read in the first cycle allowed after it
+    // CONFIG write in the first hclk cycle after hresetn
+    set_config(32'h12);
+    pulse_hresetn("before a CONFIG write");
+    first_cycle_access(ahb_single(1'b1, CONFIG_ADDRESS, 32'h61), data, waits,
+                       "CONFIG write in the first hclk cycle after hresetn");
+    if (waits == 0)
+      fail("CONFIG write in the first hclk cycle after hresetn completed without wait states");
+    ahb_expect(CONFIG_ADDRESS, 32'h61, ALL_BITS, "CONFIG after a write in the first hclk cycle after hresetn");
+
+    // ID read in the first hclk cycle after hresetn
+    pulse_hresetn("before an ID read");
+    first_cycle_expect(ID_ADDRESS, ID_VALUE, "ID in the first hclk cycle after hresetn");
+
+    // hresetn in the middle of a CONFIG write, then a read in the first hclk cycle after it
     for (int trial = 0; trial < 12; trial++) begin
       old_value = trial % 2 == 0 ? 32'h12 : 32'h61;
       new_value = trial % 2 == 0 ? 32'h61 : 32'h12;
@@ -1361,14 +1500,12 @@ module ldpc_decoder_tb;
       disable fork;
       ahb_idle();
       completed = ahb_done_count != done_before;
-      repeat (3)
+      repeat (2)
         @(posedge hclk);
-      #6.0;
-      hresetn = 1'b1;
-      wait_h_release();
-      ahb_read(CONFIG_ADDRESS, first);
+      release_hresetn();
+      first_cycle_access(ahb_single(1'b0, CONFIG_ADDRESS), first, waits, "CONFIG read after hresetn cut a write");
       if (first !== old_value && first !== new_value)
-        fail($sformatf("CONFIG reads %08h in the first cycle allowed after hresetn %0.1f ns into a write of %08h over %08h",
+        fail($sformatf("CONFIG reads %08h in the first hclk cycle after hresetn %0.1f ns into a write of %08h over %08h",
                        first, delay, new_value, old_value));
       else if (completed && first !== new_value)
         fail($sformatf("CONFIG %08h after a completed write of %08h", first, new_value));
@@ -1396,14 +1533,14 @@ module ldpc_decoder_tb;
     join_none
     wait_beats(beats_per_codeword + beats_per_codeword / 2, "codeword 1 half loaded");
     pulse_hresetn("while codeword 0 decodes");
-    ahb_expect(ID_ADDRESS, ID_VALUE, ALL_BITS, "ID in the first cycle allowed after hresetn");
+    first_cycle_expect(ID_ADDRESS, ID_VALUE, "ID in the first hclk cycle after hresetn during traffic");
     ahb_expect(CONFIG_ADDRESS, case_config[0], ALL_BITS, "CONFIG after hresetn");
     fork
       ahb_background();
     join_none
     wait_results(1, "first result");
     pulse_hresetn("after the first result");
-    ahb_expect(CONFIG_ADDRESS, case_config[0], ALL_BITS, "CONFIG in the first cycle allowed after hresetn");
+    first_cycle_expect(CONFIG_ADDRESS, case_config[0], "CONFIG in the first hclk cycle after hresetn");
     fork
       ahb_background();
     join_none
@@ -1433,6 +1570,8 @@ module ldpc_decoder_tb;
       end
       "backpressure":
         run_backpressure();
+      "mixed_z":
+        run_mixed_z();
       "ahb":
         run_ahb();
       "dec_reset":
