@@ -217,7 +217,7 @@ The macros take most of the outline, so the floorplan follows the data flow:
 
 - Every SRAM stands upright (R0, or MX for the north row). Turned by 90 degrees, an SRAM's met4 data pins stand on a vertical face, and the detailed router could not reach them (design review R12).
 - Four posterior SRAMs stand in a row along the north edge west of the keep-out, mirrored (MX) so that their read pins face south. Two more stand one above the other on the east side below the keep-out, read pins north. The lower one's read pins face the middle of the die. The upper one's face the free area below the keep-out, because facing south they would share the lower one's channel.
-- Three message SRAMs stand along the south edge with a gap near the centre for the south pins, read pins north. The fourth stands on the west side above the first of them, read pins north. Every read face looks away from its nearest die edge, and the rotators, lanes and register file are placed in the middle of the die.
+- Three message SRAMs stand along the south edge with a gap near the centre for the south pins, read pins north. The fourth stands on the west side midway between the south and north rows, read pins north, so that both its long faces open on to placement area. Stacked just above the first message SRAM, it left the nets to that SRAM's write face a detour round both macros, and global routing took them across the macros instead (run 009). Every read face looks away from its nearest die edge, and the rotators, lanes and register file are placed in the middle of the die.
 - The read-capture registers are held in 40 um bands in front of each SRAM's read pins, so the half-cycle read path is short.
 - Channels between SRAMs are 60 um, and 120 um where a read-capture band faces another SRAM's write pins. Each top edge sits 0.8 um above a multiple of 6.9 um, where the SRAM pins route cleanly.
 - LLR pins are on the west edge, hard-decision pins on the east edge, and every other pin on the south edge.

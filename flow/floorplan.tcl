@@ -158,10 +158,6 @@ set port_gap_x1 $msg3_x
 # write face is made twice the width, so the write pins keep a clear channel of their own.
 set band_channel [expr {2 * $channel}]
 
-# Message SRAM 0 on the west side above message SRAM 1, read pins north
-set west_top [snapped_top [expr {$south_top + $band_channel + $msg_height}] up]
-lappend placements [lindex $message 0] [snapped_x [expr {$core_x0 + $channel}] up] [expr {$west_top - $msg_height}] R0
-
 # Posterior SRAMs 0 to 3 along the north edge west of the keep-out, read pins south
 set north_top [snapped_top [expr {$core_y1 - $channel}] down]
 set north_y [expr {$north_top - $post_height}]
@@ -171,6 +167,12 @@ foreach name [lrange $posterior 0 3] {
     set north_x [snapped_x [expr {$north_x + $post_width + $channel}] up]
 }
 set north_end [expr {$north_x - $channel}]
+
+# Message SRAM 0 on the west side, read pins north, midway between the south and north rows.
+# Stacked just above message SRAM 1, it left the nets to SRAM 1's write face (south) a detour
+# round both SRAMs, and global routing took them straight across the macros instead.
+set west_top [snapped_top [expr {($south_top + $north_y + $msg_height) / 2.0}] up]
+lappend placements [lindex $message 0] [snapped_x [expr {$core_x0 + $channel}] up] [expr {$west_top - $msg_height}] R0
 
 # Posterior SRAMs 5 and 4 stacked on the east side below the keep-out, read pins north. Facing
 # south, post 4's read pins would share post 5's channel; facing north they open on to the free

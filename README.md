@@ -6,7 +6,7 @@ A layered offset min-sum LDPC decoder for the IEEE 802.11 LDPC codes (lifting fa
 
 The block is **not signed off**. The figures below come from the runs named in `runs/`, made with the flow scripts as committed here: run 007 for placement, run 008 for the clock tree and the first detailed route. `make place` on a fresh build folder repeated run 007 exactly in this round too, and `make ci` on a clean clone of `fa08cef` passed in 32 minutes (above the 20-minute aim, with mutants and placement side by side) and repeated it again.
 
-RTL freeze: the RTL (`rtl/`, `design.json`) is frozen at commit `b7a9c1e`, the last commit that changed it. Later RTL changes need a reason from a report, a review finding or a failing test.
+RTL freeze: the RTL (`rtl/`) was frozen at `b7a9c1e`. It changed once since, at `fa7ced4`, for findings R13, R15 and R16 of a second review (`doc/design_review.rst`): the lifting factor is kept with each codeword buffer, hresetn resets the AHB slave directly, and an assertion checks that no pending bit outlives a codeword. The freeze stands at `fa7ced4`. Later RTL changes need a reason from a report, a review finding or a failing test.
 
 ## Targets
 
