@@ -8,7 +8,9 @@ Clocks and resets
 
 - dec_clk (78 MHz) is shared with the control core and the demapper. The block's tree is built for a mean insertion delay of 3.5 ns at the aged slow corner to match the core's tree, and its port budgets count from that mean arrival.
 - hclk (50 MHz) is asynchronous to dec_clk. Every crossing inside the block is a two-flop synchronizer or a handshake with held data.
-- dec_rst_n and hresetn may be asserted at any time, independently. Each is released inside the block through a reset synchronizer, so the first transfer after a release can be offered in the first cycle after the reset port rises; the block holds its ready and valid outputs low until its synchronizer releases.
+- dec_rst_n and hresetn may be asserted at any time, independently.
+- dec_rst_n is released inside the block through a reset synchronizer. The streaming ports hold their ready and valid outputs low until it releases, so a transfer can be offered in the first cycle after dec_rst_n rises and waits.
+- hresetn must be released synchronously to hclk, as the AHB specification requires of HRESETn, within the AHB input budget of 10 ns. It resets the AHB slave directly, and the block's timing checks recovery and removal on it, so the slave takes an address phase in the first hclk cycle after the release.
 
 Port timing
 -----------
@@ -30,7 +32,7 @@ Every input is assumed to be driven by a sky130_fd_sc_hd__buf_2 and every output
 Firmware
 --------
 
-The firmware keeps the base matrices and the pass schedule in its own tables. For each codeword it issues START, one EDGE per block edge and sub-row group in the order of the schedule, and FINISH, whose result it reads from the result port. CONFIG (lifting factor and offset) is written over AHB-Lite while both buffers are free. The schedule for Z = 81, rate 1/2 is the one found by the model's search (``schedule.rst``); another order is correct but slower.
+The firmware keeps the base matrices and the pass schedule in its own tables. For each codeword it issues START, one EDGE per block edge and sub-row group in the order of the schedule, and FINISH, whose result it reads from the result port. CONFIG's lifting factor is taken by the loader with each codeword's first LLR beat, so the firmware writes it for the next codeword while the previous one still decodes, and lets the demapper start that codeword only once the AHB write has completed. The offset is changed only while no codeword is open. The schedule for Z = 81, rate 1/2 is the one found by the model's search (``schedule.rst``); another order is correct but slower.
 
 Floorplan and power
 -------------------
