@@ -70,8 +70,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R12
      - Found at the first detailed route (run 008), after the review. The three SRAMs turned by 90 degrees stand with their met4 data pins (0.38 x 1.06 um) on a vertical face, so met4 must reach each pin sideways. The router leaves 221 markers there (NS Metal and spacing to the macro's met4 obstruction) and none at the seven upright SRAMs.
      - serious
-     - Open. Letting the router drop vias inside those pins from met3 changed nothing (run 008). The turned SRAMs are to stand upright, although the east pair then cannot face the middle of the die with its read pins.
-     - Run 008, and sign-off's routing and drc checks.
+     - Every SRAM stands upright (R0 or MX). Letting the router drop vias inside the turned pins from met3 had changed nothing (run 008). The upper east SRAM now faces north, away from the middle of the die, and the floorplan check asks for upright SRAMs with read pins away from the nearest die edge.
+     - Run 009: the first detailed route ends with no marker after eight passes. Sign-off's routing and drc checks.
    * - R13
      - Second review. The stop rule fires on pass A's last write while pass B has issued 18 of its 21 row-cycles. If B's last EDGE were dropped, B would never reach its last read, its write-back slots would never come, its pending bits would stay set and the next codeword in the buffer would wait for ever.
      - serious

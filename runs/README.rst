@@ -3,26 +3,30 @@ Runs
 
 One row a run that decided something. Timing is setup and hold WNS at the aged slow corner (hold at ff where marked), in ns. Area is the standard-cell area in um2.
 
-======  ==========================  =================  ========  ==========  ===========  ========  =====  =========
-run     change                      stage reached      WNS       TNS         hold         overflow  DRC    area
-======  ==========================  =================  ========  ==========  ===========  ========  =====  =========
-001     first synthesis, depth 24   synthesis          n/a       n/a         n/a          n/a       n/a    440,848
-001     RF_DEPTH 22                 synthesis          n/a       n/a         n/a          n/a       n/a    427,376
-003     first placement, depth 24   placement          -4.453    -21,412     +0.012 (ff)  n/a       n/a    n/a
-003     scan enable, capture bands  placement          +0.000    0           +0.063 (ff)  n/a       n/a    n/a
-004     global-route probe, 0.45    global route       +0.000    0           n/a          162       n/a    n/a
-004     placer density 0.35         global route       +0.000    0           +0.025 (ff)  165       n/a    n/a
-005     stock clock tree builder    clock tree         n/a       n/a         n/a          n/a       n/a    n/a
-005     designed clock tree         clock tree         +0.055    0           +0.090 (ff)  n/a       n/a    n/a
-006     tree, SRAMs as placed       global route       n/a       n/a         n/a          179       n/a    n/a
-006     R0 SRAMs 0.3 um lower       global route       n/a       n/a         n/a          0         n/a    n/a
-007     south row in the floorplan  global route       +0.007    0           +0.077 (ff)  0         n/a    n/a
-008     tree on the run 007 place   clock tree         +0.066    0           +0.094 (ff)  n/a       n/a    n/a
-008     first detailed route        detailed route     n/a       n/a         n/a          0         221    n/a
-008     probe, via in pin met3-4    detailed route     n/a       n/a         n/a          n/a       41,108 n/a
-======  ==========================  =================  ========  ==========  ===========  ========  =====  =========
+===  ==========================  ==============  ======  =======  ===========  ========  ======  =======
+run  change                      stage reached   WNS     TNS      hold         overflow  DRC     area
+===  ==========================  ==============  ======  =======  ===========  ========  ======  =======
+001  first synthesis, depth 24   synthesis       n/a     n/a      n/a          n/a       n/a     440,848
+001  RF_DEPTH 22                 synthesis       n/a     n/a      n/a          n/a       n/a     427,376
+003  first placement, depth 24   placement       -4.453  -21,412  +0.012 (ff)  n/a       n/a     n/a
+003  scan enable, capture bands  placement       +0.000  0        +0.063 (ff)  n/a       n/a     n/a
+004  global-route probe, 0.45    global route    +0.000  0        n/a          162       n/a     n/a
+004  placer density 0.35         global route    +0.000  0        +0.025 (ff)  165       n/a     n/a
+005  stock clock tree builder    clock tree      n/a     n/a      n/a          n/a       n/a     n/a
+005  designed clock tree         clock tree      +0.055  0        +0.090 (ff)  n/a       n/a     n/a
+006  tree, SRAMs as placed       global route    n/a     n/a      n/a          179       n/a     n/a
+006  R0 SRAMs 0.3 um lower       global route    n/a     n/a      n/a          0         n/a     n/a
+007  south row in the floorplan  global route    +0.007  0        +0.077 (ff)  0         n/a     n/a
+008  tree on the run 007 place   clock tree      +0.066  0        +0.094 (ff)  n/a       n/a     n/a
+008  first detailed route        detailed route  n/a     n/a      n/a          0         221     n/a
+008  probe, via in pin met3-4    detailed route  n/a     n/a      n/a          n/a       41,108  n/a
+009  upright SRAMs, msg 0 low    global route    +0.070  0        +0.088 (ff)  1,695 *   n/a     n/a
+009  msg 0 midway up the west    detailed route  +0.014  0        +0.093 (ff)  0         0       n/a
+===  ==========================  ==============  ======  =======  ===========  ========  ======  =======
 
-Records: ``001_register_file_depth.rst``, ``002_mutants.rst`` (testbench), ``003_placement.rst``, ``004_congestion_probe.rst``, ``005_clock_tree.rst``, ``006_sram_edge_overflow.rst``, ``007_south_row_fix.rst``, ``008_tree_and_route.rst``.
+``*`` a probe with three congestion iterations; the full global route had not converged after 74 extra iterations.
+
+Records: ``001_register_file_depth.rst``, ``002_mutants.rst`` (testbench), ``003_placement.rst``, ``004_congestion_probe.rst``, ``005_clock_tree.rst``, ``006_sram_edge_overflow.rst``, ``007_south_row_fix.rst``, ``008_tree_and_route.rst``, ``009_upright_srams.rst``.
 
 ``make ci`` from a clean clone (empty ``build/``, empty HOME) took 22 minutes with the function checks beside the flow, and repeated the placed figures of run 003 exactly (WNS +0.000 ns at the aged corner, +1.915 ns at ff), because every tool runs with a pinned thread count and seed.
 
