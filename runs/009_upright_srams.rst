@@ -33,3 +33,61 @@ global route                 not converged   0 overflow
 ===========================  ==============  ===============
 
 Global routing reached no overflow after 24 extra iterations (5.97 m).
+
+Routing
+-------
+
+Antenna repair on the guides found 1,730 violations and left 47 after five iterations. Detailed routing (8 threads, at most ten passes) then ran::
+
+    pass        0       1       2      3    4   5   6  7
+    markers 49,453  19,922  18,201  2,562  496  79  14  0
+
+in 1 h 06 min, the last passes in seconds. The seven SRAMs that were already upright had routed clean in run 008, and the three that were turned now route clean too. Two antenna rounds on the routed wires followed (116 nets over the ratio, then 900 diodes and 38 jumpers, each round with its own detailed route ending at no marker); ``check_antennas`` still finds 8 nets, two of them on SRAM pins (``din0[0]`` of message SRAM 2, ``addr1[7]`` of message SRAM 0).
+
+Timing from the flow's extraction (``6_route_timing.txt``)::
+
+    setup_wns_ns ss_100C_1v60_aged -1.237
+    setup_tns_ns ss_100C_1v60_aged -26.652
+    hold_wns_ns ff_n40C_1v95 0.048
+
+The worst path is the write-back into the early-stop flag again: 31 stages from ``wb_entry[3]_reg`` in lane 0 to ``u_early_stop.wb_changed_reg/D``, with the capture clock 0.23 ns earlier than the launch clock. The ECO stage's repair took it to -0.140 ns with one endpoint left (``7_eco.log``), and 58 hold buffers went in.
+
+Sign-off snapshot
+-----------------
+
+While the ECO stage ran, the finishing stage made the hand-off views of ``6_route.odb`` into a separate folder and ``signoff run`` judged them (``build/snap``, not part of ``make``). The checks that ran before this record was written:
+
+============  ======  ==================================================================================
+check         result  figure
+============  ======  ==================================================================================
+lock          pass
+design        pass
+size          pass
+bench         pass    12 runs
+structure     pass
+coverage      pass
+equiv         pass    routed netlist against the synthesized one
+crossings     pass    9 of 9, with hresetn straight into the AHB slave
+mutants       pass
+gatesim       pass    24 of 24
+grid          pass
+placement     pass
+macros        pass
+power         pass
+corners       pass
+constrained   pass
+exceptions    pass
+sdc           pass
+antenna       fail    8 nets
+parasitics    fail    188 trunk nets of 65,508 loaded nets have an RC network in two pieces
+electrical    fail    1,677 slew pins at the aged corner (antenna diodes on a few nets, before the ECO), SRAM read pins over 27.6 fF at tt and ff, 27 input ports without a buffer
+slack         fail    setup -1.238 ns func aged; shift mode: reset paths miss by up to 5.8 ns
+clocks        fail    clock-pin slew 265 ps at tt (150 allowed), 5,722 of 11,011 register clock pins
+============  ======  ==================================================================================
+
+Findings that follow:
+
+- In shift mode hresetn now has an input delay on hclk, and with the crossing bound of 12.82 ns its path into the dec_clk domain's peer reset synchronizer misses by 4.6 ns; dec_rst_n reaches ahb_hrdata through the raw peer indication (R14) and misses the shift output budget by 5.8 ns. The plan holds both resets inactive in shift mode, which ``constraints/shift.sdc`` should state by case analysis.
+- The 188 trunk nets with a split RC network are routed (each has a wire), and detailed routing reports no open. In one of them the extracted network has two parts, the driver with two clock gates and a delay cell with three nodes, with no resistor between them. The cause is not found yet.
+- Timing repair removed the buffers of 27 input ports (ahb_haddr among them); the flow must keep its port buffers.
+- The clock-gate copies drive up to 40 registers each, which gives 265 ps at their clock pins at tt. Smaller clusters are needed.

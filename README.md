@@ -2,9 +2,9 @@
 
 A layered offset min-sum LDPC decoder for the IEEE 802.11 LDPC codes (lifting factors 27, 54 and 81, codewords up to 1,944 bits), built as one flat block on sky130hd for the chip's V2X demodulator. The RV32 control core drives it with custom instructions (one per block edge), LLRs stream in from the demapper, hard decisions stream out, and an AHB-Lite register file on the fabric clock holds configuration, status and counters. It has 27 check-node lanes around a 22-entry soft-value register file, six 256x32 posterior SRAMs and four 512x32 message SRAMs, runs dec_clk at 78 MHz and is signed off at an aged slow corner (ss, 1.60 V, 100 C, every delay and transition raised 6%).
 
-![placed layout](runs/layout.png)
+![routed layout](runs/layout.png)
 
-The block is **not signed off**. The figures below come from the runs named in `runs/`, made with the flow scripts as committed here: run 007 for placement, run 008 for the clock tree and the first detailed route. `make place` on a fresh build folder repeated run 007 exactly in this round too, and `make ci` on a clean clone of `fa08cef` passed in 32 minutes (above the 20-minute aim, with mutants and placement side by side) and repeated it again.
+The block is **not signed off**. The figures below come from run 009 (`runs/009_upright_srams.rst`), made with the scripts of commit `7b48fec` on the RTL of `fa7ced4`: placement, clock tree, global and detailed routing, antenna repair and extraction of the full design, and a whole `signoff run` on the routed database before its ECO stage (the flow's `6_route.odb` with the finishing stage's views, run outside `make` as a snapshot). The ECO stage and the `make layout` views of the final database were still running when these figures were written, so no figure below is from the final database yet.
 
 RTL freeze: the RTL (`rtl/`) was frozen at `b7a9c1e`. It changed once since, at `fa7ced4`, for findings R13, R15 and R16 of a second review (`doc/design_review.rst`): the lifting factor is kept with each codeword buffer, hresetn resets the AHB slave directly, and an assertion checks that no pending bit outlives a codeword. The freeze stands at `fa7ced4`. Later RTL changes need a reason from a report, a review finding or a failing test.
 
@@ -12,34 +12,38 @@ RTL freeze: the RTL (`rtl/`) was frozen at `b7a9c1e`. It changed once since, at 
 
 | target | specification | measured | from |
 |---|---|---|---|
-| Throughput, Z = 81, rate 1/2, 8 iterations | 3,000 cycles a codeword | 2,476 | `signoff --only bench`, FIGURE codeword_cycles |
-| dec_clk setup, aged corner | 12.82 ns | WNS +0.007 ns placed (ideal clocks), +0.066 ns after the tree (placement parasitics) | runs 007, 008 |
-| Setup at ff | 12.82 ns | WNS +1.962 ns after the tree | run 008 |
-| Hold at ff | 50 ps uncertainty | WNS +0.094 ns after the tree (placement parasitics) | run 008 |
-| dec_clk insertion delay, aged | 3.5 ns mean | 3.488 ns (placement parasitics) | run 008 |
-| Skew | 0.6 ns | 0.450 ns aged (spread of register and SRAM pins, placement parasitics) | run 008 |
-| Starting utilization | 45% | 45.0% | run 007, `make check-floorplan` |
-| Global-route overflow | 0 | 0 after the tree | run 008 |
-| Detailed-route markers | 0 | 221 after the first detailed route, all at the met4 pins of the three turned SRAMs | run 008 |
-| Cells | about 37,000 (estimate) | 51,534 logic cells at RF_DEPTH 22 | runs 001, 003 |
-| Max transition | 1.0 ns data, 0.5 ns clock | no violator after the tree (placement parasitics) | run 008 |
-| Static IR drop | 2% per rail | not run | |
-
-None of these figures comes from extracted parasitics of a routed layout yet.
+| Throughput, Z = 81, rate 1/2, 8 iterations | 3,000 cycles a codeword | 2,478 | `signoff --only bench` on `fa7ced4`, FIGURE codeword_cycles |
+| dec_clk setup, aged corner | 12.82 ns | WNS -1.238 ns routed before the ECO (79 endpoints), -0.140 ns after the ECO's repair (flow log) | run 009, sign-off snapshot and `7_eco.log` |
+| Hold at ff | 50 ps uncertainty | WNS +0.048 ns routed (flow extraction) | run 009 |
+| dec_clk insertion delay, aged | 3.5 ns mean | 3.520 ns (placement parasitics) | run 009 |
+| Skew | 0.6 ns | 0.443 ns aged (spread of register and SRAM pins, placement parasitics) | run 009 |
+| Clock-pin slew at typical | sign-off's 150 ps | 265 ps, 5,722 of 11,011 register clock pins over | run 009 snapshot |
+| Starting utilization | 45% | 45.1% | run 009, `check_floorplan.py` |
+| Global-route overflow | 0 | 0 | run 009 |
+| Detailed-route markers | 0 | 0 after eight passes | run 009 |
+| Antenna rule | no violation | 8 nets after two repair rounds | run 009 snapshot |
+| Max transition | 1.0 ns data, 0.5 ns clock | 1,677 pins over at the aged corner before the ECO, most of them antenna diodes on a few nets | run 009 snapshot |
+| Cells | about 37,000 (estimate) | 51,887 logic cells at RF_DEPTH 22 | run 009 synthesis |
+| Static IR drop | 2% per rail | not finished when written | |
 
 ## Status
 
 Closed:
 - Specification, interface, review table, reference model and the searched firmware schedule (2,474 cycles a codeword in the model).
-- Full RTL and the self-checking testbench. `signoff run --only lock,design,bench,mutants,coverage` passes (run again in this round): 11 runs, mutants 29 of 30 and 19 of 20, coverage above 90% of lines and branches. Coverage is part of `make ci`. Gate simulation passes on the synthesized and the placed netlists, and structure and crossings pass on the placed netlist.
-- The flow through placement on the designed floorplan, with placed timing met at the aged corner. `make ci` passes from a clean clone in 22 to 26 minutes.
-- The designed clock tree on the run 007 placement (run 008): 3.488 ns mean insertion delay and 0.450 ns spread at the aged corner, setup +0.066 ns and hold +0.094 ns after repair, with placement parasitics.
-- The project's own checks: floorplan and scan targets, scan shift through all 40 chains, four-state reset simulation, the clock trunk report and the skew and insertion check, each with a fault test that must fail (`make own-faults`). The clock fault test has not run yet, since it needs the final database.
+- Full RTL and the self-checking testbench, 12 runs. `signoff run --only lock,design,bench,mutants,coverage` passes on `fa7ced4` with the new runs `mixed_z` and the first-cycle accesses of `h_reset`; mutants and coverage as before (two benign survivors listed below).
+- The flow from synthesis to an extracted, routed database of the full design: all ten SRAMs upright (R12), global routing without overflow, detailed routing without a marker.
+- In the sign-off snapshot of run 009 these checks pass: lock, design, size, bench, structure, coverage, equiv, crossings, mutants, gatesim (24 of 24, synthesized and routed netlists), grid, placement, corners, macros, power, constrained, exceptions, sdc.
+- The project's own checks: floorplan and scan targets (8 of 8 on run 009's placement), four-state reset simulation, and fault tests for the floorplan check (now also a quarter-turned SRAM) and the four-state check, each seen to fail on its damaged input.
 
-Open:
-- Detailed routing leaves markers at the three SRAMs that the floorplan turns by 90 degrees (run 008, review finding R12). Their met4 data pins then stand on a vertical face, which met4 reaches only sideways. The seven upright SRAMs route clean. A router option that lets vias drop inside those pins changed nothing, so the next step is to stand the turned SRAMs upright in `flow/floorplan.tcl`.
-- No routed database exists yet: the run 008 route was stopped in its third detailed-route call, before it wrote one. ECO, GDS, the hand-off views and the whole `signoff run` have not been run, so `signoff/pending` and `runs/signoff.csv` are not written yet.
-- Known weaknesses: register-file entry 21 is never used by a test case, and `ahb_hrdata` has a path from the peer reset synchronizer (runs 002, 003). The write-back path into the early-stop flag is the worst setup path after the tree (+0.066 ns).
+Open (`signoff/pending` lists each with its figure once the final run has given it):
+- Setup at the aged corner: the write-back path into the early-stop flag (`u_early_stop.wb_changed_reg`), -1.238 ns routed, -0.140 ns after the ECO's repair. It has been the worst path since run 003.
+- Reset paths in shift mode (the snapshot's slack check): hresetn into the dec_clk domain's peer reset synchronizer and dec_rst_n through the raw peer indication to ahb_hrdata miss by up to 5.8 ns with the shift budgets. The plan holds the resets inactive in shift mode, and `constraints/shift.sdc` does not yet say so.
+- 188 clock trunk nets come out of sign-off's extraction in two pieces (parasitics check), although the nets are routed and the detailed router reports no open; not diagnosed yet.
+- Antennas: 8 nets, two of them on SRAM pins.
+- Electrical: slew and capacitance over at the aged corner before the ECO, SRAM read pins over their 27.6 fF limit at tt and ff, and 27 input ports with no buffer after timing repair took theirs out.
+- Clock-pin slew at typical (265 ps against sign-off's 150 ps): the clock-gate copies drive up to 40 registers.
+- Review finding R14 (peer reset indication used asynchronously on the hclk side), shown by `make peer-reset-paths`.
+- Known weaknesses: register-file entry 21 is never used by a test case; two mutant survivors change no port behaviour (9: `u_dec_regs.ack` never reset; 92: `u_loader.drain` stuck at 1 in the stage write); hold repair puts delay cells on the scan_mode path to asynchronous resets.
 
 ## Use
 
