@@ -72,17 +72,11 @@ set_output_delay {*}$hclk_outside -min 0.0 $hclk_outputs
 
 # RESETS
 
-# dec_rst_n is asynchronous and reaches only the reset synchronizers (and, in scan mode, the
-# flip-flops they release). Its paths are bounded by one dec_clk period, not timed against a
-# clock edge, and carry no hold check.
-set_max_delay 12.82 -ignore_clock_latency -from [get_ports dec_rst_n]
-set_false_path -hold -from [get_ports dec_rst_n]
+# Shift mode holds both resets inactive, as the scan protocol does, so no reset path is timed
+# while the chains shift. Functional mode times them.
+set_case_analysis 1 [get_ports dec_rst_n]
+set_case_analysis 1 [get_ports hresetn]
 
-# hresetn is released synchronously to hclk, as AHB defines it, and resets the AHB slave
-# directly, so its release is timed there (recovery and removal) with the AHB budget. Its path
-# to the dec_clk domain's peer reset synchronizer is an hclk to dec_clk crossing below.
-set_input_delay {*}$hclk_outside -max $outside_share [get_ports hresetn]
-set_input_delay {*}$hclk_outside -min 0.0 [get_ports hresetn]
 
 # CLOCK CROSSINGS
 

@@ -88,6 +88,19 @@ clocks        fail    clock-pin slew 265 ps at tt (150 allowed), 5,722 of 11,011
 Findings that follow:
 
 - In shift mode hresetn now has an input delay on hclk, and with the crossing bound of 12.82 ns its path into the dec_clk domain's peer reset synchronizer misses by 4.6 ns; dec_rst_n reaches ahb_hrdata through the raw peer indication (R14) and misses the shift output budget by 5.8 ns. The plan holds both resets inactive in shift mode, which ``constraints/shift.sdc`` should state by case analysis.
-- The 188 trunk nets with a split RC network are routed (each has a wire), and detailed routing reports no open. In one of them the extracted network has two parts, the driver with two clock gates and a delay cell with three nodes, with no resistor between them. The cause is not found yet.
+- The 188 trunk nets with a split RC network are open: sign-off's routing check reports each (for example ``dec_clk_trunk_9_42_net``, where a clock-gate copy's CLK pin on met1 does not reach the other pins). A connectivity count of the wire shapes and pins of three of them gives one piece each in ``6_1_droute.odb``, after the first detailed route, and two pieces each in ``6_route.odb``, after the antenna stage. No diode or pin was added to those nets, so the antenna stage's handling of the trunk rule and its detailed routes opened them; the exact step is not found yet. The routing check also finds 351 minimum-area markers on met3 and met4 of the clock spine nets, which the router's own check does not report.
 - Timing repair removed the buffers of 27 input ports (ahb_haddr among them); the flow must keep its port buffers.
 - The clock-gate copies drive up to 40 registers each, which gives 265 ps at their clock pins at tt. Smaller clusters are needed.
+
+ECO stage
+---------
+
+The ECO stage's repair went as above, but its detailed route stopped at the end of its fourth pass on the same nets::
+
+    Error: checkConnectivity break, net dec_clk_trunk_9_139_net
+    [ERROR DRT-0206] checkConnectivity error.
+    Error: eco.tcl, 129 DRT-0206
+
+So ``make layout`` ended without a final database, and no hand-off view comes from ``make`` in this run. The next run has to keep the trunk nets whole through the antenna stage (checked by the same connectivity count before the ECO) and then take the ECO and finishing stages again.
+
+The sign-off snapshot's ``rtl`` check also failed: 614 of 10,869 registers of the routed netlist have next states that differ from the RTL's (``load_wr_data`` of the loader among them), while ``equiv`` proves the routed netlist equal to the synthesized one. The cause, in synthesis or in the comparison of unreset registers, is not found yet.

@@ -4,7 +4,7 @@ A layered offset min-sum LDPC decoder for the IEEE 802.11 LDPC codes (lifting fa
 
 ![routed layout](runs/layout.png)
 
-The block is **not signed off**. The figures below come from run 009 (`runs/009_upright_srams.rst`), made with the scripts of commit `7b48fec` on the RTL of `fa7ced4`: placement, clock tree, global and detailed routing, antenna repair and extraction of the full design, and a whole `signoff run` on the routed database before its ECO stage (the flow's `6_route.odb` with the finishing stage's views, run outside `make` as a snapshot). The ECO stage and the `make layout` views of the final database were still running when these figures were written, so no figure below is from the final database yet.
+The block is **not signed off**. The figures below come from run 009 (`runs/009_upright_srams.rst`), made with the scripts of commit `7b48fec` on the RTL of `fa7ced4`: placement, clock tree, global and detailed routing, antenna repair and extraction of the full design, and a whole `signoff run` on the routed database before its ECO stage (the flow's `6_route.odb` with the finishing stage's views, run outside `make` as a snapshot). The ECO stage then stopped in its detailed route (DRT-0206, checkConnectivity) on 188 clock trunk nets that the antenna stage had left open, so `make layout` wrote no final database and no hand-off view in this run. No figure below is from a final database.
 
 RTL freeze: the RTL (`rtl/`) was frozen at `b7a9c1e`. It changed once since, at `fa7ced4`, for findings R13, R15 and R16 of a second review (`doc/design_review.rst`): the lifting factor is kept with each codeword buffer, hresetn resets the AHB slave directly, and an assertion checks that no pending bit outlives a codeword. The freeze stands at `fa7ced4`. Later RTL changes need a reason from a report, a review finding or a failing test.
 
@@ -24,7 +24,7 @@ RTL freeze: the RTL (`rtl/`) was frozen at `b7a9c1e`. It changed once since, at 
 | Antenna rule | no violation | 8 nets after two repair rounds | run 009 snapshot |
 | Max transition | 1.0 ns data, 0.5 ns clock | 1,677 pins over at the aged corner before the ECO, most of them antenna diodes on a few nets | run 009 snapshot |
 | Cells | about 37,000 (estimate) | 51,887 logic cells at RF_DEPTH 22 | run 009 synthesis |
-| Static IR drop | 2% per rail | not finished when written | |
+| Static IR drop | 2% per rail | passes, with each SRAM at 5 mW | run 009 snapshot, `ir` |
 
 ## Status
 
@@ -32,13 +32,14 @@ Closed:
 - Specification, interface, review table, reference model and the searched firmware schedule (2,474 cycles a codeword in the model).
 - Full RTL and the self-checking testbench, 12 runs. `signoff run --only lock,design,bench,mutants,coverage` passes on `fa7ced4` with the new runs `mixed_z` and the first-cycle accesses of `h_reset`; mutants and coverage as before (two benign survivors listed below).
 - The flow from synthesis to an extracted, routed database of the full design: all ten SRAMs upright (R12), global routing without overflow, detailed routing without a marker.
-- In the sign-off snapshot of run 009 these checks pass: lock, design, size, bench, structure, coverage, equiv, crossings, mutants, gatesim (24 of 24, synthesized and routed netlists), grid, placement, corners, macros, power, constrained, exceptions, sdc.
+- In the sign-off snapshot of run 009 these checks pass: lock, design, size, bench, structure, coverage, equiv, crossings, mutants, gatesim (24 of 24, synthesized and routed netlists), grid, placement, corners, macros, power, ir, constrained, exceptions, sdc.
 - The project's own checks: floorplan and scan targets (8 of 8 on run 009's placement), four-state reset simulation, and fault tests for the floorplan check (now also a quarter-turned SRAM) and the four-state check, each seen to fail on its damaged input.
 
 Open (`signoff/pending` lists each with its figure once the final run has given it):
 - Setup at the aged corner: the write-back path into the early-stop flag (`u_early_stop.wb_changed_reg`), -1.238 ns routed, -0.140 ns after the ECO's repair. It has been the worst path since run 003.
-- Reset paths in shift mode (the snapshot's slack check): hresetn into the dec_clk domain's peer reset synchronizer and dec_rst_n through the raw peer indication to ahb_hrdata miss by up to 5.8 ns with the shift budgets. The plan holds the resets inactive in shift mode, and `constraints/shift.sdc` does not yet say so.
-- 188 clock trunk nets come out of sign-off's extraction in two pieces (parasitics check), although the nets are routed and the detailed router reports no open; not diagnosed yet.
+- Reset paths in shift mode (the snapshot's slack check): hresetn into the dec_clk domain's peer reset synchronizer and dec_rst_n through the raw peer indication to ahb_hrdata missed by up to 5.8 ns with the shift budgets. `constraints/shift.sdc` now holds both resets inactive in shift mode, as the plan says; no sign-off run has judged that change yet.
+- 188 clock trunk nets are open after the antenna stage (whole after the first detailed route), so the ECO stage stops with DRT-0206 and `make layout` gives no GDS or hand-off views yet. Sign-off's routing and parasitics checks show the same nets, and its routing check also finds 351 minimum-area markers on the clock spine nets.
+- The snapshot's `rtl` check: 614 of 10,869 registers' next states differ from the RTL's (the loader's write data among them), while `equiv` proves the routed netlist equal to the synthesized one; not diagnosed yet.
 - Antennas: 8 nets, two of them on SRAM pins.
 - Electrical: slew and capacitance over at the aged corner before the ECO, SRAM read pins over their 27.6 fF limit at tt and ff, and 27 input ports with no buffer after timing repair took theirs out.
 - Clock-pin slew at typical (265 ps against sign-off's 150 ps): the clock-gate copies drive up to 40 registers.
