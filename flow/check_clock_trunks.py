@@ -69,10 +69,11 @@ def pin_boxes(net):
     return boxes
 
 
-def gap(box, other):
-    dx = max(0, box.xMin() - other.xMax(), other.xMin() - box.xMax())
-    dy = max(0, box.yMin() - other.yMax(), other.yMin() - box.yMax())
-    return max(dx, dy)
+def within(box, pin, reach):
+    """The whole shape lies within reach of the pin, so a long wire that merely starts at a pin
+    is not taken for pin access."""
+    return (box.xMin() >= pin.xMin() - reach and box.xMax() <= pin.xMax() + reach
+            and box.yMin() >= pin.yMin() - reach and box.yMax() <= pin.yMax() + reach)
 
 
 def wire_shapes(net):
@@ -144,7 +145,7 @@ def main():
         widths = {}
         problems = []
         for layers, is_via, box in shapes:
-            near_pin = any(gap(box, pin) <= reach for pin in boxes)
+            near_pin = any(within(box, pin, reach) for pin in boxes)
             if is_via:
                 if kind == "trunk" and not near_pin and not layers <= set(TRUNK_LAYERS):
                     problems.append("via %s at (%.2f, %.2f) away from pins" % (

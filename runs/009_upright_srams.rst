@@ -104,3 +104,11 @@ The ECO stage's repair went as above, but its detailed route stopped at the end 
 So ``make layout`` ended without a final database, and no hand-off view comes from ``make`` in this run. The next run has to keep the trunk nets whole through the antenna stage (checked by the same connectivity count before the ECO) and then take the ECO and finishing stages again.
 
 The sign-off snapshot's ``rtl`` check also failed: 614 of 10,869 registers of the routed netlist have next states that differ from the RTL's (``load_wr_data`` of the loader among them), while ``equiv`` proves the routed netlist equal to the synthesized one. The cause, in synthesis or in the comparison of unreset registers, is not found yet.
+
+Own checks on the snapshot
+--------------------------
+
+With the ECO stage stopped, the project's clock checks ran on the snapshot's views (``build/snap/final``):
+
+- ``check_clock_tree.tcl`` at the aged corner: mean insertion 2.795 ns (3.325 to 3.675 allowed) and skew 0.708 ns, so both fail; at ff the skew is 0.254 ns. The tree was balanced on placement estimates, and the ECO stage's insertion trim, which makes up the routed shortfall, did not run. The 188 open trunk nets also leave some latencies without their full wire load.
+- ``check_clock_trunks.py``: its fault test showed that a 200 um met2 wire starting at a pin passed as pin access, because a shape counted as near a pin when any part of it was. A shape now counts as pin access only when all of it lies within 5 um of a pin, and the fault test damages one trunk net that feeds a buffer and one that feeds only clock gates; both are reported. With the corrected rule the report finds 913 of 2,029 trunk nets with wire on met1 or met2 away from their pins in the snapshot, and 772 already after the first detailed route (``6_1_droute.odb``), for example 48 um of met1 on ``dec_clk_trunk_8_1_net``. Global routing keeps trunk nets on met3 and met4, but the detailed router does not, so the trunk rule needs a layer limit that the detailed router obeys.

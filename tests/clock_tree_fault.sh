@@ -22,10 +22,11 @@ for mode in trunk gate_feed; do
     net=$(sed -n 's/^damaged trunk net //p' $work/${mode}_damage.log)
     openroad -python -no_init -exit flow/check_clock_trunks.py $work/$mode.odb $work/${mode}_trunks.txt > $work/${mode}_trunks.log 2>&1 \
         && fail "check_clock_trunks passed a $mode net on met2 without its rule, see $work/${mode}_trunks.log"
-    grep -q "$net: has no non-default rule" $work/${mode}_trunks.log \
-        || fail "the missing rule on $net was not reported, see $work/${mode}_trunks.log"
-    grep -q "$net: met2 segment 200.00 um long" $work/${mode}_trunks.log \
-        || fail "the met2 segment on $net was not reported, see $work/${mode}_trunks.log"
+    # The report lists each net's problems under it; the log shows only the first few.
+    grep -A3 "^trunk $net " $work/${mode}_trunks.txt | grep -q "has no non-default rule" \
+        || fail "the missing rule on $net was not reported, see $work/${mode}_trunks.txt"
+    grep -A3 "^trunk $net " $work/${mode}_trunks.txt | grep -q "met2 segment 200\.[0-9]* um long" \
+        || fail "the met2 segment on $net was not reported, see $work/${mode}_trunks.txt"
     echo "trunk report ($mode): $net fails as expected"
 done
 

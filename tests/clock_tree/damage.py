@@ -7,7 +7,7 @@ from check_clock_trunks import clock_nets, load  # noqa: E402
 
 # TRUNK ON THE WRONG LAYER
 
-# The first trunk net in name order loses its non-default rule, and its wire is replaced by one
+# The first trunk net in name order that a cell drives loses its non-default rule, and its wire is replaced by one
 # long met2 segment from its driver. The trunk check must report both.
 if len(sys.argv) != 4:
     sys.exit("usage: damage.py DATABASE OUTPUT MODE (trunk, gate_feed or skew)")
@@ -28,7 +28,8 @@ def feeds_only_gates(net):
 # damaged in the same way in mode gate_feed.
 if mode in ("trunk", "gate_feed"):
     names = sorted(name for name, (net, kind) in classes.items() if kind == "trunk"
-                   and (mode == "trunk" or feeds_only_gates(net)))
+                   and any(iterm.isOutputSignal() for iterm in net.getITerms())
+                   and feeds_only_gates(net) == (mode == "gate_feed"))
     if not names:
         sys.exit("no %s net found" % mode)
     name = names[0]

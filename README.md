@@ -15,8 +15,9 @@ RTL freeze: the RTL (`rtl/`) was frozen at `b7a9c1e`. It changed once since, at 
 | Throughput, Z = 81, rate 1/2, 8 iterations | 3,000 cycles a codeword | 2,478 | `signoff --only bench` on `fa7ced4`, FIGURE codeword_cycles |
 | dec_clk setup, aged corner | 12.82 ns | WNS -1.238 ns routed before the ECO (79 endpoints), -0.140 ns after the ECO's repair (flow log) | run 009, sign-off snapshot and `7_eco.log` |
 | Hold at ff | 50 ps uncertainty | WNS +0.048 ns routed (flow extraction) | run 009 |
-| dec_clk insertion delay, aged | 3.5 ns mean | 3.520 ns (placement parasitics) | run 009 |
-| Skew | 0.6 ns | 0.443 ns aged (spread of register and SRAM pins, placement parasitics) | run 009 |
+| dec_clk insertion delay, aged | 3.5 ns mean | 3.520 ns with placement parasitics; 2.795 ns routed, before the ECO's insertion trim | run 009, `check_clock_tree.tcl` on the snapshot |
+| Skew | 0.6 ns | 0.443 ns with placement parasitics; 0.708 ns aged and 0.254 ns ff routed | run 009 snapshot |
+| Trunk rule | no exception | 913 of 2,029 trunk nets with met1 or met2 wire away from their pins | run 009 snapshot, `check_clock_trunks.py` |
 | Clock-pin slew at typical | sign-off's 150 ps | 265 ps, 5,722 of 11,011 register clock pins over | run 009 snapshot |
 | Starting utilization | 45% | 45.1% | run 009, `check_floorplan.py` |
 | Global-route overflow | 0 | 0 | run 009 |
@@ -43,6 +44,7 @@ Open (`signoff/pending` lists each with its figure once the final run has given 
 - Antennas: 8 nets, two of them on SRAM pins.
 - Electrical: slew and capacitance over at the aged corner before the ECO, SRAM read pins over their 27.6 fF limit at tt and ff, and 27 input ports with no buffer after timing repair took theirs out.
 - Clock-pin slew at typical (265 ps against sign-off's 150 ps): the clock-gate copies drive up to 40 registers.
+- The trunk rule: the detailed router puts 913 trunk nets partly on met1 and met2 away from their pins, which the per-net report now catches after its pin-access test was made strict (its fault test had let a 200 um wire starting at a pin pass). Insertion delay and skew miss at the aged corner on the routed snapshot (2.795 ns, 0.708 ns).
 - Review finding R14 (peer reset indication used asynchronously on the hclk side), shown by `make peer-reset-paths`.
 - Known weaknesses: register-file entry 21 is never used by a test case; two mutant survivors change no port behaviour (9: `u_dec_regs.ack` never reset; 92: `u_loader.drain` stuck at 1 in the stage write); hold repair puts delay cells on the scan_mode path to asynchronous resets.
 
