@@ -83,6 +83,10 @@ parasitics    fail    188 trunk nets of 65,508 loaded nets have an RC network in
 electrical    fail    1,677 slew pins at the aged corner (antenna diodes on a few nets, before the ECO), SRAM read pins over 27.6 fF at tt and ff, 27 input ports without a buffer
 slack         fail    setup -1.238 ns func aged; shift mode: reset paths miss by up to 5.8 ns
 clocks        fail    clock-pin slew 265 ps at tt (150 allowed), 5,722 of 11,011 register clock pins
+ir            pass    static, each SRAM at 5 mW
+rtl           fail    614 of 10,869 registers' next states differ from the RTL
+routing       fail    188 open trunk nets, 351 minimum-area markers on clock spine nets
+lvs           fail    the same 188 opens; 10 of 11 items pass
 ============  ======  ==================================================================================
 
 Findings that follow:
