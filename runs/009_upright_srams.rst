@@ -87,6 +87,9 @@ ir            pass    static, each SRAM at 5 mW
 rtl           fail    614 of 10,869 registers' next states differ from the RTL
 routing       fail    188 open trunk nets, 351 minimum-area markers on clock spine nets
 lvs           fail    the same 188 opens; 10 of 11 items pass
+drc           fail    m3.6 (249) and m4.4a (102) minimum area on clock spine and trunk nets; 3 of 5 items pass
+goals         pass
+record        fail    no runs/signoff.csv yet
 ============  ======  ==================================================================================
 
 Findings that follow:
@@ -116,3 +119,7 @@ With the ECO stage stopped, the project's clock checks ran on the snapshot's vie
 
 - ``check_clock_tree.tcl`` at the aged corner: mean insertion 2.795 ns (3.325 to 3.675 allowed) and skew 0.708 ns, so both fail; at ff the skew is 0.254 ns. The tree was balanced on placement estimates, and the ECO stage's insertion trim, which makes up the routed shortfall, did not run. The 188 open trunk nets also leave some latencies without their full wire load.
 - ``check_clock_trunks.py``: its fault test showed that a 200 um met2 wire starting at a pin passed as pin access, because a shape counted as near a pin when any part of it was. A shape now counts as pin access only when all of it lies within 5 um of a pin, and the fault test damages one trunk net that feeds a buffer and one that feeds only clock gates; both are reported. With the corrected rule the report finds 913 of 2,029 trunk nets with wire on met1 or met2 away from their pins in the snapshot, and 772 already after the first detailed route (``6_1_droute.odb``), for example 48 um of met1 on ``dec_clk_trunk_8_1_net``. Global routing keeps trunk nets on met3 and met4, but the detailed router does not, so the trunk rule needs a layer limit that the detailed router obeys.
+
+The snapshot's verdict was ``SIGNOFF FAIL`` (20 checks passed; rtl, routing, antenna, drc, lvs, parasitics, slack, clocks, electrical and record failed). Its DRC found only minimum-area markers on met3 and met4, on the same clock nets as the routing check.
+
+Where the open trunk nets come from was narrowed after the run on a copy of ``6_1_droute.odb``: taking the trunk rule off, repairing antennas (79 diodes) and putting the rule back leaves three of the open nets whole, so the opens come from the antenna stage's detailed route or what follows it. A copy of that detailed route was still running when this record was written. The guides of ``dec_clk_trunk_8_1_net`` hold met1 and met2 only at its pins, yet the detailed router laid 48 um of met1 on it, so the router leaves the guides of trunk nets and the trunk rule needs its own enforcement there.

@@ -33,7 +33,7 @@ Closed:
 - Specification, interface, review table, reference model and the searched firmware schedule (2,474 cycles a codeword in the model).
 - Full RTL and the self-checking testbench, 12 runs. `signoff run --only lock,design,bench,mutants,coverage` passes on `fa7ced4` with the new runs `mixed_z` and the first-cycle accesses of `h_reset`; mutants and coverage as before (two benign survivors listed below).
 - The flow from synthesis to an extracted, routed database of the full design: all ten SRAMs upright (R12), global routing without overflow, detailed routing without a marker.
-- In the sign-off snapshot of run 009 these checks pass: lock, design, size, bench, structure, coverage, equiv, crossings, mutants, gatesim (24 of 24, synthesized and routed netlists), grid, placement, corners, macros, power, ir, constrained, exceptions, sdc.
+- In the sign-off snapshot of run 009 these checks pass: lock, design, size, bench, structure, coverage, equiv, crossings, mutants, gatesim (24 of 24, synthesized and routed netlists), grid, placement, corners, macros, power, ir, constrained, exceptions, sdc, goals. DRC finds only minimum-area markers on met3 and met4 of clock nets (351), and LVS only the 188 open trunk nets.
 - The project's own checks: floorplan and scan targets (8 of 8 on run 009's placement), four-state reset simulation, and fault tests for the floorplan check (now also a quarter-turned SRAM) and the four-state check, each seen to fail on its damaged input.
 
 Open (`signoff/pending` lists each with its figure once the final run has given it):
