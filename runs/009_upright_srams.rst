@@ -123,3 +123,5 @@ With the ECO stage stopped, the project's clock checks ran on the snapshot's vie
 The snapshot's verdict was ``SIGNOFF FAIL`` (20 checks passed; rtl, routing, antenna, drc, lvs, parasitics, slack, clocks, electrical and record failed). Its DRC found only minimum-area markers on met3 and met4, on the same clock nets as the routing check.
 
 Where the open trunk nets come from was narrowed after the run on a copy of ``6_1_droute.odb``: taking the trunk rule off, repairing antennas (79 diodes) and putting the rule back leaves three of the open nets whole, so the opens come from the antenna stage's detailed route or what follows it. A copy of that detailed route (ten passes, ending at no marker) leaves four of the open nets in two pieces each, and fill and global_connect change nothing after it: the incremental detailed route of nets that keep their non-default rule opens them without a marker. The guides of ``dec_clk_trunk_8_1_net`` hold met1 and met2 only at its pins, yet the detailed router laid 48 um of met1 on it, so the router leaves the guides of trunk nets and the trunk rule needs its own enforcement there.
+
+A second copy ran the same detailed route with the trunk rule off and put the rule back afterwards. The four nets stay whole, but the rerouted trunk parts then carry the default width, and the trunk report counts 1,110 trunk nets with exceptions against 913. Neither order is a fix. The next run should keep the rule on and route the trunk nets whole, for example by taking the wires of every trunk net that the antenna repair touches, or that a connectivity count finds open, and routing them again from new guides, as the ECO stage does for changed nets, with the trunk report and that count run after each detailed route.
