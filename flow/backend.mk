@@ -24,8 +24,8 @@ export TYPICAL_CORNER TYPICAL_LIB RCX_RULES ROUTE_THREADS CTS_ODB DROUTE_ODB ROU
 
 STAMP_INPUTS_cts := flow/cts.tcl $(BACKEND_TCL)
 STAMP_INPUTS_route := flow/route.tcl $(BACKEND_TCL)
-STAMP_INPUTS_antenna := flow/antenna.tcl $(BACKEND_TCL)
-STAMP_INPUTS_eco := flow/eco.tcl $(BACKEND_TCL)
+STAMP_INPUTS_antenna := flow/antenna.tcl flow/reroute.tcl $(BACKEND_TCL)
+STAMP_INPUTS_eco := flow/eco.tcl flow/reroute.tcl $(BACKEND_TCL)
 STAMP_INPUTS_finish := flow/finish.tcl flow/setup.tcl
 STAMP_INPUTS_timing_model := flow/timing_model.tcl constraints/func.sdc
 
@@ -43,6 +43,15 @@ $(CTS_ODB): $(call stamp,cts) $(PLACE_ODB)
 
 route: $(ROUTE_ODB)
 
+# After each stage that routes again, every clock net's pins must be joined by its wire (run 009's
+# antenna stage left 188 trunk nets open without a marker). A database that fails is kept under
+# another name for diagnosis, so that the next make runs the stage again.
+define clock_opens
+	openroad -python -no_init -exit flow/check_clock_trunks.py --opens-only $(FLOW_BUILD)/$(1).odb \
+	    $(FLOW_BUILD)/reports/$(1)_clock_opens.txt > $(FLOW_LOGS)/$(1)_clock_opens.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/$(1)_clock_opens.log; mv $(FLOW_BUILD)/$(1).odb $(FLOW_BUILD)/$(1)_open.odb; exit 1; }
+endef
+
 # Global and detailed route, then antenna repair with its reroutes, fill and extraction, each
 # with its own database, so that a stopped run resumes after the first detailed route.
 $(DROUTE_ODB): $(call stamp,route) $(CTS_ODB)
@@ -50,6 +59,7 @@ $(DROUTE_ODB): $(call stamp,route) $(CTS_ODB)
 
 $(ROUTE_ODB): $(call stamp,antenna) $(DROUTE_ODB)
 	$(OPENROAD) flow/antenna.tcl > $(FLOW_LOGS)/6_route.log 2>&1 || (tail -20 $(FLOW_LOGS)/6_route.log; exit 1)
+	$(call clock_opens,6_route)
 	python3 flow/layout_image.py $(FLOW_BUILD)/6_route.def $(FLOW_BUILD)/reports/6_route.png \
 	    $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),--lef $(lef))
 	cat $(FLOW_BUILD)/reports/6_route_timing.txt
@@ -60,6 +70,7 @@ eco: $(ECO_ODB)
 
 $(ECO_ODB): $(call stamp,eco) $(ROUTE_ODB)
 	$(OPENROAD) flow/eco.tcl > $(FLOW_LOGS)/7_eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/7_eco.log; exit 1)
+	$(call clock_opens,7_eco)
 	cat $(FLOW_BUILD)/reports/7_eco.txt
 
 # HAND-OFF VIEWS

@@ -69,6 +69,45 @@ def pin_boxes(net):
     return boxes
 
 
+def pin_nodes(net):
+    """(layers, box) of each pin of the net, its layers from the pin's own shapes"""
+    nodes = []
+    for iterm in net.getITerms():
+        layers = {geometry.getTechLayer().getName() for mpin in iterm.getMTerm().getMPins()
+                  for geometry in mpin.getGeometry() if geometry.getTechLayer() is not None}
+        nodes.append((layers, iterm.getBBox()))
+    for bterm in net.getBTerms():
+        layers = {box.getTechLayer().getName() for bpin in bterm.getBPins() for box in bpin.getBoxes()}
+        nodes.append((layers, bterm.getBBox()))
+    return nodes
+
+
+def pieces(shapes, pins):
+    """Number of separate pieces that the net's pins fall into, joining shapes that share a
+    layer and touch or overlap; a via joins its two metal layers."""
+    nodes = [(layers, box) for layers, is_via, box in shapes] + pins
+    parent = list(range(len(nodes)))
+
+    def root(i):
+        while parent[i] != i:
+            parent[i] = parent[parent[i]]
+            i = parent[i]
+        return i
+
+    order = sorted(range(len(nodes)), key=lambda i: nodes[i][1].xMin())
+    active = []
+    for i in order:
+        layers, box = nodes[i]
+        active = [j for j in active if nodes[j][1].xMax() >= box.xMin()]
+        for j in active:
+            other_layers, other = nodes[j]
+            if layers & other_layers and other.yMin() <= box.yMax() and box.yMin() <= other.yMax():
+                parent[root(i)] = root(j)
+        active.append(i)
+    first_pin = len(shapes)
+    return len({root(first_pin + k) for k in range(len(pins))})
+
+
 def within(box, pin, reach):
     """The whole shape lies within reach of the pin, so a long wire that merely starts at a pin
     is not taken for pin access."""
@@ -117,16 +156,26 @@ def rule_problems(net, tech):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: check_clock_trunks.py DATABASE REPORT")
+    # With --opens-only the report judges only whether each clock net's pins are joined by its
+    # wire; the flow runs it so between stages.
+    args = sys.argv[1:]
+    opens_only = args[:1] == ["--opens-only"]
+    if opens_only:
+        args = args[1:]
+    if len(args) != 2:
+        sys.exit("usage: check_clock_trunks.py [--opens-only] DATABASE REPORT")
+    sys.argv[1:] = args
     database, block = load(sys.argv[1])
     tech = database.getTech()
     dbu = block.getDbUnitsPerMicron()
     reach = PIN_ACCESS_UM * dbu
     classes = clock_nets(block)
-    lines = ["clock nets of %s: layers with wire length (um) and widths (um); trunk nets on %s only, "
-             "other layers only within %.1f um of a pin of the net" % (block.getName(), " and ".join(TRUNK_LAYERS),
-                                                                      PIN_ACCESS_UM)]
+    if opens_only:
+        lines = ["clock nets of %s: pins and the pieces of wire that join them; every net in one piece" % block.getName()]
+    else:
+        lines = ["clock nets of %s: layers with wire length (um) and widths (um); trunk nets on %s only, "
+                 "other layers only within %.1f um of a pin of the net; every net's pins joined by its wire" % (
+                     block.getName(), " and ".join(TRUNK_LAYERS), PIN_ACCESS_UM)]
     exceptions = []
     counts = {"leaf": 0, "trunk": 0}
     for name in sorted(classes):
@@ -141,6 +190,16 @@ def main():
             lines.append("%-5s %-60s %-12s not routed" % (kind, name, rule_name))
             continue
         boxes = pin_boxes(net)
+        pin_count = len(boxes)
+        joined = pieces(shapes, pin_nodes(net))
+        open_problem = ["open: its %d pins lie in %d separate pieces of wire" % (pin_count, joined)] if joined > 1 else []
+        if opens_only:
+            lines.append("%-5s %-60s %d pins, %d piece%s%s" % (kind, name, pin_count, joined, "" if joined == 1 else "s",
+                                                              " EXCEPTION" if open_problem else ""))
+            for problem in open_problem:
+                lines.append("      %s" % problem)
+                exceptions.append("%s: %s" % (name, problem))
+            continue
         length = {}
         widths = {}
         problems = []
@@ -168,6 +227,7 @@ def main():
                     layer, max(box.dx(), box.dy()) / dbu, box.xMin() / dbu, box.yMin() / dbu))
         if kind == "trunk":
             problems = rule_problems(net, tech) + problems
+        problems = open_problem + problems
         summary = " | ".join("%s %.1f w %s" % (layer, length[layer], ",".join("%.2f" % w for w in sorted(widths[layer])))
                              for layer in sorted(length))
         lines.append("%-5s %-60s %-12s %s%s" % (kind, name, rule_name, summary, " EXCEPTION" if problems else ""))

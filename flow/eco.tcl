@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/backend_common.tcl
+source flow/reroute.tcl
 read_db $::env(ROUTE_ODB)
 
 set block [ord::get_db_block]
@@ -79,6 +80,67 @@ foreach {cell delay} {sky130_fd_sc_hd__clkdlybuf4s25_1 0.55 sky130_fd_sc_hd__clk
 }
 puts $report "dec_clk delay cells added at the pin: $trims"
 
+# PORT BUFFERS
+
+# Timing repair before the ECO removed the buffers of 27 switching ports (run 009's electrical
+# check: ahb_haddr[0] reached a nor2 with nothing between). Each input that meets logic other
+# than one buffer gets a buffer beside its pin, and each output that a logic cell drives, or
+# whose net also feeds the block, gets one too; both are kept from later repair. An output that
+# an inverter drives alone counts as buffered (the same check passed the 32 ahb_hrdata outputs,
+# which inverters drive). Unread inputs and outputs tied to a constant cell switch never and are
+# left.
+proc port_buffer_cell {master_name {inverters 0}} {
+    if {$inverters && [regexp {__(inv|clkinv)_\d+$} $master_name]} {
+        return 1
+    }
+    return [regexp {__(buf|clkbuf|dlygate4sd\d|dlymetal6s\d+s)_\d+$} $master_name]
+}
+set core [$block getCoreArea]
+set inset [expr {10 * [$block getDbUnitsPerMicron]}]
+proc beside_port {bterm} {
+    upvar core core inset inset
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || $name in {dec_clk hclk}} continue
+    set loads {}
+    set load_masters {}
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        set master_name [[[$iterm getInst] getMaster] getName]
+        if {[antenna_diode $master_name]} continue
+        if {[$iterm isOutputSignal]} {
+            lappend drivers $master_name
+        } else {
+            lappend loads [get_pins [$iterm getName]]
+            lappend load_masters $master_name
+        }
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        if {[llength $loads] == 0} continue
+        if {[llength $loads] == 1 && [port_buffer_cell [lindex $load_masters 0]]} continue
+        set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins $loads -location [beside_port $bterm] \
+            -buffer_name port_in_buf -net_name port_in_buf_net]
+    } else {
+        if {[llength $drivers] != 1 || [regexp {__conb_\d+$} [lindex $drivers 0]]} continue
+        if {[port_buffer_cell [lindex $drivers 0] 1] && [llength $loads] == 0} continue
+        set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [get_ports $name] -location [beside_port $bterm] \
+            -buffer_name port_out_buf -net_name port_out_buf_net]
+    }
+    lappend port_buffers $buffer
+}
+if {[llength $port_buffers]} {
+    set_dont_touch $port_buffers
+}
+puts $report "port buffers added: [llength $port_buffers]"
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.1 -setup_margin 0.05
@@ -119,11 +181,13 @@ apply_trunk_rule
 set route_passes 10
 if {[dict size $changed]} {
     set_thread_count $::env(ROUTE_THREADS)
+    puts $report "trunk wires removed before the detailed route: [remove_trunk_wires]"
     detailed_route -output_drc $report_dir/7_eco_drc.rpt -verbose 1 -droute_end_iter $route_passes
     for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
         remove_trunk_rule
         repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
         apply_trunk_rule
+        puts $report "trunk wires removed before the detailed route: [remove_trunk_wires]"
         detailed_route -output_drc $report_dir/7_eco_drc.rpt -verbose 1 -droute_end_iter $route_passes
     }
 }

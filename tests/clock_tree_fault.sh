@@ -30,6 +30,20 @@ for mode in trunk gate_feed; do
     echo "trunk report ($mode): $net fails as expected"
 done
 
+# CONNECTIVITY COUNT ON A DAMAGED COPY
+# The flow runs the count between stages (--opens-only); the full report must show the open too.
+openroad -python -no_init -exit tests/clock_tree/damage.py $final/$design.odb $work/open.odb open \
+    > $work/open_damage.log 2>&1 || fail "could not open a trunk net, see $work/open_damage.log"
+net=$(sed -n 's/^damaged trunk net \([^:]*\):.*/\1/p' $work/open_damage.log)
+[ -n "$net" ] || fail "the damaged net is not named in $work/open_damage.log"
+for args in --opens-only ""; do
+    openroad -python -no_init -exit flow/check_clock_trunks.py $args $work/open.odb $work/open_trunks.txt > $work/open_trunks.log 2>&1 \
+        && fail "check_clock_trunks $args passed the open net $net, see $work/open_trunks.log"
+    grep -A3 "^trunk $net " $work/open_trunks.txt | grep -q "open: its [0-9]* pins lie in 2 separate pieces" \
+        || fail "the open on $net was not reported by check_clock_trunks $args, see $work/open_trunks.txt"
+done
+echo "connectivity count: $net fails as expected"
+
 # SKEW CHECK ON A DAMAGED COPY
 # The damaged database keeps its net names, so the clean extraction still applies to it.
 openroad -python -no_init -exit tests/clock_tree/damage.py $final/$design.odb $work/final/$design.odb skew \

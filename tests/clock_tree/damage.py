@@ -10,7 +10,7 @@ from check_clock_trunks import clock_nets, load  # noqa: E402
 # The first trunk net in name order that a cell drives loses its non-default rule, and its wire is replaced by one
 # long met2 segment from its driver. The trunk check must report both.
 if len(sys.argv) != 4:
-    sys.exit("usage: damage.py DATABASE OUTPUT MODE (trunk, gate_feed or skew)")
+    sys.exit("usage: damage.py DATABASE OUTPUT MODE (trunk, gate_feed, open or skew)")
 database, block = load(sys.argv[1])
 tech = database.getTech()
 dbu = block.getDbUnitsPerMicron()
@@ -50,6 +50,27 @@ if mode in ("trunk", "gate_feed"):
     encoder.addPoint(x, y + 200 * dbu)
     encoder.end()
     print("damaged trunk net %s" % name)
+
+# OPEN TRUNK NET
+
+# The first trunk net in name order keeps its rule and its wire, but one clock gate or buffer that
+# it feeds moves 20 um east, off the wire's end: the net is open, as run 009's antenna stage left
+# 188 trunk nets, and the connectivity count must report it.
+elif mode == "open":
+    names = sorted(name for name, (net, kind) in classes.items() if kind == "trunk"
+                   and net.getWire() is not None and any(iterm.isOutputSignal() for iterm in net.getITerms()))
+    if not names:
+        sys.exit("no routed trunk net found")
+    name = names[0]
+    net = classes[name][0]
+    load = next((iterm for iterm in net.getITerms() if not iterm.isOutputSignal()
+                 and "__diode_" not in iterm.getInst().getMaster().getName()), None)
+    if load is None:
+        sys.exit("%s has no load" % name)
+    inst = load.getInst()
+    x, y = inst.getLocation()
+    inst.setLocation(x + 20 * dbu, y)
+    print("damaged trunk net %s: %s moved 20 um east" % (name, inst.getName()))
 
 # SLOW LEAF DRIVER
 
