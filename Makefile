@@ -45,20 +45,20 @@ ci:
 
 # SIGN-OFF
 
+# Every own check runs, whatever the others give; the target fails if any of them fails and
+# names those that did.
+OWN_CHECKS := check-floorplan check-clock-trunks check-clock-tree scan-shift four-state peer-reset-paths
+
 own-checks: layout
-	$(MAKE) check-floorplan
-	$(MAKE) check-clock-trunks
-	$(MAKE) check-clock-tree
-	$(MAKE) scan-shift
-	$(MAKE) four-state
-	$(MAKE) peer-reset-paths
+	@failed=; for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
+	    if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
 # Each own check is seen to fail on a damaged input.
+OWN_FAULTS := check-floorplan-fault check-clock-fault scan-shift-fault four-state-fault
+
 own-faults: layout
-	$(MAKE) check-floorplan-fault
-	$(MAKE) check-clock-fault
-	$(MAKE) scan-shift-fault
-	$(MAKE) four-state-fault
+	@failed=; for check in $(OWN_FAULTS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
+	    if [ -n "$$failed" ]; then echo "fault tests failed:$$failed"; exit 1; fi; echo "fault tests passed"
 
 # The own checks run whatever the command's verdict, and either failure fails the target.
 signoff: layout

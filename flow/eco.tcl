@@ -56,29 +56,102 @@ foreach inst [$block getInsts] {
 remove_trunk_rule
 global_route -start_incremental
 
+set slow_corner $::env(SLOW_CORNER)
+
+# SKEW TRIM
+
+# The tree was balanced on placement estimates, and routed it spread: in run 009 dec_clk's leaf
+# nets reached their registers between 2.37 and 3.08 ns at the aged corner (skew 0.708 ns against
+# 0.6), the spread lying between leaf nets (a few ps within each). A leaf driver (clock buffer or
+# clock-gate copy) whose earliest sink lies more than the skew budget below the latest sink of
+# the clock gets a delay cell at its clock input, the smallest that lifts it into the budget
+# without passing the latest sink. SRAM clock pins count with the registers.
+set skew_budget_ns 0.55
+set skew_cells {sky130_fd_sc_hd__clkbuf_1 0.15 sky130_fd_sc_hd__clkbuf_2 0.22
+                sky130_fd_sc_hd__clkdlybuf4s15_1 0.38 sky130_fd_sc_hd__clkdlybuf4s25_1 0.55}
+sta::worst_slack -max
+set leaves {}
+set latest 0.0
+dict for {name class} [clock_net_classes dec_clk] {
+    if {$class ne "leaf"} continue
+    set driver NULL
+    set latencies {}
+    foreach iterm [[$block findNet $name] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            continue
+        }
+        set master_name [[[$iterm getInst] getMaster] getName]
+        if {[clock_gate $master_name] || [antenna_diode $master_name]} continue
+        lappend latencies [sink_latency $iterm $slow_corner]
+    }
+    if {$driver eq "NULL" || ![llength $latencies]} continue
+    lappend leaves [list $driver [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
+    set latest [expr {max($latest, [tcl::mathfunc::max {*}$latencies])}]
+}
+set floor_ns [expr {$latest - $skew_budget_ns}]
+set skew_trims 0
+foreach leaf $leaves {
+    lassign $leaf driver early late
+    if {$early >= $floor_ns} continue
+    set chosen {}
+    foreach {cell delay} $skew_cells {
+        if {$late + $delay > $latest - 0.02} break
+        set chosen [list $cell $delay]
+        if {$early + $delay >= $floor_ns} break
+    }
+    if {![llength $chosen]} continue
+    set clock_pin [$driver findITerm A]
+    if {$clock_pin eq "NULL"} {
+        set clock_pin [$driver findITerm CLK]
+    }
+    lassign [$driver getLocation] x y
+    incr skew_trims
+    insert_buffer -buffer_cell [lindex $chosen 0] -load_pins [get_pins [$clock_pin getName]] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name dec_clk_skew_$skew_trims -net_name dec_clk_skew_${skew_trims}_net
+    puts $report [format "skew trim %s: %.3f to %.3f ns, %s" [$driver getName] $early $late [lindex $chosen 0]]
+}
+puts $report [format "dec_clk skew trim: latest sink %.3f ns, %d leaf drivers delayed" $latest $skew_trims]
+
+# INSERTION TRIM
+
 # The tree was balanced on placement estimates. On the routed database the mean latency of
 # dec_clk's registers at the aged corner is brought back to the target with delay cells ahead of
-# the splitter beside the pin.
+# the clock pin's buffer (dec_clk_pin), whose small input they drive cleanly. Each cell's delay
+# is measured once it is in: on run 009's routed database two cells chosen by their table
+# delays (0.55 ns for the largest) took the mean from 2.795 to 3.744 ns, past the target, so a
+# cell that takes the mean more than 0.1 ns past the target steps down to the next smaller one.
 set insertion_target_ns 3.5
-set slow_corner $::env(SLOW_CORNER)
-set registers [lindex [clock_pin_latencies dec_clk $slow_corner] 0]
-set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
-puts $report [format "dec_clk mean latency at %s before %.3f ns" $slow_corner $mean]
-set splitter [$block findInst dec_clk_split]
-lassign [$splitter getLocation] split_x split_y
-set shortfall [expr {$insertion_target_ns - $mean}]
-set trims 0
-foreach {cell delay} {sky130_fd_sc_hd__clkdlybuf4s25_1 0.55 sky130_fd_sc_hd__clkdlybuf4s15_1 0.38
-                      sky130_fd_sc_hd__clkbuf_2 0.22 sky130_fd_sc_hd__clkbuf_1 0.15} {
-    while {$shortfall >= $delay - 0.07} {
-        incr trims
-        insert_buffer -buffer_cell $cell -load_pins [get_pins dec_clk_split/A] \
-            -location [list [expr {$split_x / 1000.0}] [expr {$split_y / 1000.0}]] \
-            -buffer_name dec_clk_trim_$trims -net_name dec_clk_trim_${trims}_net
-        set shortfall [expr {$shortfall - $delay}]
-    }
+proc mean_register_latency {} {
+    set registers [lindex [clock_pin_latencies dec_clk $::env(SLOW_CORNER)] 0]
+    return [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
 }
-puts $report "dec_clk delay cells added at the pin: $trims"
+set mean [mean_register_latency]
+puts $report [format "dec_clk mean latency at %s before the trim %.3f ns" $slow_corner $mean]
+set pin_buffer [$block findInst dec_clk_pin]
+lassign [$pin_buffer getLocation] split_x split_y
+set trim_cells {sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_2
+                sky130_fd_sc_hd__clkbuf_1}
+set trims 0
+while {$insertion_target_ns - $mean >= 0.1 && $trims < 6} {
+    incr trims
+    set cell_index 0
+    set trim [insert_buffer -buffer_cell [lindex $trim_cells 0] -load_pins [get_pins dec_clk_pin/A] \
+        -location [list [expr {$split_x / 1000.0}] [expr {$split_y / 1000.0}]] \
+        -buffer_name dec_clk_trim_$trims -net_name dec_clk_trim_${trims}_net]
+    set trim_inst [$block findInst [get_full_name $trim]]
+    set after [mean_register_latency]
+    while {$after > $insertion_target_ns + 0.1 && $cell_index < [llength $trim_cells] - 1} {
+        incr cell_index
+        $trim_inst swapMaster [[ord::get_db] findMaster [lindex $trim_cells $cell_index]]
+        set after [mean_register_latency]
+    }
+    puts $report [format "dec_clk trim %s: mean %.3f to %.3f ns" [lindex $trim_cells $cell_index] $mean $after]
+    set mean $after
+}
+puts $report [format "dec_clk delay cells added at the pin: %d, mean %.3f ns" $trims $mean]
+
 
 # PORT BUFFERS
 
