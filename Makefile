@@ -47,14 +47,14 @@ ci:
 
 # Every own check runs, whatever the others give; the target fails if any of them fails and
 # names those that did.
-OWN_CHECKS := check-floorplan check-clock-trunks check-clock-tree scan-shift four-state peer-reset-paths
+OWN_CHECKS := check-floorplan check-clock-trunks check-clock-tree check-wire-stubs scan-shift four-state peer-reset-paths
 
 own-checks: layout
 	@failed=; for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
 	    if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
 # Each own check is seen to fail on a damaged input.
-OWN_FAULTS := check-floorplan-fault check-clock-fault scan-shift-fault four-state-fault
+OWN_FAULTS := check-floorplan-fault check-clock-fault check-wire-stubs-fault scan-shift-fault four-state-fault
 
 own-faults: layout
 	@failed=; for check in $(OWN_FAULTS); do $(MAKE) $$check || failed="$$failed $$check"; done; \

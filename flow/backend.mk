@@ -26,10 +26,10 @@ STAMP_INPUTS_cts := flow/cts.tcl $(BACKEND_TCL)
 STAMP_INPUTS_route := flow/route.tcl $(BACKEND_TCL)
 STAMP_INPUTS_antenna := flow/antenna.tcl flow/reroute.tcl $(BACKEND_TCL)
 STAMP_INPUTS_eco := flow/eco.tcl flow/reroute.tcl $(BACKEND_TCL)
-STAMP_INPUTS_finish := flow/finish.tcl flow/setup.tcl
+STAMP_INPUTS_finish := flow/finish.tcl flow/wire_stubs.py flow/setup.tcl
 STAMP_INPUTS_timing_model := flow/timing_model.tcl constraints/func.sdc
 
-.PHONY: cts route eco finish layout check-clock-trunks check-clock-tree check-clock-fault clean-backend
+.PHONY: cts route eco finish layout check-clock-trunks check-clock-tree check-clock-fault check-wire-stubs check-wire-stubs-fault clean-backend
 
 # CLOCK TREE
 
@@ -112,6 +112,15 @@ check-clock-tree: $(FINAL_ODB)
 
 check-clock-fault: $(FINAL_ODB)
 	bash tests/clock_tree_fault.sh
+
+# The final database has every one-point clock wire drawn; the ECO stage's database, which the
+# router wrote, is the damaged input on which the same check must fail.
+check-wire-stubs: $(FINAL_ODB)
+	openroad -python -no_init -exit flow/wire_stubs.py --check $(FINAL_ODB)
+
+check-wire-stubs-fault: $(FINAL_ODB)
+	@if openroad -python -no_init -exit flow/wire_stubs.py --check $(ECO_ODB); then \
+	    echo "FAIL: the stub check passed the router's database $(ECO_ODB)"; exit 1; fi; echo "PASS: the stub check fails on $(ECO_ODB)"
 
 clean-backend:
 	rm -rf $(CTS_ODB) $(DROUTE_ODB) $(ROUTE_ODB) $(ECO_ODB) $(FINAL_DIR) $(FLOW_BUILD)/5_1_tree.odb $(FLOW_BUILD)/6_route.* \

@@ -1,5 +1,13 @@
 source flow/setup.tcl
-read_db $::env(ECO_ODB)
+
+# DRAWN STUBS
+
+# One-point paths of the clock nets get a length first, so that the GDS and every reader of the
+# database draw their metal (flow/wire_stubs.py says why); the script fails if any is left.
+set stub_odb $::env(FLOW_BUILD)/8_stubs.odb
+exec openroad -python -no_init -exit flow/wire_stubs.py $::env(ECO_ODB) $stub_odb \
+    $::env(FLOW_BUILD)/reports/8_wire_stubs.txt >@ stdout 2>@ stderr
+read_db $stub_odb
 
 set final_dir $::env(FINAL_DIR)
 set name $::env(DESIGN)
