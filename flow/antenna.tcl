@@ -16,13 +16,7 @@ set route_passes 10
 # A long net rerouted in the last passes can break the antenna rule again. The trunks keep
 # their routed wires while the rule is off, and lose them before each detailed route, which lays
 # them again from their guides (flow/reroute.tcl).
-for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
-    remove_trunk_rule
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-    apply_trunk_rule
-    puts "trunk wires removed before the detailed route: [remove_trunk_wires]"
-    detailed_route -output_drc $report_dir/6_route_drc.rpt -verbose 1 -droute_end_iter $route_passes
-}
+antenna_rounds 2 $report_dir/6_route_drc.rpt $route_passes stdout
 check_antennas -report_file $report_dir/6_antennas.txt
 
 # FILL

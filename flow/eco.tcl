@@ -256,13 +256,7 @@ if {[dict size $changed]} {
     set_thread_count $::env(ROUTE_THREADS)
     puts $report "trunk wires removed before the detailed route: [remove_trunk_wires]"
     detailed_route -output_drc $report_dir/7_eco_drc.rpt -verbose 1 -droute_end_iter $route_passes
-    for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
-        remove_trunk_rule
-        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-        apply_trunk_rule
-        puts $report "trunk wires removed before the detailed route: [remove_trunk_wires]"
-        detailed_route -output_drc $report_dir/7_eco_drc.rpt -verbose 1 -droute_end_iter $route_passes
-    }
+    antenna_rounds 2 $report_dir/7_eco_drc.rpt $route_passes $report
 }
 check_antennas -report_file $report_dir/7_eco_antennas.txt
 

@@ -22,3 +22,25 @@ proc remove_trunk_wires {} {
     }
     return $removed
 }
+
+# ANTENNA ROUNDS
+
+# Each round repairs the antenna violations left on the routed wires and routes again, trunk
+# wires included, which takes about 25 minutes on the full design. Violations that a round does
+# not reduce are left to the report: in run 010 the second round of the antenna stage ended at
+# 7 nets (two of them on SRAM pins), and further rounds would only repeat it.
+proc antenna_rounds {max_rounds drc_report passes channel} {
+    set count [check_antennas]
+    for {set round 1} {$round <= $max_rounds && $count > 0} {incr round} {
+        remove_trunk_rule
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+        apply_trunk_rule
+        puts $channel "trunk wires removed before the detailed route: [remove_trunk_wires]"
+        detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $passes
+        set before $count
+        set count [check_antennas]
+        puts $channel "antenna round $round: nets over the ratio $before before, $count after"
+        if {$count >= $before} break
+    }
+    return $count
+}
