@@ -263,6 +263,11 @@ check_antennas -report_file $report_dir/7_eco_antennas.txt
 # FILL
 
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+# global_connect skips cells marked do-not-touch (ODB-0383), which left run 010's port buffers
+# with their supply pins unconnected; repair is over, so the mark comes off first.
+if {[llength $port_buffers]} {
+    unset_dont_touch $port_buffers
+}
 global_connect
 check_placement -verbose
 
