@@ -113,14 +113,17 @@ check-clock-tree: $(FINAL_ODB)
 check-clock-fault: $(FINAL_ODB)
 	bash tests/clock_tree_fault.sh
 
-# The final database has every one-point clock wire drawn; the ECO stage's database, which the
-# router wrote, is the damaged input on which the same check must fail.
+# The final database has every one-point clock wire drawn; a copy with one undrawn one-point path
+# added is the damaged input on which the same check must fail.
 check-wire-stubs: $(FINAL_ODB)
 	openroad -python -no_init -exit flow/wire_stubs.py --check $(FINAL_ODB)
 
 check-wire-stubs-fault: $(FINAL_ODB)
-	@if openroad -python -no_init -exit flow/wire_stubs.py --check $(ECO_ODB); then \
-	    echo "FAIL: the stub check passed the router's database $(ECO_ODB)"; exit 1; fi; echo "PASS: the stub check fails on $(ECO_ODB)"
+	@mkdir -p build/checks/wire_stubs_fault
+	openroad -python -no_init -exit tests/wire_stubs/damage.py $(FINAL_ODB) build/checks/wire_stubs_fault/stub.odb
+	@if openroad -python -no_init -exit flow/wire_stubs.py --check build/checks/wire_stubs_fault/stub.odb; then \
+	    echo "FAIL: the stub check passed a database with an undrawn one-point path"; exit 1; fi; \
+	    echo "PASS: the stub check fails on the damaged copy"
 
 clean-backend:
 	rm -rf $(CTS_ODB) $(DROUTE_ODB) $(ROUTE_ODB) $(ECO_ODB) $(FINAL_DIR) $(FLOW_BUILD)/5_1_tree.odb $(FLOW_BUILD)/6_route.* \

@@ -22,11 +22,13 @@ run  change                      stage reached   WNS     TNS      hold         o
 008  probe, via in pin met3-4    detailed route  n/a     n/a      n/a          n/a       41,108  n/a
 009  upright SRAMs, msg 0 low    global route    +0.070  0        +0.088 (ff)  1,695 *   n/a     n/a
 009  msg 0 midway up the west    detailed route  +0.014  0        +0.093 (ff)  0         0       n/a
+010  trunks laid again, antenna  antenna stage   -1.295  -19.18   +0.073 (ff)  0         0       n/a
+010  ECO: trims, port buffers    final           -1.036  -13.08   pass (ff)    0         n/a     n/a
 ===  ==========================  ==============  ======  =======  ===========  ========  ======  =======
 
 ``*`` a probe with three congestion iterations; the full global route had not converged after 74 extra iterations.
 
-Records: ``001_register_file_depth.rst``, ``002_mutants.rst`` (testbench), ``003_placement.rst``, ``004_congestion_probe.rst``, ``005_clock_tree.rst``, ``006_sram_edge_overflow.rst``, ``007_south_row_fix.rst``, ``008_tree_and_route.rst``, ``009_upright_srams.rst``.
+Records: ``001_register_file_depth.rst``, ``002_mutants.rst`` (testbench), ``003_placement.rst``, ``004_congestion_probe.rst``, ``005_clock_tree.rst``, ``006_sram_edge_overflow.rst``, ``007_south_row_fix.rst``, ``008_tree_and_route.rst``, ``009_upright_srams.rst``, ``010_trunk_reroute.rst``. ``signoff.csv`` holds the figures of each recorded ``signoff run``.
 
 ``make ci`` from a clean clone (empty ``build/``, empty HOME) took 22 minutes with the function checks beside the flow, and repeated the placed figures of run 003 exactly (WNS +0.000 ns at the aged corner, +1.915 ns at ff), because every tool runs with a pinned thread count and seed.
 

@@ -4,7 +4,7 @@ A layered offset min-sum LDPC decoder for the IEEE 802.11 LDPC codes (lifting fa
 
 ![routed layout](runs/layout.png)
 
-The block is **not signed off**. The figures below come from run 009 (`runs/009_upright_srams.rst`), made with the scripts of commit `7b48fec` on the RTL of `fa7ced4`: placement, clock tree, global and detailed routing, antenna repair and extraction of the full design, and a whole `signoff run` on the routed database before its ECO stage (the flow's `6_route.odb` with the finishing stage's views, run outside `make` as a snapshot). The ECO stage then stopped in its detailed route (DRT-0206, checkConnectivity) on 188 clock trunk nets that the antenna stage had left open, so `make layout` wrote no final database and no hand-off view in this run. No figure below is from a final database.
+The block is **not signed off**. The figures below come from run 010 (`runs/010_trunk_reroute.rst`), the first run whose final database, GDS and hand-off views come from the flow: run 009's placement, tree and first detailed route (scripts of `7b48fec`, RTL `fa7ced4`), then the antenna, ECO and finishing stages of commit `52ca7f8` (the ECO stage as in `1795c95`, completed by `runs/010_eco_completion.tcl` after it stopped in its extraction), judged by a whole `signoff run` (with `--record`; at this commit its DRC was still running) and by the project's own checks.
 
 RTL freeze: the RTL (`rtl/`) was frozen at `b7a9c1e`. It changed once since, at `fa7ced4`, for findings R13, R15 and R16 of a second review (`doc/design_review.rst`): the lifting factor is kept with each codeword buffer, hresetn resets the AHB slave directly, and an assertion checks that no pending bit outlives a codeword. The freeze stands at `fa7ced4`. Later RTL changes need a reason from a report, a review finding or a failing test.
 
@@ -12,40 +12,38 @@ RTL freeze: the RTL (`rtl/`) was frozen at `b7a9c1e`. It changed once since, at 
 
 | target | specification | measured | from |
 |---|---|---|---|
-| Throughput, Z = 81, rate 1/2, 8 iterations | 3,000 cycles a codeword | 2,478 | `signoff --only bench` on `fa7ced4`, FIGURE codeword_cycles |
-| dec_clk setup, aged corner | 12.82 ns | WNS -1.238 ns routed before the ECO (79 endpoints), -0.140 ns after the ECO's repair (flow log) | run 009, sign-off snapshot and `7_eco.log` |
-| Hold at ff | 50 ps uncertainty | WNS +0.048 ns routed (flow extraction) | run 009 |
-| dec_clk insertion delay, aged | 3.5 ns mean | 3.520 ns with placement parasitics; 2.795 ns routed, before the ECO's insertion trim | run 009, `check_clock_tree.tcl` on the snapshot |
-| Skew | 0.6 ns | 0.443 ns with placement parasitics; 0.708 ns aged and 0.254 ns ff routed | run 009 snapshot |
-| Trunk rule | no exception | 913 of 2,029 trunk nets with met1 or met2 wire away from their pins | run 009 snapshot, `check_clock_trunks.py` |
-| Clock-pin slew at typical | sign-off's 150 ps | 265 ps, 5,722 of 11,011 register clock pins over | run 009 snapshot |
-| Starting utilization | 45% | 45.1% | run 009, `check_floorplan.py` |
+| Throughput, Z = 81, rate 1/2, 8 iterations | 3,000 cycles a codeword | 2,478 | run 010 sign-off, bench |
+| dec_clk setup, aged corner | 12.82 ns | WNS -1.036 ns, 49 endpoints, TNS -13.08 ns (the write-back path into the early-stop flag) | run 010 sign-off, slack |
+| Hold at ff | 50 ps uncertainty | passes at every corner (sign-off slack: hold, removal) | run 010 sign-off, slack |
+| dec_clk insertion delay, aged | 3.5 ns mean (3.325 to 3.675) | 3.529 ns | run 010, `check_clock_tree.tcl` on the final database |
+| Skew | 0.6 ns | 0.584 ns aged, 0.295 ns tt, 0.194 ns ff | run 010, `check_clock_tree.tcl` |
+| Trunk rule | no exception | 2,030 trunk nets all in one piece; 808 trunk nets with met1 or met2 wire away from their pins | run 010, `check_clock_trunks.py` |
+| Clock-pin slew at typical | sign-off's 150 ps | 264 ps, 5,739 of 11,011 register clock pins over | run 010 sign-off, clocks |
+| Starting utilization | 45% | 45.1% | run 009 placement, `check_floorplan.py` |
 | Global-route overflow | 0 | 0 | run 009 |
-| Detailed-route markers | 0 | 0 after eight passes | run 009 |
-| Antenna rule | no violation | 8 nets after two repair rounds | run 009 snapshot |
-| Max transition | 1.0 ns data, 0.5 ns clock | 1,677 pins over at the aged corner before the ECO, most of them antenna diodes on a few nets | run 009 snapshot |
+| Detailed-route markers | 0 | 0 after each detailed route | run 010 logs |
+| Antenna rule | no violation | passes | run 010 sign-off, antenna |
+| Max transition | 1.0 ns data, 0.5 ns clock | 445 pins over at the aged corner (SRAM data inputs up to 5.7 ns) | run 010 sign-off, electrical |
 | Cells | about 37,000 (estimate) | 51,887 logic cells at RF_DEPTH 22 | run 009 synthesis |
-| Static IR drop | 2% per rail | passes, with each SRAM at 5 mW | run 009 snapshot, `ir` |
+| Static IR drop | 2% per rail | passes | run 010 sign-off, ir |
 
 ## Status
 
 Closed:
 - Specification, interface, review table, reference model and the searched firmware schedule (2,474 cycles a codeword in the model).
-- Full RTL and the self-checking testbench, 12 runs. `signoff run --only lock,design,bench,mutants,coverage` passes on `fa7ced4` with the new runs `mixed_z` and the first-cycle accesses of `h_reset`; mutants and coverage as before (two benign survivors listed below).
-- The flow from synthesis to an extracted, routed database of the full design: all ten SRAMs upright (R12), global routing without overflow, detailed routing without a marker.
-- In the sign-off snapshot of run 009 these checks pass: lock, design, size, bench, structure, coverage, equiv, crossings, mutants, gatesim (24 of 24, synthesized and routed netlists), grid, placement, corners, macros, power, ir, constrained, exceptions, sdc, goals. DRC finds only minimum-area markers on met3 and met4 of clock nets (351), and LVS only the 188 open trunk nets.
-- The project's own checks: floorplan and scan targets (8 of 8 on run 009's placement), four-state reset simulation, and fault tests for the floorplan check (now also a quarter-turned SRAM) and the four-state check, each seen to fail on its damaged input.
+- Full RTL and the self-checking testbench, 12 runs; mutants and coverage in CI (two benign survivors listed below).
+- The flow from synthesis to a final database, GDS, netlist, abstract, parasitics and timing view of the full design (`make layout`): all ten SRAMs upright, global routing without overflow, detailed routing without a marker, every clock net in one piece after each stage that routes again (the trunk nets are laid again from their guides in every detailed route after the first), the ECO stage's skew and insertion trims, port buffers put back, and the clock nets' one-point wires drawn.
+- In run 010's sign-off these checks pass: lock, design, size, structure, bench (12 runs), equiv, coverage, crossings, mutants, gatesim (24 of 24), placement, grid, corners, macros, power, ir, exceptions, constrained, sdc; antenna, parasitics, routing and LVS find nothing (they failed only because their run 009 rows were still in `signoff/pending`, which nothing failed under; the rows are removed). No DRC result at this commit: the check was still running.
+- The project's own checks on run 010's final database: floorplan and scan targets (8 of 8), insertion delay and skew at each corner, drawn wire stubs, the scan shift through all 40 chains of the routed netlist, and the four-state reset simulation. Each has a fault test that is seen to fail on its damaged input (`make own-faults`).
 
-Open (`signoff/pending` lists each with its figure once the final run has given it):
-- Setup at the aged corner: the write-back path into the early-stop flag (`u_early_stop.wb_changed_reg`), -1.238 ns routed, -0.140 ns after the ECO's repair. It has been the worst path since run 003.
-- Reset paths in shift mode (the snapshot's slack check): hresetn into the dec_clk domain's peer reset synchronizer and dec_rst_n through the raw peer indication to ahb_hrdata missed by up to 5.8 ns with the shift budgets. `constraints/shift.sdc` now holds both resets inactive in shift mode, as the plan says; no sign-off run has judged that change yet.
-- 188 clock trunk nets are open after the antenna stage (whole after the first detailed route), so the ECO stage stops with DRT-0206 and `make layout` gives no GDS or hand-off views yet. Sign-off's routing and parasitics checks show the same nets, and its routing check also finds 351 minimum-area markers on the clock spine nets.
-- The snapshot's `rtl` check: 614 of 10,869 registers' next states differ from the RTL's (the loader's write data among them), while `equiv` proves the routed netlist equal to the synthesized one; not diagnosed yet.
-- Antennas: 8 nets, two of them on SRAM pins.
-- Electrical: slew and capacitance over at the aged corner before the ECO, SRAM read pins over their 27.6 fF limit at tt and ff, and 27 input ports with no buffer after timing repair took theirs out.
-- Clock-pin slew at typical (265 ps against sign-off's 150 ps): the clock-gate copies drive up to 40 registers.
-- The trunk rule: the detailed router puts 913 trunk nets partly on met1 and met2 away from their pins, which the per-net report now catches after its pin-access test was made strict (its fault test had let a 200 um wire starting at a pin pass). Insertion delay and skew miss at the aged corner on the routed snapshot (2.795 ns, 0.708 ns).
-- Review finding R14 (peer reset indication used asynchronously on the hclk side), shown by `make peer-reset-paths`.
+Open (each sign-off miss is a row in `signoff/pending`):
+- Setup at the aged corner: -1.036 ns on 49 endpoints (TNS -13.08 ns), the write-back path from the register file into the early-stop flag and its neighbours into the inverse rotator. The ECO's repair reached -0.036 ns with estimated parasitics on the nets it changed; the detailed route after it lost that. The path has been the worst since run 003; the next step is a pipeline stage in the RTL, with this report as its reason.
+- Electrical: 445 pins over the slew limit at the aged corner, SRAM data inputs up to 5.7 ns where a weak buffer from the ECO's repair drives a net that the later antenna rounds loaded with diodes; 19 drivers over their capacitance; an SRAM read pin over 27.6 fF at ff.
+- Clock-pin slew at typical (264 ps against 150 ps): a clock-gate copy drives up to 0.09 pF routed. Smaller gate clusters (0.035 pF estimated) are built and routed on branch `run-011`, not yet through sign-off.
+- The `rtl` check: 614 registers differ, because synthesis widened the loader's stage array so that register names denote other RTL bits. Arrays mapped word for word and kept state encodings are on branch `run-011`, not yet judged.
+- The trunk rule: every clock net is in one piece, but 808 of 2,030 trunk nets have met1 or met2 wire away from their pins; the detailed router has no layer limit for a net.
+- Review finding R14 (peer reset indication used asynchronously on the hclk side), shown by `make peer-reset-paths` (65 endpoints).
+- The run's ECO stage stopped after writing its database (its script was edited while it ran) and was completed by a script kept in `runs/`; the ECO script at this commit differs from the one that ran, so a clean checkout gives another ECO result.
 - Known weaknesses: register-file entry 21 is never used by a test case; two mutant survivors change no port behaviour (9: `u_dec_regs.ack` never reset; 92: `u_loader.drain` stuck at 1 in the stage write); hold repair puts delay cells on the scan_mode path to asynchronous resets.
 
 ## Use
@@ -58,6 +56,7 @@ The tools come with the machine: Yosys with read_slang, OpenROAD, Verilator, Ica
 | `make place` | synthesis, floorplan, power grid and placement into `build/flow/` |
 | `make layout` | clock tree, routing, ECO and the hand-off views |
 | `make signoff` | every stage from a clean checkout, the sign-off command and the project's own checks |
+| `make own-checks` | the project's own checks on the final database; every check runs, and those that fail are named |
 | `make own-faults` | each own check on a damaged input, where it must fail |
 
 `build/` is where every result goes, and it is never committed.
