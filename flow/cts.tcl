@@ -20,7 +20,11 @@ set inverter_master [$db findMaster sky130_fd_sc_hd__clkinv_16]
 set pin_inverter_master [$db findMaster sky130_fd_sc_hd__clkinv_8]
 set wire_pf_per_um 0.22e-3
 set leaf_load_pf 0.07
-set gate_load_pf 0.07
+# A clock-gate copy (sky130_fd_sc_hd__sdlclkp_4) reaches 150 ps at typical only below about
+# 0.045 pF (its Liberty table: 164 ps at 0.052 pF), and routed leaf nets carried about 1.3 times
+# the estimate below: with 0.07 pF, run 009's copies drove up to 0.09 pF and 265 ps at typical on
+# 5,722 register clock pins. Their clusters are therefore held to half a clock buffer's load.
+set gate_load_pf 0.035
 set trunk_load_pf 0.42
 set leaf_fanout 40
 set trunk_fanout 24

@@ -21,10 +21,23 @@ foreach macro_lib $::env(MACRO_LIBS) {
 read_slang --top $top --ignore-assertions {*}[dict get $design files]
 hierarchy -check -top $top
 
+# ARRAYS AS REGISTERS
+
+# The generic script's memory_share merged the loader's stage array (88 words of 7 bits) into 44
+# words of 14 bits, so that its registers took names (stage[i][0..13]) that denote other bits of
+# the RTL. Sign-off's comparison with the RTL paired them by name and found 614 registers whose
+# next states differ (run 009). Arrays become registers here, word for word, before anything can
+# widen them.
+yosys proc
+flatten
+memory -nowiden
+
 # GENERIC SYNTHESIS
 
-# The Kogge-Stone carry map keeps the lanes' adders shallow at the aged slow corner.
-synth -top $top -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# The Kogge-Stone carry map keeps the lanes' adders shallow at the aged slow corner. State
+# registers keep the RTL's encoding and names (-nofsm): run 009's recoded sub_rows registers had
+# no partner in the RTL.
+synth -top $top -flatten -nofsm -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt_clean -purge
 
 # READABLE REGISTER NAMES
