@@ -110,5 +110,5 @@ Findings for the next run
 
 - Timing: the ECO's repair works with estimated parasitics on the nets it changes and is followed by a detailed route and antenna rounds that it does not see. The write-back path needs a pipeline stage in the RTL (reason: this slack report); the repair should be judged again on the extracted result.
 - Antenna rounds put diodes on nets that the repair had just given weak buffers (message SRAM 1 din0[26]: a clkbuf_1 and 11 diodes, 5.7 ns). The SRAM data inputs want a strong driver next to the pin before routing.
-- The clock-gate clusters and the synthesis of arrays are changed on branch ``run-011`` (commit ``3d63a1a``), whose run had reached its ECO stage when this record was written.
+- The clock-gate clusters and the synthesis of arrays are changed in commit ``effdc23`` (run 011), whose run had reached its ECO stage when this record was written.
 - Never edit a stage's script in the checkout while that stage runs: OpenROAD reads the script as it goes.

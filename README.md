@@ -4,7 +4,7 @@ A layered offset min-sum LDPC decoder for the IEEE 802.11 LDPC codes (lifting fa
 
 ![routed layout](runs/layout.png)
 
-The block is **not signed off**. The figures below come from run 010 (`runs/010_trunk_reroute.rst`), the first run whose final database, GDS and hand-off views come from the flow: run 009's placement, tree and first detailed route (scripts of `7b48fec`, RTL `fa7ced4`), then the antenna, ECO and finishing stages of commit `52ca7f8` (the ECO stage as in `1795c95`, completed by `runs/010_eco_completion.tcl` after it stopped in its extraction), judged by a whole `signoff run` (with `--record`; at this commit its DRC was still running) and by the project's own checks.
+The block is **not signed off**. The figures below come from run 010 (`runs/010_trunk_reroute.rst`), the first run whose final database, GDS and hand-off views come from the flow: run 009's placement, tree and first detailed route (scripts of `7b48fec`, RTL `fa7ced4`), then the antenna, ECO and finishing stages of commit `52ca7f8` (the ECO stage as in `1795c95`, completed by `runs/010_eco_completion.tcl` after it stopped in its extraction), judged by a whole `signoff run` (with `--record`; at this commit its DRC was still running) and by the project's own checks. The flow at the head of the repository differs from run 010's in synthesis (arrays mapped word for word, state encodings kept) and in the clock-gate clusters (commit `effdc23`); no sign-off has judged those yet, so `make` from a clean checkout builds run 011's design, not run 010's.
 
 RTL freeze: the RTL (`rtl/`) was frozen at `b7a9c1e`. It changed once since, at `fa7ced4`, for findings R13, R15 and R16 of a second review (`doc/design_review.rst`): the lifting factor is kept with each codeword buffer, hresetn resets the AHB slave directly, and an assertion checks that no pending bit outlives a codeword. The freeze stands at `fa7ced4`. Later RTL changes need a reason from a report, a review finding or a failing test.
 
@@ -39,8 +39,8 @@ Closed:
 Open (each sign-off miss is a row in `signoff/pending`):
 - Setup at the aged corner: -1.036 ns on 49 endpoints (TNS -13.08 ns), the write-back path from the register file into the early-stop flag and its neighbours into the inverse rotator. The ECO's repair reached -0.036 ns with estimated parasitics on the nets it changed; the detailed route after it lost that. The path has been the worst since run 003; the next step is a pipeline stage in the RTL, with this report as its reason.
 - Electrical: 445 pins over the slew limit at the aged corner, SRAM data inputs up to 5.7 ns where a weak buffer from the ECO's repair drives a net that the later antenna rounds loaded with diodes; 19 drivers over their capacitance; an SRAM read pin over 27.6 fF at ff.
-- Clock-pin slew at typical (264 ps against 150 ps): a clock-gate copy drives up to 0.09 pF routed. Smaller gate clusters (0.035 pF estimated) are built and routed on branch `run-011`, not yet through sign-off.
-- The `rtl` check: 614 registers differ, because synthesis widened the loader's stage array so that register names denote other RTL bits. Arrays mapped word for word and kept state encodings are on branch `run-011`, not yet judged.
+- Clock-pin slew at typical (264 ps against 150 ps): a clock-gate copy drives up to 0.09 pF routed. Smaller gate clusters (0.035 pF estimated) are in commit `effdc23`, whose run 011 had reached its ECO stage at this commit, not yet through sign-off.
+- The `rtl` check: 614 registers differ, because synthesis widened the loader's stage array so that register names denote other RTL bits. Arrays mapped word for word and kept state encodings are in commit `effdc23`, not yet judged.
 - The trunk rule: every clock net is in one piece, but 808 of 2,030 trunk nets have met1 or met2 wire away from their pins; the detailed router has no layer limit for a net.
 - Review finding R14 (peer reset indication used asynchronously on the hclk side), shown by `make peer-reset-paths` (65 endpoints).
 - The run's ECO stage stopped after writing its database (its script was edited while it ran) and was completed by a script kept in `runs/`; the ECO script at this commit differs from the one that ran, so a clean checkout gives another ECO result.
