@@ -100,10 +100,12 @@ routing       fail    no open net and no marker; fails only on run 009's row
 ir            pass
 rtl           open    614 registers differ, as in run 009
 lvs           fail    11 of 11 items pass; fails only on run 009's row
-drc           n/a     still running when this table was written
+drc           fail    0 markers; fails only on run 009's row
+record        fail    figures written to ``runs/signoff.csv``; fails only on run 009's row
+goals         pass
 ============  ======  ==================================================================================
 
-The four checks that failed only on stale rows have nothing left under them, and their rows are removed from ``signoff/pending``. The rest of ``signoff/pending`` now carries run 010's figures.
+The verdict was ``SIGNOFF FAIL`` (20 passed; failed: routing, antenna, drc, lvs, parasitics, record; open: rtl, slack, clocks, electrical). The six checks that failed did so only on rows of ``signoff/pending`` with nothing under them, and those rows are removed. Hold: +0.072 ns at ff, +0.165 ns at tt, +0.405 ns aged; static IR drop 0.047%; cell area 693,798 um2; power 172.4 mW on the sustained workload. The rest of ``signoff/pending`` now carries run 010's figures.
 
 Findings for the next run
 -------------------------

@@ -23,7 +23,7 @@ run  change                      stage reached   WNS     TNS      hold         o
 009  upright SRAMs, msg 0 low    global route    +0.070  0        +0.088 (ff)  1,695 *   n/a     n/a
 009  msg 0 midway up the west    detailed route  +0.014  0        +0.093 (ff)  0         0       n/a
 010  trunks laid again, antenna  antenna stage   -1.295  -19.18   +0.073 (ff)  0         0       n/a
-010  ECO: trims, port buffers    final           -1.036  -13.08   pass (ff)    0         n/a     n/a
+010  ECO: trims, port buffers    final           -1.036  -13.08   +0.072 (ff)  0         0       693,798
 ===  ==========================  ==============  ======  =======  ===========  ========  ======  =======
 
 ``*`` a probe with three congestion iterations; the full global route had not converged after 74 extra iterations.

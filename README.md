@@ -4,7 +4,7 @@ A layered offset min-sum LDPC decoder for the IEEE 802.11 LDPC codes (lifting fa
 
 ![routed layout](runs/layout.png)
 
-The block is **not signed off**. The figures below come from run 010 (`runs/010_trunk_reroute.rst`), the first run whose final database, GDS and hand-off views come from the flow: run 009's placement, tree and first detailed route (scripts of `7b48fec`, RTL `fa7ced4`), then the antenna, ECO and finishing stages of commit `52ca7f8` (the ECO stage as in `1795c95`, completed by `runs/010_eco_completion.tcl` after it stopped in its extraction), judged by a whole `signoff run` (with `--record`; at this commit its DRC was still running) and by the project's own checks. The flow at the head of the repository differs from run 010's in synthesis (arrays mapped word for word, state encodings kept) and in the clock-gate clusters (commit `effdc23`); no sign-off has judged those yet, so `make` from a clean checkout builds run 011's design, not run 010's.
+The block is **not signed off**. The figures below come from run 010 (`runs/010_trunk_reroute.rst`), the first run whose final database, GDS and hand-off views come from the flow: run 009's placement, tree and first detailed route (scripts of `7b48fec`, RTL `fa7ced4`), then the antenna, ECO and finishing stages of commit `52ca7f8` (the ECO stage as in `1795c95`, completed by `runs/010_eco_completion.tcl` after it stopped in its extraction), judged by a whole `signoff run` (with `--record`: `runs/signoff.csv`, written by the sign-off command) and by the project's own checks. The flow at the head of the repository differs from run 010's in synthesis (arrays mapped word for word, state encodings kept) and in the clock-gate clusters (commit `effdc23`); no sign-off has judged those yet, so `make` from a clean checkout builds run 011's design, not run 010's.
 
 RTL freeze: the RTL (`rtl/`) was frozen at `b7a9c1e`. It changed once since, at `fa7ced4`, for findings R13, R15 and R16 of a second review (`doc/design_review.rst`): the lifting factor is kept with each codeword buffer, hresetn resets the AHB slave directly, and an assertion checks that no pending bit outlives a codeword. The freeze stands at `fa7ced4`. Later RTL changes need a reason from a report, a review finding or a failing test.
 
@@ -14,18 +14,18 @@ RTL freeze: the RTL (`rtl/`) was frozen at `b7a9c1e`. It changed once since, at 
 |---|---|---|---|
 | Throughput, Z = 81, rate 1/2, 8 iterations | 3,000 cycles a codeword | 2,478 | run 010 sign-off, bench |
 | dec_clk setup, aged corner | 12.82 ns | WNS -1.036 ns, 49 endpoints, TNS -13.08 ns (the write-back path into the early-stop flag) | run 010 sign-off, slack |
-| Hold at ff | 50 ps uncertainty | passes at every corner (sign-off slack: hold, removal) | run 010 sign-off, slack |
+| Hold at ff | 50 ps uncertainty | WNS +0.072 ns at ff, +0.165 ns tt, +0.405 ns aged | run 010 sign-off, slack |
 | dec_clk insertion delay, aged | 3.5 ns mean (3.325 to 3.675) | 3.529 ns | run 010, `check_clock_tree.tcl` on the final database |
 | Skew | 0.6 ns | 0.584 ns aged, 0.295 ns tt, 0.194 ns ff | run 010, `check_clock_tree.tcl` |
 | Trunk rule | no exception | 2,030 trunk nets all in one piece; 808 trunk nets with met1 or met2 wire away from their pins | run 010, `check_clock_trunks.py` |
 | Clock-pin slew at typical | sign-off's 150 ps | 264 ps, 5,739 of 11,011 register clock pins over | run 010 sign-off, clocks |
 | Starting utilization | 45% | 45.1% | run 009 placement, `check_floorplan.py` |
 | Global-route overflow | 0 | 0 | run 009 |
-| Detailed-route markers | 0 | 0 after each detailed route | run 010 logs |
+| Detailed-route markers | 0 | 0 after each detailed route; sign-off DRC of the GDS 0 | run 010 logs, sign-off drc |
 | Antenna rule | no violation | passes | run 010 sign-off, antenna |
 | Max transition | 1.0 ns data, 0.5 ns clock | 445 pins over at the aged corner (SRAM data inputs up to 5.7 ns) | run 010 sign-off, electrical |
 | Cells | about 37,000 (estimate) | 51,887 logic cells at RF_DEPTH 22 | run 009 synthesis |
-| Static IR drop | 2% per rail | passes | run 010 sign-off, ir |
+| Static IR drop | 2% per rail | 0.047% (0.84 mV) | run 010 sign-off, ir |
 
 ## Status
 
@@ -33,7 +33,7 @@ Closed:
 - Specification, interface, review table, reference model and the searched firmware schedule (2,474 cycles a codeword in the model).
 - Full RTL and the self-checking testbench, 12 runs; mutants and coverage in CI (two benign survivors listed below).
 - The flow from synthesis to a final database, GDS, netlist, abstract, parasitics and timing view of the full design (`make layout`): all ten SRAMs upright, global routing without overflow, detailed routing without a marker, every clock net in one piece after each stage that routes again (the trunk nets are laid again from their guides in every detailed route after the first), the ECO stage's skew and insertion trims, port buffers put back, and the clock nets' one-point wires drawn.
-- In run 010's sign-off these checks pass: lock, design, size, structure, bench (12 runs), equiv, coverage, crossings, mutants, gatesim (24 of 24), placement, grid, corners, macros, power, ir, exceptions, constrained, sdc; antenna, parasitics, routing and LVS find nothing (they failed only because their run 009 rows were still in `signoff/pending`, which nothing failed under; the rows are removed). No DRC result at this commit: the check was still running.
+- In run 010's sign-off these checks pass: lock, design, size, structure, bench (12 runs), equiv, coverage, crossings, mutants, gatesim (24 of 24), placement, grid, corners, macros, power, ir, exceptions, constrained, sdc, and DRC of the GDS (0 markers); antenna, parasitics, routing, LVS, DRC and record find nothing to fail (they failed only because their rows were still in `signoff/pending` with nothing under them; the rows are removed). The run's verdict was SIGNOFF FAIL for those stale rows alone; every real miss is on the pending list.
 - The project's own checks on run 010's final database: floorplan and scan targets (8 of 8), insertion delay and skew at each corner, drawn wire stubs, the scan shift through all 40 chains of the routed netlist, and the four-state reset simulation. Each has a fault test that is seen to fail on its damaged input (`make own-faults`).
 
 Open (each sign-off miss is a row in `signoff/pending`):
