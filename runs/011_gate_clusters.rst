@@ -1,7 +1,7 @@
-Run 011: smaller clock-gate clusters, arrays synthesized word for word (in progress)
-====================================================================================
+Run 011: smaller clock-gate clusters, arrays synthesized word for word
+======================================================================
 
-This run takes the scripts of commit ``effdc23`` (run 010's flow with two changes) from synthesis through the flow, with ``make layout`` in a build folder of its own (8 threads, beside run 010's sign-off). This record holds what it had reached when it was written; it has no sign-off yet.
+This run takes the scripts of commit ``effdc23`` (run 010's flow with two changes) from synthesis through the flow, with ``make layout`` in a build folder of its own (8 threads, beside run 010's sign-off). It reached a final database, GDS and views (``make layout``); no ``signoff run`` has judged it yet.
 
 The two changes
 ---------------
@@ -33,4 +33,19 @@ Clock-pin slew at typical, measured on the antenna stage's database with its typ
 
 The floorplan check passes 8 of 8 on the new placement, and ``signoff run --early`` on it passes.
 
-When this record was written, the ECO stage was in its antenna rounds (44 nets after its detailed route, 9 after the first round). Its script was edited three minutes after the stage started (``2cf30b1``, the port buffers' do-not-touch mark taken off before ``global_connect``); the edit lies beyond the part that the stage had read by then, but, as run 010 showed, that is not certain, and the stage's end must be checked.
+ECO and final database
+----------------------
+
+The ECO stage ran to its end this time (``7_eco.txt``): no leaf driver lay more than 0.55 ns below the latest sink (latest 3.600 ns), one clkbuf_2 ahead of the clock pin's buffer took the mean from 3.355 to 3.501 ns, 40 port buffers went in, repair ended at -0.032 ns before routing (270 resized, 40 cloned, 24 hold buffers), and two antenna rounds took the count from 44 to 9 and 4 nets. Its script had been edited three minutes after the stage started (``2cf30b1``); the stage read the new lines and ended normally. The report's count of added cells is wrong (-426,818: the fill cells that the stage removes are counted as cells before); the count of rerouted nets (1,363) stands. After the ECO, from its extraction::
+
+    after | ss_100C_1v60_aged setup -2.042 hold 0.460 | ff_n40C_1v95 setup 1.937 hold 0.100
+
+The worst path is again the write-back into ``u_early_stop.wb_changed_reg`` (from ``wb_entry[4]_reg`` of lane 0), with the capture clock 0.36 ns earlier than the launch clock; the next paths miss by 1.17 ns. As in run 010, the repair's result before routing (-0.032 ns) did not survive the detailed route.
+
+Own checks on the final database:
+
+- ``check_clock_tree.tcl``: dec_clk mean insertion 3.533 ns aged; skew 0.456 ns aged, 0.239 ns tt, 0.167 ns ff; hclk skew 0.044 ns aged. Pass at every corner (run 010: 3.529 ns, 0.584 ns).
+- Clock-pin slew at typical (OpenSTA on the final typical extraction): worst 136 ps, none of 11,005 register clock pins over 150 ps (run 010's sign-off: 264 ps, 5,739 pins).
+- ``check_clock_trunks.py``: all 3,655 trunk and 3,036 leaf nets in one piece; 1,136 trunk nets with met1 or met2 wire away from their pins (the report fails, as in run 010). ``wire_stubs.py``: no one-point path left.
+
+Not run on run 011: ``signoff run`` (so rtl, clocks and the rest are not judged for this run), the scan shift, four-state and fault tests.

@@ -25,11 +25,12 @@ run  change                      stage reached   WNS     TNS      hold         o
 010  trunks laid again, antenna  antenna stage   -1.295  -19.18   +0.073 (ff)  0         0       n/a
 010  ECO: trims, port buffers    final           -1.036  -13.08   +0.072 (ff)  0         0       693,798
 011  gate clusters, word arrays  antenna stage   -1.256  -8.94    +0.063 (ff)  0         0       n/a
+011  ECO, finishing              final           -2.042  n/a      +0.100 (ff)  0         0       n/a
 ===  ==========================  ==============  ======  =======  ===========  ========  ======  =======
 
 ``*`` a probe with three congestion iterations; the full global route had not converged after 74 extra iterations.
 
-Records: ``001_register_file_depth.rst``, ``002_mutants.rst`` (testbench), ``003_placement.rst``, ``004_congestion_probe.rst``, ``005_clock_tree.rst``, ``006_sram_edge_overflow.rst``, ``007_south_row_fix.rst``, ``008_tree_and_route.rst``, ``009_upright_srams.rst``, ``010_trunk_reroute.rst``, ``011_gate_clusters.rst`` (in progress). ``signoff.csv`` holds the figures of each recorded ``signoff run``.
+Records: ``001_register_file_depth.rst``, ``002_mutants.rst`` (testbench), ``003_placement.rst``, ``004_congestion_probe.rst``, ``005_clock_tree.rst``, ``006_sram_edge_overflow.rst``, ``007_south_row_fix.rst``, ``008_tree_and_route.rst``, ``009_upright_srams.rst``, ``010_trunk_reroute.rst``, ``011_gate_clusters.rst``. ``signoff.csv`` holds the figures of each recorded ``signoff run``.
 
 ``make ci`` from a clean clone (empty ``build/``, empty HOME) took 22 minutes with the function checks beside the flow, and repeated the placed figures of run 003 exactly (WNS +0.000 ns at the aged corner, +1.915 ns at ff), because every tool runs with a pinned thread count and seed.
 

@@ -39,7 +39,7 @@ Closed:
 Open (each sign-off miss is a row in `signoff/pending`):
 - Setup at the aged corner: -1.036 ns on 49 endpoints (TNS -13.08 ns), the write-back path from the register file into the early-stop flag and its neighbours into the inverse rotator. The ECO's repair reached -0.036 ns with estimated parasitics on the nets it changed; the detailed route after it lost that. The path has been the worst since run 003; the next step is a pipeline stage in the RTL, with this report as its reason.
 - Electrical: 445 pins over the slew limit at the aged corner, SRAM data inputs up to 5.7 ns where a weak buffer from the ECO's repair drives a net that the later antenna rounds loaded with diodes; 19 drivers over their capacitance; an SRAM read pin over 27.6 fF at ff.
-- Clock-pin slew at typical (264 ps against 150 ps): a clock-gate copy drives up to 0.09 pF routed. Smaller gate clusters (0.035 pF estimated) are in commit `effdc23`: run 011's antenna-stage database measures 136 ps worst and no pin over 150 ps at typical (OpenSTA on its typical extraction, `runs/011_gate_clusters.rst`), not yet judged by sign-off.
+- Clock-pin slew at typical (264 ps against 150 ps): a clock-gate copy drives up to 0.09 pF routed. Smaller gate clusters (0.035 pF estimated) are in commit `effdc23`: run 011's final database measures 136 ps worst and no pin over 150 ps at typical (OpenSTA on its typical extraction, `runs/011_gate_clusters.rst`), with skew 0.456 ns and mean insertion 3.533 ns aged, but setup -2.042 ns on the same write-back path; not yet judged by sign-off.
 - The `rtl` check: 614 registers differ, because synthesis widened the loader's stage array so that register names denote other RTL bits. Arrays mapped word for word and kept state encodings are in commit `effdc23`, not yet judged.
 - The trunk rule: every clock net is in one piece, but 808 of 2,030 trunk nets have met1 or met2 wire away from their pins; the detailed router has no layer limit for a net.
 - Review finding R14 (peer reset indication used asynchronously on the hclk side), shown by `make peer-reset-paths` (65 endpoints).
