@@ -250,6 +250,7 @@ module ldpc_decoder #(parameter int RF_DEPTH = 22) (
   logic       acc_set;
   logic       wb_valid;
   logic [4:0] wb_entry;
+  logic [RF_DEPTH-1:0] wb_select;
   logic [1:0] wb_subrow;
   logic       wb_set;
 
@@ -276,6 +277,7 @@ module ldpc_decoder #(parameter int RF_DEPTH = 22) (
     .acc_set      (acc_set),
     .wb_valid     (wb_valid),
     .wb_entry     (wb_entry),
+    .wb_select    (wb_select),
     .wb_subrow    (wb_subrow),
     .wb_set       (wb_set),
     .stopped      (stopped),
@@ -451,6 +453,7 @@ module ldpc_decoder #(parameter int RF_DEPTH = 22) (
     .acc_msg    (lane_msg),
     .wb_valid   (wb_valid),
     .wb_entry   (wb_entry),
+    .wb_select  (wb_select),
     .wb_subrow  (wb_subrow),
     .wb_set     (wb_set),
     .wb_post    (wb_post),

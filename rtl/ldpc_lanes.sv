@@ -15,6 +15,7 @@ module ldpc_lanes #(
   input  logic [107:0] acc_msg,
   input  logic         wb_valid,
   input  logic [4:0]   wb_entry,
+  input  logic [RF_DEPTH-1:0] wb_select,
   input  logic [1:0]   wb_subrow,
   input  logic         wb_set,
   output logic [188:0] wb_post,
@@ -93,7 +94,7 @@ module ldpc_lanes #(
     .write_valid (acc_valid),
     .write_entry (acc_entry),
     .write_data  (acc_value),
-    .read_entry  (wb_entry),
+    .read_select (wb_select),
     .read_data   (wb_value)
   );
 
@@ -103,15 +104,26 @@ module ldpc_lanes #(
     wb_msg <= msg_next;
   end
 
+  // The changed flags are registered per lane and ORed after the register, because the OR over
+  // the lanes ended the longest path of the write-back (run 012's placement).
+  logic [LANES-1:0] changed_lanes;
+  logic             changed_valid;
+
+  always_ff @(posedge clk) begin
+    changed_lanes <= changed;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wb_changed <= 1'b0;
+      changed_valid <= 1'b0;
       wb_odd <= 1'b0;
     end else begin
-      wb_changed <= wb_valid && (|changed);
+      changed_valid <= wb_valid;
       wb_odd <= wb_valid && (|odd);
     end
   end
+
+  assign wb_changed = changed_valid && (|changed_lanes);
 
   // REFILL ORDER CHECK
   // An entry is unread from its write until the write-back reads it out. The next
@@ -141,6 +153,9 @@ module ldpc_lanes #(
 
   wb_entry_range: assert property (@(posedge clk) !wb_valid || int'(wb_entry) < RF_DEPTH)
     else $error("write-back entry %0d out of range", wb_entry);
+
+  wb_select_entry: assert property (@(posedge clk) !wb_valid || wb_select == RF_DEPTH'(1) << wb_entry)
+    else $error("write-back select %b does not match entry %0d", wb_select, wb_entry);
 
   subrow_range: assert property (@(posedge clk) !(acc_valid && acc_subrow == 2'd3) && !(wb_valid && wb_subrow == 2'd3))
     else $error("sub-row 3 does not exist");

@@ -7,7 +7,7 @@ module ldpc_regfile #(
   input  logic         write_valid,
   input  logic [4:0]   write_entry,
   input  logic [242:0] write_data,
-  input  logic [4:0]   read_entry,
+  input  logic [DEPTH-1:0] read_select,
   output logic [242:0] read_data
 );
 
@@ -53,18 +53,10 @@ module ldpc_regfile #(
 
   // READ MUX
   // A one-hot AND-OR keeps the select load per entry line at one gate a bit.
-  logic [DEPTH-1:0] entry_read;
-
-  always_comb begin
-    for (int e = 0; e < DEPTH; e++) begin
-      entry_read[e] = read_entry == 5'(e);
-    end
-  end
-
   always_comb begin
     read_data = '0;
     for (int e = 0; e < DEPTH; e++) begin
-      read_data = read_data | (entry_data[e] & {(LANES * WIDTH){entry_read[e]}});
+      read_data = read_data | (entry_data[e] & {(LANES * WIDTH){read_select[e]}});
     end
   end
 

@@ -30,6 +30,7 @@ module ldpc_writeback #(parameter int RF_DEPTH = 22) (
   // WRITE-BACK READ-OUT
   output logic       wb_valid,
   output logic [4:0] wb_entry,
+  output logic [RF_DEPTH-1:0] wb_select,  // wb_entry one-hot
   output logic [1:0] wb_subrow,
   output logic       wb_set,
 
@@ -138,15 +139,19 @@ module ldpc_writeback #(parameter int RF_DEPTH = 22) (
   end
 
   // A one-entry pass writes its only entry at the edge that starts the sequence, so its sub-row bypasses the table.
+  // The register-file read takes the entry from a one-hot copy of the count, because decoding the count in front
+  // of the read mux cost about 5 ns at the aged corner (run 011).
   always_ff @(posedge clk) begin
     if (wb_start) begin
       wb_entry <= 5'd0;
+      wb_select <= RF_DEPTH'(1);
       wb_last_entry <= stage3.entry;
       wb_set <= stage3.set;
       wb_buffer <= stage3.row[7];
       wb_subrow <= (stage3.entry == 5'd0) ? stage3.subrow : table_subrow[0];
     end else if (wb_more) begin
       wb_entry <= wb_entry + 5'd1;
+      wb_select <= wb_select << 1;
       wb_subrow <= table_subrow[wb_entry + 5'd1];
     end
   end
