@@ -214,6 +214,10 @@ if {[llength $port_buffers]} {
 }
 puts $report "port buffers added: [llength $port_buffers]"
 
+# Repair here times the nets it makes with no parasitics (EST-0027), only their pin loads, so in
+# run 011 it drove routed SRAM data nets from clkbuf_1 cells at up to 6 ns of slew. The
+# smallest buffers are kept out of it.
+set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.1 -setup_margin 0.05
@@ -249,6 +253,39 @@ dict for {name net} $changed {
 puts $report "cells added or changed: [expr {[llength [$block getInsts]] - [dict size $before]}] added, [dict size $changed] nets rerouted"
 global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
 apply_trunk_rule
+
+# In run 013 the ECO's detailed route stopped in its third pass with DRT-1231 on a pin whose net the ECO
+# had not touched (u_ahb_regs.settle[0]_reg/RESET_B). A net whose pin has lost its access point
+# loses its wire, and the route runs again, here and in the antenna rounds below. The pin is
+# read from the stage's log, since the error carries only its number.
+rename detailed_route detailed_route_once
+proc detailed_route {args} {
+    set block [ord::get_db_block]
+    set log_file [file join $::env(FLOW_BUILD) logs 7_eco.log]
+    for {set attempt 1} {$attempt <= 10} {incr attempt} {
+        if {![catch {detailed_route_once {*}$args} message]} {
+            return
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} [exec tail -n 200 $log_file]]
+        if {![string match *DRT-1231* $message] || ![llength $pins]} {
+            error $message
+        }
+        set pin_name [lindex $pins end]
+        set split [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} {
+            error "DRT-1231 on $pin_name, whose instance is not in the block"
+        }
+        set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+            error "DRT-1231 on $pin_name, whose net has no wire to remove"
+        }
+        odb::dbWire_destroy [$net getWire]
+        puts "pin $pin_name had no access point: the wire of [$net getName] is removed and the route runs again"
+    }
+    error "detailed route still stops with DRT-1231 after ten attempts"
+}
 
 # Each detailed route is capped at ten passes, as in flow/route.tcl.
 set route_passes 10

@@ -26,7 +26,7 @@ MACRO_LEFS := $(MACROS:%=$(FLOW_BUILD)/views/%.lef)
 TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 
-FLOW_THREADS := 8
+FLOW_THREADS := 12
 OPENROAD := openroad -exit -no_init -threads $(FLOW_THREADS)
 YOSYS := yosys
 

@@ -27,6 +27,28 @@ puts "clock trunk nets with the double-width rule: [apply_trunk_rule]"
 # GLOBAL ROUTE
 
 global_route -congestion_report_file $report_dir/6_congestion.rpt -verbose
+
+# REPAIR ON ROUTE ESTIMATES
+
+# The tree stage repaired on placement estimates. Run 011's first detailed route then left SRAM
+# data inputs at up to 2.16 ns of slew at the aged corner, and the ECO's repair, on the routed
+# parasitics, gave the new nets none, so its weak buffers reached 6 ns once routed. Repair here
+# sees each net's global route, and the trunk rule is off while the incremental route runs
+# (GRT-0183).
+estimate_parasitics -global_routing
+set report [open $report_dir/6_route_repair.txt w]
+puts $report "before repair: setup [format %.3f [sta::worst_slack -max]] ns, slew violations [sta::max_slew_violation_count]"
+remove_trunk_rule
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/6_congestion_repair.rpt
+apply_trunk_rule
+estimate_parasitics -global_routing
+puts $report "after repair: setup [format %.3f [sta::worst_slack -max]] ns, slew violations [sta::max_slew_violation_count]"
+close $report
 write_guides $::env(FLOW_BUILD)/6_route.guide
 
 # ANTENNAS
