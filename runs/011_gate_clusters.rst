@@ -48,4 +48,15 @@ Own checks on the final database:
 - Clock-pin slew at typical (OpenSTA on the final typical extraction): worst 136 ps, none of 11,005 register clock pins over 150 ps (run 010's sign-off: 264 ps, 5,739 pins).
 - ``check_clock_trunks.py``: all 3,655 trunk and 3,036 leaf nets in one piece; 1,136 trunk nets with met1 or met2 wire away from their pins (the report fails, as in run 010). ``wire_stubs.py``: no one-point path left.
 
-Not run on run 011: ``signoff run`` (so rtl, clocks and the rest are not judged for this run), the scan shift, four-state and fault tests.
+Sign-off of four checks
+-----------------------
+
+``signoff run --only rtl,clocks,electrical,slack`` on run 011's final database (``effdc23``'s scripts):
+
+- ``rtl`` and ``clocks`` find nothing. Each fails only on its pending row from run 010, which has nothing under it: the netlist's registers now match the RTL, and no register clock pin is over 150 ps at typical.
+- ``slack``: setup -2.0455 ns at the aged corner in func mode (``wb_entry[4]_reg/Q`` to ``u_early_stop.wb_changed_reg/D``), 175 of 25,247 endpoints, 90.32 ns in all. Hold +0.099 ns.
+- ``electrical``: the SRAM data inputs again (``din0[22]`` of message SRAM 1 at 2.265 ns even at ff) and the wire buffers from the ECO's repair (``wire24773/X`` at 216 fF).
+
+The two worst setup paths start at the write-back entry count and spend about 5 ns decoding it in front of the register file's read mux (``_55537_`` nor2_2 with 2.13 ns of slew, then three levels of buffers to 250 loads). The next run takes the read select from a one-hot register beside the count. The ECO's repair log shows ``EST-0027`` (no estimated parasitics) before each repair, so the nets it makes are timed with their pin loads alone: that is how clkbuf_1 cells came to drive routed SRAM data nets.
+
+Not run on run 011: the other sign-off checks, the scan shift, four-state and fault tests.

@@ -26,11 +26,14 @@ run  change                      stage reached   WNS     TNS      hold         o
 010  ECO: trims, port buffers    final           -1.036  -13.08   +0.072 (ff)  0         0       693,798
 011  gate clusters, word arrays  antenna stage   -1.256  -8.94    +0.063 (ff)  0         0       n/a
 011  ECO, finishing              final           -2.042  n/a      +0.100 (ff)  0         0       n/a
+012  one-hot write-back select   clock tree      +0.097  0        +0.090 (ff)  n/a       n/a     n/a
+013  changed flags, route repair antenna stage   +0.108  0        +0.068 (ff)  0         0       n/a
+013  ECO, DRT-1231 retry         final           +0.113  0        +0.086 (ff)  0         0 *     725,902
 ===  ==========================  ==============  ======  =======  ===========  ========  ======  =======
 
-``*`` a probe with three congestion iterations; the full global route had not converged after 74 extra iterations.
+``*`` run 009: a probe with three congestion iterations; the full global route had not converged after 74 extra iterations. Run 013: DRC of the GDS by sign-off; the router's own count after the ECO was 817, and sign-off's routing and LVS checks find no open or short.
 
-Records: ``001_register_file_depth.rst``, ``002_mutants.rst`` (testbench), ``003_placement.rst``, ``004_congestion_probe.rst``, ``005_clock_tree.rst``, ``006_sram_edge_overflow.rst``, ``007_south_row_fix.rst``, ``008_tree_and_route.rst``, ``009_upright_srams.rst``, ``010_trunk_reroute.rst``, ``011_gate_clusters.rst``. ``signoff.csv`` holds the figures of each recorded ``signoff run``.
+Records: ``001_register_file_depth.rst``, ``002_mutants.rst`` (testbench), ``003_placement.rst``, ``004_congestion_probe.rst``, ``005_clock_tree.rst``, ``006_sram_edge_overflow.rst``, ``007_south_row_fix.rst``, ``008_tree_and_route.rst``, ``009_upright_srams.rst``, ``010_trunk_reroute.rst``, ``011_gate_clusters.rst``, ``012_write_back_select.rst``, ``013_write_back_retimed.rst``. ``signoff.csv`` holds the figures of each recorded ``signoff run``.
 
 ``make ci`` from a clean clone (empty ``build/``, empty HOME) took 22 minutes with the function checks beside the flow, and repeated the placed figures of run 003 exactly (WNS +0.000 ns at the aged corner, +1.915 ns at ff), because every tool runs with a pinned thread count and seed.
 

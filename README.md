@@ -4,47 +4,45 @@ A layered offset min-sum LDPC decoder for the IEEE 802.11 LDPC codes (lifting fa
 
 ![routed layout](runs/layout.png)
 
-The block is **not signed off**. The figures below come from run 010 (`runs/010_trunk_reroute.rst`), the first run whose final database, GDS and hand-off views come from the flow: run 009's placement, tree and first detailed route (scripts of `7b48fec`, RTL `fa7ced4`), then the antenna, ECO and finishing stages of commit `52ca7f8` (the ECO stage as in `1795c95`, completed by `runs/010_eco_completion.tcl` after it stopped in its extraction), judged by a whole `signoff run` (with `--record`: `runs/signoff.csv`, written by the sign-off command) and by the project's own checks. The flow at the head of the repository differs from run 010's in synthesis (arrays mapped word for word, state encodings kept) and in the clock-gate clusters (commit `effdc23`); no sign-off has judged those yet, so `make` from a clean checkout builds run 011's design, not run 010's.
+The block is **not signed off**. The figures below come from run 013 (`runs/013_write_back_retimed.rst`), built by `make layout` from an empty build folder at commit `0bfc7a9` (RTL `b6cda86`, 12 threads; the checkout's later commits change only records and `signoff/pending`), judged by a whole `signoff run` with `--record` (`runs/signoff.csv`, written by the sign-off command) and by the project's own checks. The run's verdict was SIGNOFF FAIL: 26 checks passed, DRC of the GDS among them, `slack` failed only on run 010's pending row with nothing left under it (the row is removed), `clocks` failed on 4 pins with no row yet (the row is added), and `electrical` was open on its row. Setup and hold are met in both modes at every corner. The misses are 5 slew pins and one SRAM read pin's load and 4 register clock pins over 150 ps at typical in sign-off, and the trunk rule and the peer-reset check among the project's own checks.
 
-RTL freeze: the RTL (`rtl/`) was frozen at `b7a9c1e`. It changed once since, at `fa7ced4`, for findings R13, R15 and R16 of a second review (`doc/design_review.rst`): the lifting factor is kept with each codeword buffer, hresetn resets the AHB slave directly, and an assertion checks that no pending bit outlives a codeword. The freeze stands at `fa7ced4`. Later RTL changes need a reason from a report, a review finding or a failing test.
+RTL freeze: the RTL (`rtl/`) was frozen at `b7a9c1e`. It changed once since, at `fa7ced4`, for findings R13, R15 and R16 of a second review (`doc/design_review.rst`): the lifting factor is kept with each codeword buffer, hresetn resets the AHB slave directly, and an assertion checks that no pending bit outlives a codeword. It changed twice more for the slack reports of runs 011 and 012 (`runs/012_write_back_select.rst`), with the cycle behaviour kept: the register file is read through a one-hot select register (`7bfbcaf`), and the lanes' changed flags are registered before their OR (`b6cda86`). The freeze stands at `b6cda86`. Later RTL changes need a reason from a report, a review finding or a failing test.
 
 ## Targets
 
 | target | specification | measured | from |
 |---|---|---|---|
-| Throughput, Z = 81, rate 1/2, 8 iterations | 3,000 cycles a codeword | 2,478 | run 010 sign-off, bench |
-| dec_clk setup, aged corner | 12.82 ns | WNS -1.036 ns, 49 endpoints, TNS -13.08 ns (the write-back path into the early-stop flag) | run 010 sign-off, slack |
-| Hold at ff | 50 ps uncertainty | WNS +0.072 ns at ff, +0.165 ns tt, +0.405 ns aged | run 010 sign-off, slack |
-| dec_clk insertion delay, aged | 3.5 ns mean (3.325 to 3.675) | 3.529 ns | run 010, `check_clock_tree.tcl` on the final database |
-| Skew | 0.6 ns | 0.584 ns aged, 0.295 ns tt, 0.194 ns ff | run 010, `check_clock_tree.tcl` |
-| Trunk rule | no exception | 2,030 trunk nets all in one piece; 808 trunk nets with met1 or met2 wire away from their pins | run 010, `check_clock_trunks.py` |
-| Clock-pin slew at typical | sign-off's 150 ps | 264 ps, 5,739 of 11,011 register clock pins over | run 010 sign-off, clocks |
-| Starting utilization | 45% | 45.1% | run 009 placement, `check_floorplan.py` |
-| Global-route overflow | 0 | 0 | run 009 |
-| Detailed-route markers | 0 | 0 after each detailed route; sign-off DRC of the GDS 0 | run 010 logs, sign-off drc |
-| Antenna rule | no violation | passes | run 010 sign-off, antenna |
-| Max transition | 1.0 ns data, 0.5 ns clock | 445 pins over at the aged corner (SRAM data inputs up to 5.7 ns) | run 010 sign-off, electrical |
-| Cells | about 37,000 (estimate) | 51,887 logic cells at RF_DEPTH 22 | run 009 synthesis |
-| Static IR drop | 2% per rail | 0.047% (0.84 mV) | run 010 sign-off, ir |
+| Throughput, Z = 81, rate 1/2, 8 iterations | 3,000 cycles a codeword | 2,478 | run 013 sign-off, bench |
+| dec_clk setup, aged corner | 12.82 ns | WNS +0.113 ns (func), +8.109 ns (shift) | run 013 sign-off, slack |
+| Hold | 50 ps uncertainty | WNS +0.086 ns at ff, +0.182 ns tt, +0.476 ns aged | run 013 sign-off, slack |
+| dec_clk insertion delay, aged | 3.5 ns mean (3.325 to 3.675) | 3.575 ns | run 013, `check_clock_tree.tcl` on the final database |
+| Skew | 0.6 ns | 0.574 ns aged, 0.304 ns tt, 0.206 ns ff | run 013, `check_clock_tree.tcl` |
+| Trunk rule | no exception | 3,872 trunk nets all in one piece; 1,150 of them with met1 or met2 wire away from their pins | run 013, `check_clock_trunks.py` |
+| Clock-pin slew at typical | sign-off's 150 ps | 167 ps, 4 of 11,053 register clock pins over | run 013 sign-off, clocks |
+| Starting utilization | 45% | 45.1% | run 013, `check_floorplan.py` |
+| Global-route overflow | 0 | 0 | run 013 |
+| Detailed-route markers | 0 | the router's count ended at 817 in the ECO stage; sign-off's routing and LVS checks find no open or short, and DRC of the GDS finds nothing | run 013 logs, sign-off routing, lvs and drc |
+| Antenna rule | no violation | passes | run 013 sign-off, antenna |
+| Max transition | 1.0 ns data, 0.5 ns clock | 5 pins over at the aged corner (post SRAM 0 addr0[7] 1.323 ns) | run 013 sign-off, electrical |
+| Cells | about 37,000 (estimate) | 52,910 cells after synthesis (51,428 logic cells) at RF_DEPTH 22; cell area 725,902 um2 routed | run 013 synthesis and sign-off |
+| Static IR drop | 2% per rail | 0.05% (0.84 mV) on VPWR | run 013 sign-off, ir |
 
 ## Status
 
 Closed:
 - Specification, interface, review table, reference model and the searched firmware schedule (2,474 cycles a codeword in the model).
-- Full RTL and the self-checking testbench, 12 runs; mutants and coverage in CI (two benign survivors listed below).
-- The flow from synthesis to a final database, GDS, netlist, abstract, parasitics and timing view of the full design (`make layout`): all ten SRAMs upright, global routing without overflow, detailed routing without a marker, every clock net in one piece after each stage that routes again (the trunk nets are laid again from their guides in every detailed route after the first), the ECO stage's skew and insertion trims, port buffers put back, and the clock nets' one-point wires drawn.
-- In run 010's sign-off these checks pass: lock, design, size, structure, bench (12 runs), equiv, coverage, crossings, mutants, gatesim (24 of 24), placement, grid, corners, macros, power, ir, exceptions, constrained, sdc, and DRC of the GDS (0 markers); antenna, parasitics, routing, LVS, DRC and record find nothing to fail (they failed only because their rows were still in `signoff/pending` with nothing under them; the rows are removed). The run's verdict was SIGNOFF FAIL for those stale rows alone; every real miss is on the pending list.
-- The project's own checks on run 010's final database: floorplan and scan targets (8 of 8), insertion delay and skew at each corner, drawn wire stubs, the scan shift through all 40 chains of the routed netlist, and the four-state reset simulation. Each has a fault test that is seen to fail on its damaged input (`make own-faults`).
+- Full RTL and the self-checking testbench, 12 runs; mutants and coverage in CI (two benign survivors listed below). RTL freeze at `b6cda86`.
+- The flow from synthesis to a final database, GDS, netlist, abstract, parasitics and timing view of the full design (`make layout`, about 4.5 hours at 12 threads): all ten SRAMs upright, repair on global-route parasitics before the detailed route, global routing without overflow, every clock net in one piece after each stage that routes again (the trunk nets are laid again from their guides in every detailed route after the first), the ECO stage's skew and insertion trims and port buffers, and the clock nets' one-point wires drawn.
+- In run 013's sign-off these checks pass: lock, design, size, bench (12 runs), structure, coverage, equiv, crossings, placement, gatesim (24 of 24), grid, mutants, antenna, macros, parasitics, slack (setup and hold in both modes at every corner), corners, power (183.5 mW), exceptions, constrained, sdc, rtl, ir, routing, LVS, DRC of the GDS and goals.
+- The project's own checks on run 013's final database: floorplan and scan targets (8 of 8), insertion delay and skew at each corner, drawn wire stubs, the scan shift through all 40 chains of the routed netlist, and the four-state reset simulation. Each own check fails on its damaged input (`make own-faults`, run 013).
 
-Open (each sign-off miss is a row in `signoff/pending`):
-- Setup at the aged corner: -1.036 ns on 49 endpoints (TNS -13.08 ns), the write-back path from the register file into the early-stop flag and its neighbours into the inverse rotator. The ECO's repair reached -0.036 ns with estimated parasitics on the nets it changed; the detailed route after it lost that. The path has been the worst since run 003; the next step is a pipeline stage in the RTL, with this report as its reason.
-- Electrical: 445 pins over the slew limit at the aged corner, SRAM data inputs up to 5.7 ns where a weak buffer from the ECO's repair drives a net that the later antenna rounds loaded with diodes; 19 drivers over their capacitance; an SRAM read pin over 27.6 fF at ff.
-- Clock-pin slew at typical (264 ps against 150 ps): a clock-gate copy drives up to 0.09 pF routed. Smaller gate clusters (0.035 pF estimated) are in commit `effdc23`: run 011's final database measures 136 ps worst and no pin over 150 ps at typical (OpenSTA on its typical extraction, `runs/011_gate_clusters.rst`), with skew 0.456 ns and mean insertion 3.533 ns aged, but setup -2.042 ns on the same write-back path; not yet judged by sign-off.
-- The `rtl` check: 614 registers differ, because synthesis widened the loader's stage array so that register names denote other RTL bits. Arrays mapped word for word and kept state encodings are in commit `effdc23`, not yet judged.
-- The trunk rule: every clock net is in one piece, but 808 of 2,030 trunk nets have met1 or met2 wire away from their pins; the detailed router has no layer limit for a net.
+Open (each miss is a row in `signoff/pending`):
+- Electrical: 5 pins over the slew limit at the aged corner (post SRAM 0 addr0[7] at 1.323 ns, post SRAM 1 addr0[7] at 1.138 ns, three cell inputs at 1.01 to 1.13 ns), and post SRAM 5's read pin dout1[0] drives 39.2 fF against its 27.56 fF. The route stage's repair took the misses before the ECO from run 011's 2.16 ns to 198 pins at up to 1.70 ns, and the ECO's repair to these.
+- Clock-pin slew at typical: 4 of 11,053 register clock pins reach 167 ps against 150 ps (run 011 had none over).
+- The trunk rule: every clock net is in one piece, but 1,150 of 3,872 trunk nets have met1 or met2 wire away from their pins, mostly 5 to 14 um beside a pin; the detailed router has no layer limit for a net. Rerouting the trunks with met3 and met4 as the only routing layers was tried on run 011's routed database: the first pass reached 53,000 markers and was stopped.
 - Review finding R14 (peer reset indication used asynchronously on the hclk side), shown by `make peer-reset-paths` (65 endpoints).
-- The run's ECO stage stopped after writing its database (its script was edited while it ran) and was completed by a script kept in `runs/`; the ECO script at this commit differs from the one that ran, so a clean checkout gives another ECO result.
-- Known weaknesses: register-file entry 21 is never used by a test case; two mutant survivors change no port behaviour (9: `u_dec_regs.ack` never reset; 92: `u_loader.drain` stuck at 1 in the stage write); hold repair puts delay cells on the scan_mode path to asynchronous resets.
+- The ECO stage's detailed route: on run 013 it first stopped with DRT-1231 on a pin whose net it had not touched (the stage now removes that net's wire and routes again), and its router then reported 817 markers above post SRAM 4's pin face, where it had resized five o21ai cells among 350 antenna diodes. Sign-off's routing and LVS checks find no open or short there, and DRC of the GDS finds nothing.
+- Known weaknesses: register-file entry 21 is never used by a test case; two mutant survivors change no port behaviour (9: `u_dec_regs.ack` never reset; 92: `u_loader.drain` stuck at 1 in the stage write); hold repair puts delay cells on the scan_mode path to asynchronous resets; the first detailed route of run 013 stopped at its cap of ten passes with 45 markers, which the antenna stage's route cleared.
 
 ## Use
 
