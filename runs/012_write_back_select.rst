@@ -8,9 +8,9 @@ Runs 010 and 011 ended with setup misses of -1.036 and -2.042 ns at the aged cor
    ...
                                    -2.042   slack (VIOLATED)
 
-About 5 ns of the path lay between the count's register and the mux. Commit ``7bfbcaf`` keeps a one-hot copy of the count in a register beside it (``wb_select``), and the register file reads with that. The write-back's cycle behaviour is unchanged, and an assertion in ``ldpc_lanes`` checks that the select always equals the decoded count while the write-back runs. The bench (16 of 16), coverage and mutants pass on it, with the same two survivors as before.
+About 5 ns of the path lay between the count's register and the mux. The fix (landed in commit ``c066996`` together with the change of run 013) keeps a one-hot copy of the count in a register beside it (``wb_select``), and the register file reads with that. The write-back's cycle behaviour is unchanged, and an assertion in ``ldpc_lanes`` checks that the select always equals the decoded count while the write-back runs. The bench (16 of 16), coverage and mutants pass on it, with the same two survivors as before.
 
-The same run carried the route stage's new repair on global-route parasitics (``cb9a0ed``).
+The same run carried the route stage's new repair on global-route parasitics (landed in ``592582e``).
 
 Figures
 -------
@@ -25,4 +25,4 @@ tree hold ff                     +0.096 ns    +0.090 ns
 mean insertion aged (tree)       3.517 ns     3.536 ns
 ===============================  ===========  ===========
 
-The worst placed path now starts at the write-back's minima-set select (``wb_set``, 3.1 ns through five buffers to the lanes' state muxes) and ends with the OR of the 27 lanes' changed flags into ``wb_changed`` (2.5 ns from the last lane gate to the register). In runs 010 and 011 this endpoint lost about 1.3 ns between the tree and the first extraction, so the run was stopped at the start of its route stage. Commit ``b6cda86`` registers each lane's changed flag and ORs the 27 registers after the edge, which keeps the write-back's cycle timing and takes the OR off the path. Run 013 starts from synthesis with it.
+The worst placed path now starts at the write-back's minima-set select (``wb_set``, 3.1 ns through five buffers to the lanes' state muxes) and ends with the OR of the 27 lanes' changed flags into ``wb_changed`` (2.5 ns from the last lane gate to the register). In runs 010 and 011 this endpoint lost about 1.3 ns between the tree and the first extraction, so the run was stopped at the start of its route stage. The next change (in commit ``c066996``) registers each lane's changed flag and ORs the 27 registers after the edge, which keeps the write-back's cycle timing and takes the OR off the path. Run 013 starts from synthesis with it.

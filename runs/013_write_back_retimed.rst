@@ -1,7 +1,7 @@
 Run 013: changed flags registered, repair on route estimates
 ============================================================
 
-Run 013 builds commit ``b6cda86`` from synthesis with ``make layout`` in an empty build folder, 12 threads. Against run 011 it carries three changes: the register file's one-hot read select (``7bfbcaf``), the lanes' changed flags registered before their OR (``b6cda86``, both in ``runs/012_write_back_select.rst``), and a repair on global-route parasitics in the route stage (``cb9a0ed``).
+Run 013 builds from synthesis with ``make layout`` in an empty build folder, 12 threads. Against run 011 it carries three changes: the register file's one-hot read select and the lanes' changed flags registered before their OR (both in ``runs/012_write_back_select.rst``, landed together in commit ``c066996``), and a repair on global-route parasitics in the route stage (landed in ``592582e``). The commits that run 013 was built from did not land one by one; their content is in these two.
 
 Repair on route estimates
 -------------------------
@@ -44,7 +44,7 @@ The ECO stage's repair ran (97 leaf drivers got a skew trim, 17 buffers and 41 r
     [ERROR DRT-1231] Pin u_ahb_regs.settle\[0\]_reg/RESET_B does not have access point
     Error: eco.tcl, 264 DRT-1231
 
-The ECO had not changed that net. Commit ``0bfc7a9`` wraps the detailed route in the ECO stage: when it stops with DRT-1231, the net of the named pin loses its wire and the route runs again, up to ten times. The stage ran again from the antenna stage's database with that script (its repair repeats exactly, with 104 leaf drivers given a skew trim against a latest sink of 3.789 ns, one clkbuf_2 ahead of the clock pin's buffer taking the mean from 3.388 to 3.534 ns, and 36 port buffers). The route stopped again with DRT-1231 on the same pin, the wrapper removed the wire of its net (``net3503``, 16 pins), and the second attempt passed its pin access::
+The ECO had not changed that net. The ECO script (landed in ``592582e``) wraps the detailed route in the ECO stage: when it stops with DRT-1231, the net of the named pin loses its wire and the route runs again, up to ten times. The stage ran again from the antenna stage's database with that script (its repair repeats exactly, with 104 leaf drivers given a skew trim against a latest sink of 3.789 ns, one clkbuf_2 ahead of the clock pin's buffer taking the mean from 3.388 to 3.534 ns, and 36 port buffers). The route stopped again with DRT-1231 on the same pin, the wrapper removed the wire of its net (``net3503``, 16 pins), and the second attempt passed its pin access::
 
     pin u_ahb_regs.settle\[0\]_reg/RESET_B had no access point: the wire of net3503 is removed and the route runs again
 
