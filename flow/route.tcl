@@ -38,6 +38,29 @@ global_route -congestion_report_file $report_dir/6_congestion.rpt -verbose
 estimate_parasitics -global_routing
 set report [open $report_dir/6_route_repair.txt w]
 puts $report "before repair: setup [format %.3f [sta::worst_slack -max]] ns, slew violations [sta::max_slew_violation_count]"
+
+# In run 014 the incremental route after this repair stopped with GRT-0228 (edge usage 65533, a
+# wrapped count). The global router refunds a ripped-up net with a non-default rule by a cost it
+# did not charge, so no trunk net may be ripped up here: every cell on a trunk net is kept from
+# resizing and from moving until the route has ended.
+set trunk_cells {}
+dict for {name class} [clock_net_classes] {
+    if {$class ne "trunk"} continue
+    foreach iterm [[$block findNet $name] getITerms] {
+        set inst [$iterm getInst]
+        if {![dict exists $trunk_cells $inst]} {
+            dict set trunk_cells $inst [$inst getPlacementStatus]
+        }
+    }
+}
+dict for {inst status} $trunk_cells {
+    $inst setDoNotTouch 1
+    if {$status eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+    }
+}
+puts $report "cells on trunk nets held: [dict size $trunk_cells]"
+
 remove_trunk_rule
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
@@ -46,6 +69,10 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/6_congestion_repair.rpt
 apply_trunk_rule
+dict for {inst status} $trunk_cells {
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus $status
+}
 estimate_parasitics -global_routing
 puts $report "after repair: setup [format %.3f [sta::worst_slack -max]] ns, slew violations [sta::max_slew_violation_count]"
 close $report
