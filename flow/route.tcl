@@ -20,72 +20,46 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 
-# CLOCK TRUNKS
+# GLOBAL ROUTE FOR THE REPAIR
 
-puts "clock trunk nets with the double-width rule: [apply_trunk_rule]"
-
-# GLOBAL ROUTE
-
-global_route -congestion_report_file $report_dir/6_congestion.rpt -verbose
+# In run 014 the incremental route after the repair stopped twice with GRT-0228 (edge usage
+# 65533, a wrapped count), the second time with every cell on a trunk net held in place. The
+# first global route had dropped the trunk rule from one net to ease congestion (GRT-0273), and
+# the router's books for nets with a non-default rule do not survive rip-up. Every route that
+# is changed incrementally in this stage is therefore made without the trunk rule, and the
+# guides for the detailed route come from a fresh global route with it.
+remove_trunk_rule
+global_route -congestion_report_file $report_dir/6_congestion_repair.rpt -verbose
 
 # REPAIR ON ROUTE ESTIMATES
 
 # The tree stage repaired on placement estimates. Run 011's first detailed route then left SRAM
 # data inputs at up to 2.16 ns of slew at the aged corner, and the ECO's repair, on the routed
 # parasitics, gave the new nets none, so its weak buffers reached 6 ns once routed. Repair here
-# sees each net's global route, and the trunk rule is off while the incremental route runs
-# (GRT-0183).
+# sees each net's global route.
 estimate_parasitics -global_routing
 set report [open $report_dir/6_route_repair.txt w]
 puts $report "before repair: setup [format %.3f [sta::worst_slack -max]] ns, slew violations [sta::max_slew_violation_count]"
-
-# In run 014 the incremental route after this repair stopped with GRT-0228 (edge usage 65533, a
-# wrapped count). The global router refunds a ripped-up net with a non-default rule by a cost it
-# did not charge, so no trunk net may be ripped up here: every cell on a trunk net is kept from
-# resizing and from moving until the route has ended.
-set trunk_cells {}
-dict for {name class} [clock_net_classes] {
-    if {$class ne "trunk"} continue
-    foreach iterm [[$block findNet $name] getITerms] {
-        set inst [$iterm getInst]
-        if {![dict exists $trunk_cells $inst]} {
-            dict set trunk_cells $inst [$inst getPlacementStatus]
-        }
-    }
-}
-dict for {inst status} $trunk_cells {
-    $inst setDoNotTouch 1
-    if {$status eq "PLACED"} {
-        $inst setPlacementStatus FIRM
-    }
-}
-puts $report "cells on trunk nets held: [dict size $trunk_cells]"
-
-remove_trunk_rule
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/6_congestion_repair.rpt
-apply_trunk_rule
-dict for {inst status} $trunk_cells {
-    $inst setDoNotTouch 0
-    $inst setPlacementStatus $status
-}
+global_route -end_incremental
 estimate_parasitics -global_routing
 puts $report "after repair: setup [format %.3f [sta::worst_slack -max]] ns, slew violations [sta::max_slew_violation_count]"
 close $report
-write_guides $::env(FLOW_BUILD)/6_route.guide
 
 # ANTENNAS
 
-# The incremental global route inside the repair stops with GRT-0183 on a trunk net that keeps
-# its non-default rule, so the rule is off while it runs.
-remove_trunk_rule
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-apply_trunk_rule
 check_placement -verbose
+
+# GLOBAL ROUTE
+
+puts "clock trunk nets with the double-width rule: [apply_trunk_rule]"
+global_route -congestion_report_file $report_dir/6_congestion.rpt -verbose
+write_guides $::env(FLOW_BUILD)/6_route.guide
 
 # DETAILED ROUTE
 
