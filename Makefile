@@ -54,7 +54,8 @@ own-checks: layout
 	    if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
 # Each own check is seen to fail on a damaged input.
-OWN_FAULTS := check-floorplan-fault check-clock-fault check-wire-stubs-fault scan-shift-fault four-state-fault
+OWN_FAULTS := check-floorplan-fault check-clock-fault check-wire-stubs-fault scan-shift-fault four-state-fault \
+    peer-reset-paths-fault
 
 own-faults: layout
 	@failed=; for check in $(OWN_FAULTS); do $(MAKE) $$check || failed="$$failed $$check"; done; \

@@ -80,8 +80,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R14
      - Second review. Each domain sees the other's reset through a reset synchronizer, whose output asserts asynchronously. On the hclk side that output also feeds the request flip-flop, the read-data register and ahb_hrdata directly, so a dec_clk reset that lands near an hclk edge can leave the AHB side in a mixed or metastable state.
      - serious
-     - Open. The dec_clk side uses the fabric reset only through a two-flop synchronizer. On the hclk side the raw indication keeps the bridge from serving an access that was raised during a short decoder reset, and removing it needs a reset handshake between the two sides (the dec_clk side serves requests again only after the hclk side has acknowledged the reset).
-     - ``make peer-reset-paths`` (timing paths from each domain's reset through the peer synchronizer's asynchronous assertion): 65 hclk endpoints outside a synchronizer first stage, listed in ``signoff/pending``.
+     - The bridge has a reset handshake. The decoder reset reaches the hclk side only as an offline flag, a dec_clk register read there through a two-flop synchronizer. The hclk side abandons an open access when it sees the flag and acknowledges with no request left, and the dec_clk side serves again only after the acknowledgement has held for eight dec_clk cycles, longer than an acknowledgement left from an earlier reset can last. The raw indication and the hclk side's reset synchronizer are removed. A read cut by dec_rst_n can now return the value from before the reset, and the specification says so.
+     - ``make peer-reset-paths`` on the synthesized netlist: every path from each domain's reset into the other domain ends at a synchronizer's first stage or at the fabric reset's own synchronizer (``make peer-reset-paths-fault`` fails on a netlist with one stage left out). Runs ``dec_reset`` and ``h_reset`` (both resets together, released in either order, and a second dec_rst_n during the handshake).
    * - R15
      - Second review. hresetn was released through a reset synchronizer, so an address phase in the first cycle after hresetn rose was accepted by the fabric while the slave was still in reset and the write was lost.
      - serious

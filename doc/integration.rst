@@ -9,6 +9,7 @@ Clocks and resets
 - dec_clk (78 MHz) is shared with the control core and the demapper. The block's tree is built for a mean insertion delay of 3.5 ns at the aged slow corner to match the core's tree, and its port budgets count from that mean arrival.
 - hclk (50 MHz) is asynchronous to dec_clk. Every crossing inside the block is a two-flop synchronizer or a handshake with held data.
 - dec_rst_n and hresetn may be asserted at any time, independently.
+- After dec_rst_n the register bridge waits for a reset handshake with the hclk side, which counts eight dec_clk cycles. That count must outlast three hclk cycles and two dec_clk cycles, so hclk must run at 35 MHz or faster with dec_clk at 78 MHz. While hclk is stopped, BRIDGE stays 1 after a dec_clk reset, but the streaming ports work.
 - dec_rst_n is released inside the block through a reset synchronizer. The streaming ports hold their ready and valid outputs low until it releases, so a transfer can be offered in the first cycle after dec_rst_n rises and waits.
 - hresetn must be released synchronously to hclk, as the AHB specification requires of HRESETn, within the AHB input budget of 10 ns. It resets the AHB slave directly, and the block's timing checks recovery and removal on it, so the slave takes an address phase in the first hclk cycle after the release.
 

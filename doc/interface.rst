@@ -60,12 +60,14 @@ offset   name         type  reset       fields
 0x00C    DECODED      RO    0x00000000  results with bit 31 set, wrapping
 0x010    FAILED       RO    0x00000000  results with bits 31 and 30 clear, wrapping
 0x014    LAST_RESULT  RO    0x00000000  the last result word produced
-0x018    BRIDGE       RO    0x00000001  [0] dec_clk domain in reset
+0x018    BRIDGE       RO    0x00000001  [0] dec_clk domain offline
 =======  ===========  ====  ==========  ==========================================================
 
-ID, BRIDGE and unused offsets answer with no wait state. Unused offsets read 0 and ignore writes, and so do writes to read-only registers. CONFIG, STATUS, DECODED, FAILED and LAST_RESULT live in the dec_clk domain. An access to one of them holds ``ahb_hreadyout`` low while a four-phase handshake crosses to dec_clk and back, typically 6 to 10 hclk cycles. BRIDGE resets to 1 and reads 0 once the dec_clk domain has left reset and the synchronizer has passed that on.
+ID, BRIDGE and unused offsets answer with no wait state. Unused offsets read 0 and ignore writes, and so do writes to read-only registers. CONFIG, STATUS, DECODED, FAILED and LAST_RESULT live in the dec_clk domain. An access to one of them holds ``ahb_hreadyout`` low while a four-phase handshake crosses to dec_clk and back, typically 6 to 10 hclk cycles. BRIDGE resets to 1 and reads 0 once the dec_clk domain has left reset and the bridge has completed its reset handshake.
 
 hresetn is asserted asynchronously and released synchronously to hclk, as the AHB specification defines HRESETn, with the AHB input budget of 10 ns. The AHB-Lite slave is reset by it directly, so it captures an address phase in the first hclk cycle after hresetn rises. A dec_clk register accessed then completes once the handshake has crossed, like any other access. dec_rst_n is released inside the block through a two-flop reset synchronizer, and the streaming ports show the release through their ready and valid outputs, which rise no earlier than the third rising edge of dec_clk after dec_rst_n rises. A streaming port refuses transfers until then, so nothing offered early is lost. After a dec_clk reset, software reads BRIDGE until bit 0 is 0 before it accesses a dec_clk register.
+
+The bridge tells each side of a dec_clk reset through a handshake of its own. The dec_clk side raises an offline flag at the assertion of dec_rst_n. The AHB side sees the flag through a two-flop synchronizer within three hclk cycles, abandons an access in flight, and acknowledges. The dec_clk side serves requests again only after the acknowledgement has been high, with no request raised, for eight dec_clk cycles, which is longer than the AHB side takes to drop an acknowledgement left from an earlier reset. A request raised before the AHB side saw the reset is therefore never served after it. At 78 and 50 MHz, BRIDGE reads 0 between 200 and 280 ns after dec_rst_n rises. hresetn sets the acknowledgement, because it also clears the request, so BRIDGE reads 1 for the first three hclk cycles after hresetn rises. An access to a dec_clk register in those three cycles is taken and waits until the slave has seen the state of the dec_clk domain. It is then served like any other access, or completes with reads of 0 and writes dropped if the domain is offline. Nothing on the AHB side is reached by dec_rst_n except through a synchronizer.
 
 Order at shared resources
 -------------------------
@@ -83,9 +85,10 @@ CONFIG write and the loader                   the loader takes the lifting facto
 CONFIG offset write while a codeword is open  the new offset applies to later write-backs and the result of the open codeword is not defined
 STATUS or counter read and an update          the value is sampled at one dec_clk edge, an update at that edge is not included
 counter update                                DECODED or FAILED counts up at the edge at which the result is produced
-AHB access while dec_clk is in reset          completes at once, reads return 0, writes are dropped
-dec_rst_n during an AHB access                the access completes at once as above, whatever phase the handshake was in
+AHB access while BRIDGE reads 1               completes at once, reads return 0, writes are dropped (from the fourth hclk cycle after hresetn rises)
+dec_rst_n during an AHB access                the access completes within four hclk cycles of the assertion, whatever phase the handshake was in. A read returns 0, or the value from before the reset if the dec_clk side answered before it. A write is dropped, or applied before the reset and then cleared by it
 hresetn during an AHB access                  the access is abandoned, a CONFIG write is applied whole or not at all
+dec_rst_n and hresetn together                both sides return to idle, and BRIDGE reads 0 after both releases, in either order
 dec_rst_n during streaming                    the ports drop ready and valid at once, and the dec_clk state restarts from reset
 ============================================  ========================================================================================================================
 

@@ -173,7 +173,7 @@ CONFIG (lifting factor and offset) lives in the dec_clk domain. The loader takes
 =============================  ===========================================================================
 event                          effect
 =============================  ===========================================================================
-dec_rst_n alone                every dec_clk register returns to reset: buffers free, pending bits clear, pipeline empty, CONFIG to its reset value, counters zero. SRAM contents are kept but unused. iss_ready, llr_ready, res_valid and hd_valid are low from the assertion until two dec_clk edges after release. An AHB access to a dec_clk register completes at once while the domain is in reset (reads return 0, writes are dropped).
+dec_rst_n alone                every dec_clk register returns to reset: buffers free, pending bits clear, pipeline empty, CONFIG to its reset value, counters zero. SRAM contents are kept but unused. iss_ready, llr_ready, res_valid and hd_valid are low from the assertion until two dec_clk edges after release. An AHB access to a dec_clk register completes within four hclk cycles of the assertion, and at once while BRIDGE reads 1 (reads return 0, writes are dropped). The bridge's reset handshake in the interface description keeps the dec_clk side from serving a request raised before the AHB side saw the reset.
 hresetn alone                  the AHB slave returns to idle. A CONFIG write in flight is applied whole or not at all. Nothing in the dec_clk domain changes. hresetn is released synchronously to hclk and resets the slave directly, so the slave takes an address phase in the first hclk cycle after the release.
 scan_mode = 1                  the synchronized resets follow their raw ports
 =============================  ===========================================================================

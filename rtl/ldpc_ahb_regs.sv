@@ -2,7 +2,8 @@
 module ldpc_ahb_regs (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        peer_in_reset,
+  input  logic        peer_offline,
+  output logic        offline_seen,
   input  logic        hsel,
   input  logic [11:0] haddr,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -37,7 +38,6 @@ module ldpc_ahb_regs (
   logic [2:0]  access_index;
   logic        access_write;
   logic [31:0] read_data;
-  logic        from_dec_domain;               // read_data came from a dec_clk register
 
   ldpc_sync2 u_ack_sync (
     .clk   (clk),
@@ -49,7 +49,7 @@ module ldpc_ahb_regs (
   ldpc_sync2 u_peer_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (peer_in_reset),
+    .d     (peer_offline),
     .q     (peer_down)
   );
 
@@ -61,12 +61,12 @@ module ldpc_ahb_regs (
   // can be completed by it, even after a short hresetn pulse.
   assign ack_idle = settle[2] && !ack_seen;
 
-  // A dec_clk reset asserted while a read ends must still turn its data into 0. peer_down comes two
-  // cycles late, so the raw indication clears the data when it is loaded and also on its way out.
-  assign hrdata = (from_dec_domain && peer_in_reset) ? 32'd0 : read_data;
+  assign hrdata = read_data;
 
-  // BRIDGE reads 1 until the reset synchronizer and the local copy both show the dec_clk domain running.
-  assign bridge = peer_in_reset || peer_down;
+  // BRIDGE and the admission of an access both follow offline_seen, so an access while BRIDGE
+  // reads 1 completes at once. In the first three cycles after hresetn offline_seen still holds
+  // its reset value, and an access is taken and then served or abandoned on the synchronizer.
+  assign bridge = offline_seen;
 
   // ADDRESS DECODE
   always_comb begin
@@ -99,19 +99,17 @@ module ldpc_ahb_regs (
       req <= 1'b0;
       hreadyout <= 1'b1;
       read_data <= 32'd0;
-      from_dec_domain <= 1'b0;
       access_index <= 3'd0;
       access_write <= 1'b0;
     end else if (!pending) begin
       if (address_phase) begin
-        if ((index != 3'd0) && !peer_down) begin
+        if ((index != 3'd0) && !(settle[2] && offline_seen)) begin
           pending <= 1'b1;
           hreadyout <= 1'b0;
           access_index <= index;
           access_write <= hwrite;
         end else begin
           read_data <= local_value;
-          from_dec_domain <= 1'b0;
         end
       end
     end else if (peer_down) begin
@@ -119,17 +117,27 @@ module ldpc_ahb_regs (
       req <= 1'b0;
       hreadyout <= 1'b1;
       read_data <= 32'd0;
-      from_dec_domain <= 1'b0;
     end else if (!req) begin
-      // The raw indication also holds the request back, because peer_down follows an assertion
-      // two cycles late and a request raised then could be served once that reset has ended.
-      req <= ack_idle && !peer_in_reset;
+      req <= ack_idle;
     end else if (ack_seen) begin
       pending <= 1'b0;
       req <= 1'b0;
       hreadyout <= 1'b1;
-      read_data <= peer_in_reset ? 32'd0 : ack_rdata;
-      from_dec_domain <= 1'b1;
+      read_data <= ack_rdata;
+    end
+  end
+
+  // RESET HANDSHAKE
+  // offline_seen rises at the edge that abandons an open access, and stays high while the peer is
+  // offline, so no request is open while it is high. The dec_clk side waits for it before it
+  // serves again, so a request raised before this side saw the reset is never served after it.
+  // It resets high, because hresetn also clears the request, and follows the synchronizer only
+  // once that passes real samples.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offline_seen <= 1'b1;
+    end else if (settle[1]) begin
+      offline_seen <= peer_down;
     end
   end
 

@@ -3,6 +3,8 @@ module ldpc_dec_regs (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        peer_in_reset,
+  output logic        offline,
+  input  logic        offline_seen,
   input  logic        req,
   input  logic        req_write,
   input  logic [2:0]  req_index,
@@ -30,8 +32,8 @@ module ldpc_dec_regs (
   // HANDSHAKE
   logic        request_seen;
   logic        peer_down;
-  logic [1:0]  settle;
-  logic        armed;
+  logic        acknowledged;
+  logic [2:0]  steady;                         // cycles with the acknowledgement high and no request
   logic        serve;
   logic [31:0] read_value;
 
@@ -47,6 +49,13 @@ module ldpc_dec_regs (
     .q     (request_seen)
   );
 
+  ldpc_sync2 u_offline_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (offline_seen),
+    .q     (acknowledged)
+  );
+
   ldpc_sync2 u_peer_sync (
     .clk   (clk),
     .rst_n (rst_n),
@@ -54,7 +63,7 @@ module ldpc_dec_regs (
     .q     (peer_down)
   );
 
-  assign serve = armed && request_seen && !ack && !peer_down;
+  assign serve = !offline && request_seen && !ack && !peer_down;
 
   // READ SELECTION
   always_comb begin
@@ -69,19 +78,25 @@ module ldpc_dec_regs (
   end
 
   // HANDSHAKE REGISTERS
-  // The synchronizer shows real samples only from the second edge after reset, so a request is
-  // served only after it has been seen idle from then on. A request left high across a dec_clk
-  // reset is then never served.
+  // After a reset the side stays offline until the hclk side has seen that and holds no request.
+  // The acknowledgement must stay high for eight cycles, which is longer than the hclk side
+  // takes to drop one left over from an earlier reset (three hclk cycles and the synchronizer),
+  // so only an acknowledgement of this reset brings the side online. A request left high across
+  // the reset is never served.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      settle <= 2'b00;
-      armed <= 1'b0;
+      steady <= 3'd0;
+      offline <= 1'b1;
       ack <= 1'b0;
     end else begin
-      settle <= {settle[0], 1'b1};
+      if (!acknowledged || request_seen) begin
+        steady <= 3'd0;
+      end else if (steady != 3'd7) begin
+        steady <= steady + 3'd1;
+      end
 
-      if (settle[1] && !request_seen) begin
-        armed <= 1'b1;
+      if (steady == 3'd7) begin
+        offline <= 1'b0;
       end
 
       if (peer_down) begin

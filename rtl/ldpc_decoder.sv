@@ -37,7 +37,6 @@ module ldpc_decoder #(parameter int RF_DEPTH = 22) (
 
   // RESETS
   logic dec_reset_n;
-  logic dec_reset_on_hclk_n;
   logic h_reset_on_dec_n;
 
   ldpc_reset_sync u_dec_reset (
@@ -48,16 +47,10 @@ module ldpc_decoder #(parameter int RF_DEPTH = 22) (
   );
 
   // hresetn is released synchronously to hclk, so the AHB slave takes it directly and can
-  // capture an address phase in the first cycle after its release. Each peer synchronizer takes
-  // the other domain's reset as that domain sees it, and holds it for two of its own edges after
-  // release, so a short reset still reaches the level synchronizer behind it.
-  ldpc_reset_sync u_dec_reset_on_hclk (
-    .clk        (hclk),
-    .rst_n      (dec_reset_n),
-    .scan_mode  (scan_mode),
-    .rst_n_sync (dec_reset_on_hclk_n)
-  );
-
+  // capture an address phase in the first cycle after its release. The peer synchronizer holds
+  // the fabric reset for two dec_clk edges after release, so a short reset still reaches the
+  // level synchronizer behind it. The decoder reset reaches the hclk side only as the bridge's
+  // offline flag.
   ldpc_reset_sync u_h_reset_on_dec (
     .clk        (dec_clk),
     .rst_n      (hresetn),
@@ -75,6 +68,8 @@ module ldpc_decoder #(parameter int RF_DEPTH = 22) (
   // CONFIGURATION AND REGISTER BRIDGE
   logic [1:0]  lifting;
   logic [2:0]  offset;
+  logic        bridge_offline;
+  logic        bridge_offline_seen;
   logic        bridge_req;
   logic        bridge_req_write;
   logic [2:0]  bridge_req_index;
@@ -90,7 +85,8 @@ module ldpc_decoder #(parameter int RF_DEPTH = 22) (
   ldpc_ahb_regs u_ahb_regs (
     .clk           (hclk),
     .rst_n         (hresetn),
-    .peer_in_reset (!dec_reset_on_hclk_n),
+    .peer_offline  (bridge_offline),
+    .offline_seen  (bridge_offline_seen),
     .hsel          (ahb_hsel),
     .haddr         (ahb_haddr),
     .htrans        (ahb_htrans),
@@ -113,6 +109,8 @@ module ldpc_decoder #(parameter int RF_DEPTH = 22) (
     .clk            (dec_clk),
     .rst_n          (dec_reset_n),
     .peer_in_reset  (!h_reset_on_dec_n),
+    .offline        (bridge_offline),
+    .offline_seen   (bridge_offline_seen),
     .req            (bridge_req),
     .req_write      (bridge_req_write),
     .req_index      (bridge_req_index),

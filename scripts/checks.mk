@@ -3,7 +3,7 @@
 SCAN_DATABASE ?= build/flow/final/ldpc_decoder.odb
 SCAN_CHAINS ?= build/flow/reports/4_scan_chains.txt
 
-.PHONY: scan-shift scan-shift-fault four-state four-state-fault peer-reset-paths
+.PHONY: scan-shift scan-shift-fault four-state four-state-fault peer-reset-paths peer-reset-paths-fault
 
 scan-shift:
 	python3 scripts/scan_shift.py $(SCAN_DATABASE) --chains $(SCAN_CHAINS)
@@ -28,3 +28,6 @@ peer-reset-paths: $(SYNTH_NETLIST) $(SLOW_LIB) $(MACRO_LIBS_SLOW) $(MACRO_LEFS)
 	@mkdir -p build/checks
 	CHECK_REPORT_DIR=build/checks/peer_reset openroad -exit -no_init scripts/peer_reset_paths.tcl \
 	    > build/checks/peer_reset.log 2>&1; status=$$?; tail -2 build/checks/peer_reset.log; exit $$status
+
+peer-reset-paths-fault: $(SYNTH_NETLIST) $(SLOW_LIB) $(MACRO_LIBS_SLOW) $(MACRO_LEFS)
+	bash tests/peer_reset_fault.sh $(SYNTH_NETLIST)

@@ -71,8 +71,8 @@ reason = "the slave always answers OKAY, and result bits 29:17 are defined as 0"
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["bridge_ack_reg", "bridge_req_reg"]
-reason = "request and acknowledge of the four-phase register bridge, each through a two-flop synchronizer"
+from = ["bridge_ack_reg", "bridge_req_reg", "bridge_offline_reg", "bridge_offline_seen_reg"]
+reason = "request and acknowledge of the four-phase register bridge, and the offline flag and its acknowledgement of the bridge's reset handshake, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -92,14 +92,9 @@ to = ["u_dec_reset.released_reg", "u_dec_reset.u_sync.stage1_reg"]
 reason = "the raw decoder reset reaches only its reset synchronizer"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_dec_reset.released_reg"]
-reason = "the decoder's synchronized reset reaches the hclk domain only through a reset synchronizer there, which tells the bridge that its peer is in reset"
-
-[[crossing]]
 scheme = "qualified"
 from = ["bridge_ack_rdata[*]_reg"]
-to = ["u_ahb_regs.read_data[*]_reg"]
+to = ["ahb_hrdata[*]_reg"]
 reason = "read data held by the dec_clk side while the acknowledge is high; hclk loads it only after the synchronized acknowledge"
 
 [[crossing]]

@@ -52,6 +52,16 @@ module ldpc_decoder_tb;
   localparam longint HCLK_START_PS = 13700;   // first rising edge, half a period after the 3.7 ns delay
   localparam longint HCLK_PERIOD_PS = 20000;
 
+  // BRIDGE RESET HANDSHAKE
+  localparam int OFFLINE_SEEN_CYCLES = 3;    // hclk cycles for the AHB side to see a dec_clk reset
+  localparam int CUT_ACCESS_CYCLES = 4;      // hclk cycles for an access cut by dec_rst_n to complete
+  localparam int SETTLE_DEC_CYCLES = 8;      // dec_clk cycles of acknowledgement before requests are served
+  localparam int H_RESET_BRIDGE_CYCLES = 3;  // hclk cycles of BRIDGE at 1 after hresetn rises
+  localparam real BRIDGE_CLEAR_MIN = 200.0;  // BRIDGE reads 0 this long after dec_rst_n rises at the
+  localparam real BRIDGE_CLEAR_MAX = 280.0;  // earliest and latest, with dec_clk at 78 MHz and hclk at 50 MHz
+  localparam real NOMINAL_DEC_PERIOD = 12.82;
+  localparam int BRIDGE_POLL_READS = 24;
+
   // CLOCKS AND RESETS
   real dec_period = 12.82;
   logic dec_clk = 1'b0;
@@ -59,6 +69,8 @@ module ldpc_decoder_tb;
   logic dec_rst_n = 1'b1;
   logic hresetn = 1'b1;
   realtime h_release_time = 0.0;
+  realtime dec_assert_time = 0.0;
+  realtime dec_release_time = 0.0;
   longint dec_cycle = 0;
   longint watchdog_limit = 300000;
 
@@ -74,6 +86,12 @@ module ldpc_decoder_tb;
   end
 
   always @(posedge dec_clk) dec_cycle <= dec_cycle + 1;
+
+  always @(negedge dec_rst_n)
+    dec_assert_time = $realtime;
+
+  always @(posedge dec_rst_n)
+    dec_release_time = $realtime;
 
   // DEVICE UNDER TEST
   logic iss_valid = 1'b0;
@@ -626,6 +644,7 @@ module ldpc_decoder_tb;
   // PORTS IN RESET
   int edges_since_release = 0;
   realtime dec_up_time = 1.0e12;   // second dec_clk edge after the release of dec_rst_n
+  bit dec_pulse_seen = 1'b0;
 
   function automatic void check_ports_low(input string when);
     if (iss_ready !== 1'b0 || llr_ready !== 1'b0 || res_valid !== 1'b0 || hd_valid !== 1'b0)
@@ -633,19 +652,31 @@ module ldpc_decoder_tb;
                      iss_ready, llr_ready, res_valid, hd_valid));
   endfunction
 
+  // A pulse shorter than a dec_clk period falls between two edges, so its assertion is noted
+  // here and the next edge counts as the first after its release.
+  always @(negedge dec_rst_n) begin
+    dec_pulse_seen = 1'b1;
+    dec_up_time = 1.0e12;
+  end
+
   always @(posedge dec_clk) begin
     if (dec_rst_n !== 1'b1)
       check_ports_low("dec_rst_n asserted");
-    else if (edges_since_release < 2)
-      check_ports_low($sformatf("dec_clk edge %0d after the release of dec_rst_n", edges_since_release + 1));
+    else if (dec_pulse_seen || edges_since_release < 2)
+      check_ports_low($sformatf("dec_clk edge %0d after the release of dec_rst_n",
+                                dec_pulse_seen ? 1 : edges_since_release + 1));
     if (dec_rst_n !== 1'b1)
       dec_up_time = 1.0e12;
-    else if (edges_since_release == 1)
+    else if (!dec_pulse_seen && edges_since_release == 1)
       dec_up_time = $realtime;
-    if (dec_rst_n !== 1'b1)
+    if (dec_rst_n !== 1'b1) begin
       edges_since_release <= 0;
-    else if (edges_since_release < 2)
+    end else if (dec_pulse_seen) begin
+      edges_since_release <= 1;
+      dec_pulse_seen = 1'b0;
+    end else if (edges_since_release < 2) begin
       edges_since_release <= edges_since_release + 1;
+    end
   end
 
   // WATCHDOG
@@ -674,6 +705,7 @@ module ldpc_decoder_tb;
   logic [31:0] background_config = '0;
   int ahb_done_count = 0;
   realtime ahb_done_time = 0.0;
+  realtime ahb_taken_times [$];   // address phase of each transfer of the last burst
 
   always @(posedge hclk)
     if (ahb_monitor_on && hresetn === 1'b1 && ahb_hresp !== 1'b0)
@@ -704,11 +736,69 @@ module ldpc_decoder_tb;
     return picoseconds >= HCLK_START_PS && (picoseconds - HCLK_START_PS) % HCLK_PERIOD_PS == 0;
   endfunction
 
+  // BRIDGE TIMING
+  function automatic longint hclk_edges_until(input realtime moment);
+    longint picoseconds;
+    picoseconds = longint'(moment * 1000.0);
+    if (picoseconds < HCLK_START_PS)
+      return 0;
+    return (picoseconds - HCLK_START_PS) / HCLK_PERIOD_PS + 1;
+  endfunction
+
+  // rising hclk edges after one moment, up to and including another
+  function automatic longint hclk_edges_between(input realtime from, input realtime to);
+    return hclk_edges_until(to) - hclk_edges_until(from);
+  endfunction
+
+  // clocks of the clear window
+  function automatic bit bridge_window_applies();
+    return dec_period > NOMINAL_DEC_PERIOD - 0.005 && dec_period < NOMINAL_DEC_PERIOD + 0.005;
+  endfunction
+
+  function automatic bit is_bridge_read(input ahb_transfer_t transfer);
+    return transfer.select && transfer.trans[1] && !transfer.write && transfer.address == BRIDGE_ADDRESS;
+  endfunction
+
+  // Judges a BRIDGE read by the time of its address phase. It reads 1 in the first three hclk
+  // cycles after hresetn rises, and from the fourth hclk cycle after a dec_rst_n assertion until
+  // the handshake can be complete: no earlier than eight dec_clk cycles after the dec_clk domain
+  // leaves reset, and at 78 and 50 MHz no earlier than 200 ns after dec_rst_n rises. At those
+  // clocks it reads 0 from 280 ns after dec_rst_n rises, outside the three cycles after hresetn.
+  function automatic void check_bridge_read(input realtime taken, input logic [31:0] value);
+    realtime offline_from;
+    realtime since_release;
+    longint after_h;
+    longint after_offline;
+    bit window;
+    bit released;
+    bit in_handshake;
+    offline_from = dec_assert_time > h_release_time ? dec_assert_time : h_release_time;
+    after_h = hclk_edges_between(h_release_time, taken);
+    after_offline = hclk_edges_between(offline_from, taken);
+    window = bridge_window_applies();
+    released = dec_release_time > dec_assert_time;
+    since_release = taken - dec_release_time;
+    in_handshake = !released || taken < dec_up_time + SETTLE_DEC_CYCLES * dec_period
+                   || (window && since_release < BRIDGE_CLEAR_MIN);
+    if (value !== 32'd0 && value !== 32'd1)
+      fail($sformatf("BRIDGE reads %08h at %0.2f ns, only bit 0 is defined", value, taken));
+    else if (after_h >= 1 && after_h <= H_RESET_BRIDGE_CYCLES && value !== 32'd1)
+      fail($sformatf("BRIDGE reads %08h at %0.2f ns, hclk cycle %0d after hresetn rises", value, taken, after_h));
+    else if (dec_assert_time <= taken && after_offline > OFFLINE_SEEN_CYCLES && in_handshake && value !== 32'd1)
+      fail($sformatf("BRIDGE reads %08h at %0.2f ns: dec_rst_n fell at %0.2f ns and rose at %0.2f ns, the dec_clk domain left reset at %0.2f ns",
+                     value, taken, dec_assert_time, dec_release_time, dec_up_time));
+    else if (window && released && since_release > BRIDGE_CLEAR_MAX && after_h > H_RESET_BRIDGE_CYCLES
+             && value !== 32'd0)
+      fail($sformatf("BRIDGE reads %08h at %0.2f ns, %0.2f ns after dec_rst_n rises (window %0.0f to %0.0f ns), hclk cycle %0d after hresetn rises",
+                     value, taken, since_release, BRIDGE_CLEAR_MIN, BRIDGE_CLEAR_MAX, after_h));
+  endfunction
+
   // Transfers are pipelined: the address phase of one overlaps the data phase of the one before.
   task automatic ahb_burst(input ahb_transfer_t transfers [$], output logic [31:0] read_data [$], output int waits [$]);
     int stalled;
     read_data = {};
     waits = {};
+    ahb_taken_times = {};
     if (at_hclk_rise())
       #1;
     for (int i = 0; i <= transfers.size(); i++) begin
@@ -732,11 +822,15 @@ module ldpc_decoder_tb;
           give_up($sformatf("ahb_hreadyout low for %0d hclk cycles at 0x%03h", stalled, ahb_haddr));
         @(posedge hclk);
       end
+      if (i < transfers.size())
+        ahb_taken_times.push_back($realtime);
       if (i > 0) begin
         read_data.push_back(ahb_hrdata);
         waits.push_back(stalled);
         ahb_done_count++;
         ahb_done_time = $realtime;
+        if (is_bridge_read(transfers[i - 1]))
+          check_bridge_read(ahb_taken_times[i - 1], ahb_hrdata);
       end
       #1;
     end
@@ -767,17 +861,84 @@ module ldpc_decoder_tb;
       fail($sformatf("%s: 0x%03h reads %08h, expected %08h (mask %08h)", what, address, data, expected, mask));
   endtask
 
+  // BRIDGE may still read 0 in the first three hclk cycles after dec_rst_n falls, before the
+  // AHB side has seen the reset, so polling starts only after them.
+  task automatic wait_offline_seen();
+    while (hclk_edges_between(dec_assert_time, $realtime) < OFFLINE_SEEN_CYCLES)
+      @(posedge hclk);
+  endtask
+
+  // Each read is judged by check_bridge_read inside ahb_burst.
   task automatic wait_bridge_clear();
     logic [31:0] data;
+    wait_offline_seen();
     for (int i = 0; i < 20; i++) begin
       ahb_read(BRIDGE_ADDRESS, data);
-      if (data === 32'd0 && ahb_done_time < dec_up_time)
-        fail($sformatf("BRIDGE reads 0 at %0.1f ns, before the dec_clk domain leaves reset at its second edge after release",
-                       ahb_done_time));
       if (data === 32'd0)
         return;
     end
     fail($sformatf("BRIDGE still reads %08h after 20 reads", data));
+  endtask
+
+  // Back-to-back BRIDGE reads from just after the release of dec_rst_n, one address phase per
+  // hclk cycle. Gives the time from the release to the address phase of the first read of 0.
+  task automatic measure_bridge_clear(input string what, output realtime delay);
+    ahb_transfer_t transfers [$];
+    logic [31:0] read_data [$];
+    int waits [$];
+    int first_zero;
+
+    delay = -1.0;
+    if (!bridge_window_applies())
+      fail($sformatf("%s: dec_clk period %0.3f ns, the BRIDGE clear window is given only for %0.2f ns", what,
+                     dec_period, NOMINAL_DEC_PERIOD));
+    wait_offline_seen();
+    for (int i = 0; i < BRIDGE_POLL_READS; i++)
+      transfers.push_back(ahb_single(1'b0, BRIDGE_ADDRESS));
+    ahb_burst(transfers, read_data, waits);
+    if (dec_rst_n !== 1'b1 || dec_release_time <= dec_assert_time || ahb_taken_times[0] < dec_release_time)
+      give_up({what, ": BRIDGE clear timed without a release of dec_rst_n before the reads"});
+
+    first_zero = -1;
+    foreach (read_data[i])
+      if (first_zero < 0 && read_data[i] === 32'd0)
+        first_zero = i;
+    if (first_zero < 0) begin
+      fail($sformatf("%s: BRIDGE still reads %08h %0.1f ns after dec_rst_n rises", what, read_data[$],
+                     ahb_taken_times[$] - dec_release_time));
+      return;
+    end
+    if (first_zero == 0) begin
+      fail($sformatf("%s: BRIDGE reads 0 at the first read, %0.1f ns after dec_rst_n rises, so its clear was not timed",
+                     what, ahb_taken_times[0] - dec_release_time));
+      return;
+    end
+    foreach (read_data[i])
+      if (waits[i] != 0 || (i > first_zero && read_data[i] !== 32'd0))
+        fail($sformatf("%s: BRIDGE read %0d reads %08h after %0d wait states, following a read of 0 at read %0d",
+                       what, i, read_data[i], waits[i], first_zero));
+
+    delay = ahb_taken_times[first_zero] - dec_release_time;
+    $display("%s: BRIDGE reads 0 %0.1f ns after dec_rst_n rises (%0.1f dec_clk cycles), window %0.0f to %0.0f ns",
+             what, delay, delay / dec_period, BRIDGE_CLEAR_MIN, BRIDGE_CLEAR_MAX);
+    if (delay < BRIDGE_CLEAR_MIN || delay > BRIDGE_CLEAR_MAX)
+      fail($sformatf("%s: BRIDGE reads 1 at %0.1f ns and 0 at %0.1f ns after dec_rst_n rises, expected the first 0 in %0.0f to %0.0f ns",
+                     what, ahb_taken_times[first_zero - 1] - dec_release_time, delay, BRIDGE_CLEAR_MIN,
+                     BRIDGE_CLEAR_MAX));
+  endtask
+
+  // While BRIDGE reads 1 an access to a dec_clk register completes without wait states, a read
+  // returns 0 and a write is dropped.
+  task automatic expect_offline_access(input logic write, input logic [11:0] address, input string what);
+    ahb_transfer_t transfers [$];
+    logic [31:0] read_data [$];
+    int waits [$];
+    transfers.push_back(ahb_single(write, address, 32'h0000_0041));
+    ahb_burst(transfers, read_data, waits);
+    if (waits[0] != 0)
+      fail($sformatf("%s: %0d wait states, expected none", what, waits[0]));
+    if (!write && read_data[0] !== 32'd0)
+      fail($sformatf("%s: 0x%03h reads %08h, expected 0", what, address, read_data[0]));
   endtask
 
   task automatic set_config(input logic [31:0] value);
@@ -856,17 +1017,13 @@ module ldpc_decoder_tb;
 
   // The address phase is driven as hresetn rises, so the slave samples it at the first hclk edge
   // after the release. ahb_hready is taken just before that edge, as the slave sees it.
-  task automatic first_cycle_access(input ahb_transfer_t transfer, output logic [31:0] data, output int waits,
-                                    input string what);
-    ahb_transfer_t transfers [$];
-    logic [31:0] read_data [$];
-    int data_waits [$];
+  task automatic first_cycle_burst(input ahb_transfer_t transfers [$], output logic [31:0] read_data [$],
+                                   output int waits [$], input string what);
     logic ready;
     if (hresetn !== 1'b1 || $realtime != h_release_time)
       give_up({what, ": address phase not driven as hresetn rises"});
-    transfers.push_back(transfer);
     fork
-      ahb_burst(transfers, read_data, data_waits);
+      ahb_burst(transfers, read_data, waits);
       begin
         #(HCLK_PERIOD - 2.0 * H_RELEASE_DELAY);
         ready = ahb_hready;
@@ -874,8 +1031,35 @@ module ldpc_decoder_tb;
     join
     if (ready !== 1'b1)
       fail($sformatf("%s: ahb_hready %b at the first hclk edge after hresetn", what, ready));
+  endtask
+
+  task automatic first_cycle_access(input ahb_transfer_t transfer, output logic [31:0] data, output int waits,
+                                    input string what);
+    ahb_transfer_t transfers [$];
+    logic [31:0] read_data [$];
+    int data_waits [$];
+    transfers.push_back(transfer);
+    first_cycle_burst(transfers, read_data, data_waits, what);
     data = read_data[0];
     waits = data_waits[0];
+  endtask
+
+  // BRIDGE reads 1 in the first three hclk cycles after hresetn rises. From the fourth on it
+  // reads 0 if the dec_clk side had completed its reset handshake by then.
+  task automatic expect_bridge_after_hresetn(input bit dec_online, input string what);
+    ahb_transfer_t transfers [$];
+    logic [31:0] read_data [$];
+    int waits [$];
+    logic [31:0] expected;
+    for (int i = 0; i < H_RESET_BRIDGE_CYCLES + 3; i++)
+      transfers.push_back(ahb_single(1'b0, BRIDGE_ADDRESS));
+    first_cycle_burst(transfers, read_data, waits, what);
+    foreach (read_data[i]) begin
+      expected = i < H_RESET_BRIDGE_CYCLES ? 32'd1 : 32'd0;
+      if ((i < H_RESET_BRIDGE_CYCLES || dec_online) && (read_data[i] !== expected || waits[i] != 0))
+        fail($sformatf("%s: BRIDGE read in hclk cycle %0d after hresetn rises returns %08h after %0d wait states, expected %08h without",
+                       what, i + 1, read_data[i], waits[i], expected));
+    end
   endtask
 
   task automatic first_cycle_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
@@ -1058,17 +1242,21 @@ module ldpc_decoder_tb;
     ahb_monitor_on = 1'b1;
     ahb_expect(ID_ADDRESS, ID_VALUE, ALL_BITS, "ID with dec_clk in reset");
     ahb_expect(BRIDGE_ADDRESS, 32'd1, ALL_BITS, "BRIDGE with dec_clk in reset");
-    ahb_expect(CONFIG_ADDRESS, 32'd0, ALL_BITS, "CONFIG with dec_clk in reset");
-    ahb_expect(STATUS_ADDRESS, 32'd0, ALL_BITS, "STATUS with dec_clk in reset");
-    ahb_write(CONFIG_ADDRESS, 32'h0000_0041);
+    expect_offline_access(1'b0, CONFIG_ADDRESS, "CONFIG read with dec_clk in reset");
+    expect_offline_access(1'b0, STATUS_ADDRESS, "STATUS read with dec_clk in reset");
+    expect_offline_access(1'b1, CONFIG_ADDRESS, "CONFIG write with dec_clk in reset");
     @(posedge dec_clk);
     #(dec_period * 0.4);
     dec_rst_n = 1'b1;
+
+    // the handshake after the release still holds BRIDGE at 1
+    expect_offline_access(1'b1, CONFIG_ADDRESS, "CONFIG write right after dec_rst_n rises");
+    expect_offline_access(1'b0, DECODED_ADDRESS, "DECODED read right after dec_rst_n rises");
     wait_bridge_clear();
 
     // reset values
     ahb_expect(ID_ADDRESS, ID_VALUE, ALL_BITS, "ID");
-    ahb_expect(CONFIG_ADDRESS, CONFIG_RESET, ALL_BITS, "CONFIG reset value after a write in reset");
+    ahb_expect(CONFIG_ADDRESS, CONFIG_RESET, ALL_BITS, "CONFIG reset value after writes in reset and handshake");
     ahb_expect(STATUS_ADDRESS, 32'd0, ALL_BITS, "STATUS reset value");
     ahb_expect(DECODED_ADDRESS, 32'd0, ALL_BITS, "DECODED reset value");
     ahb_expect(FAILED_ADDRESS, 32'd0, ALL_BITS, "FAILED reset value");
@@ -1324,6 +1512,219 @@ module ldpc_decoder_tb;
     expect_counters(result_queue.size(), "after 64 failed and 64 decoded codewords");
   endtask
 
+  // BRIDGE CLEAR TIME
+  task automatic time_bridge_clear(output realtime shortest, output realtime longest);
+    realtime delay;
+    int timed;
+    shortest = 1.0e12;
+    longest = 0.0;
+    timed = 0;
+    for (int trial = 0; trial < 10; trial++) begin
+      @(posedge dec_clk);
+      #(dec_period * (0.05 + 0.09 * trial));
+      dec_rst_n = 1'b0;
+      repeat (4)
+        @(posedge hclk);
+      #(1.3 + 1.9 * trial);
+      dec_rst_n = 1'b1;
+      measure_bridge_clear($sformatf("release %0d", trial), delay);
+      if (delay >= 0.0) begin
+        timed++;
+        if (delay < shortest)
+          shortest = delay;
+        if (delay > longest)
+          longest = delay;
+      end
+    end
+    if (timed == 0)
+      give_up("BRIDGE clear not timed after any release of dec_rst_n");
+    $display("BRIDGE reads 0 %0.1f to %0.1f ns after dec_rst_n rises over %0d releases, window %0.0f to %0.0f ns",
+             shortest, longest, timed, BRIDGE_CLEAR_MIN, BRIDGE_CLEAR_MAX);
+  endtask
+
+  // SECOND DECODER RESET IN THE HANDSHAKE
+  // A CONFIG write and a BRIDGE read run back to back from before the first pulse until the
+  // second, so a write is in flight at both assertions. The second pulse comes a few dec_clk
+  // cycles after the first release, then at steps across the time BRIDGE takes to clear. A
+  // BRIDGE read of 0 or a write held for the handshake shows that the bridge was back in service.
+  task automatic run_double_dec_reset(input realtime shortest, input realtime longest);
+    realtime gaps [$];
+    realtime first_release;
+    realtime second;
+    realtime delay;
+    realtime online_seen [$];   // BRIDGE reads of 0 and CONFIG writes held for the handshake
+    ahb_transfer_t transfers [$];
+    logic [31:0] read_data [$];
+    int waits [$];
+    bit writes_open;
+    bit short_second;
+    bit cleared;
+    int after_clear;
+    string length;
+
+    gaps = '{2.3 * dec_period, 3.6 * dec_period, 5.2 * dec_period, 7.9 * dec_period};
+    for (int i = 0; shortest - 2.0 * HCLK_PERIOD + 5.3 * i < longest + 4.0 * HCLK_PERIOD; i++)
+      gaps.push_back(shortest - 2.0 * HCLK_PERIOD + 5.3 * i);
+    transfers = '{ahb_single(1'b1, CONFIG_ADDRESS, 32'h0000_0031), ahb_single(1'b0, BRIDGE_ADDRESS)};
+    after_clear = 0;
+
+    foreach (gaps[trial]) begin
+      short_second = trial % 2 == 1;
+      set_config(32'h0000_0041);
+      @(posedge hclk);
+      writes_open = 1'b1;
+      online_seen = {};
+      fork
+        while (writes_open) begin
+          ahb_burst(transfers, read_data, waits);
+          if (waits[0] != 0)
+            online_seen.push_back(ahb_taken_times[0]);
+          if (read_data[1] === 32'd0)
+            online_seen.push_back(ahb_taken_times[1]);
+        end
+        begin
+          #(57.0 + 1.1 * trial);
+          dec_rst_n = 1'b0;
+          #(CUT_ACCESS_CYCLES * HCLK_PERIOD + 1.7);
+          dec_rst_n = 1'b1;
+          first_release = $realtime;
+          #(gaps[trial]);
+          second = $realtime;
+          dec_rst_n = 1'b0;
+          writes_open = 1'b0;
+          #(short_second ? SHORT_RESET : 3 * HCLK_PERIOD + 4.1);
+          dec_rst_n = 1'b1;
+        end
+      join
+
+      // The write completes at the address phase of the read behind it.
+      if (ahb_taken_times[0] < second && ahb_taken_times[1] > second
+          && ahb_taken_times[1] - second > CUT_ACCESS_CYCLES * HCLK_PERIOD)
+        fail($sformatf("write in flight at a second dec_rst_n %0.1f ns after the first rose completed %0.1f ns after the assertion",
+                       gaps[trial], ahb_taken_times[1] - second));
+      cleared = 1'b0;
+      foreach (online_seen[i])
+        if (online_seen[i] > first_release && online_seen[i] < second)
+          cleared = 1'b1;
+      if (cleared)
+        after_clear++;
+
+      length = short_second ? "short" : "long";
+      measure_bridge_clear($sformatf("%s second dec_rst_n %0.1f ns after the first rose", length, gaps[trial]), delay);
+      ahb_expect(CONFIG_ADDRESS, CONFIG_RESET, ALL_BITS,
+                 $sformatf("CONFIG after a second dec_rst_n %0.1f ns after the first rose", gaps[trial]));
+      set_config(32'h0000_0052);
+    end
+
+    // both sides of the clear reached
+    $display("%0d of %0d second pulses of dec_rst_n came after the bridge was back in service", after_clear, gaps.size());
+    if (after_clear == 0 || after_clear == gaps.size())
+      fail($sformatf("%0d of %0d second pulses came after the bridge was back in service, the sweep missed the clear",
+                     after_clear, gaps.size()));
+  endtask
+
+  // ACCESS AS BRIDGE CLEARS
+  // Each trial starts a whole number of common periods of dec_clk and hclk after the first, so
+  // both clocks stand in the same phase and BRIDGE clears at the same read in every trial. The
+  // last read of 1 and the first read of 0 are then replaced by CONFIG accesses: the first must
+  // complete without wait states and be dropped or read 0, the second must be served.
+  task automatic run_bridge_edge();
+    longint dec_ps;
+    longint common_ps;
+    longint start_ps;
+    longint now_ps;
+    longint a;
+    longint b;
+    longint t;
+    ahb_transfer_t transfers [$];
+    logic [31:0] reference [$];
+    logic [31:0] read_data [$];
+    int waits [$];
+    int last_one;
+    int probe;
+    bit probe_write;
+    string access;
+    string place;
+    string what;
+
+    dec_ps = 2 * longint'(dec_period * 500.0);
+    a = dec_ps;
+    b = HCLK_PERIOD_PS;
+    while (b != 0) begin
+      t = a % b;
+      a = b;
+      b = t;
+    end
+    common_ps = dec_ps / a * HCLK_PERIOD_PS;
+    if (common_ps > 64'd50_000_000) begin
+      fail($sformatf("dec_clk period %0d ps and hclk repeat their phase only every %0d ps, the clear-edge trials cannot run",
+                     dec_ps, common_ps));
+      return;
+    end
+
+    last_one = -1;
+    start_ps = longint'($realtime * 1000.0) + 1000;
+    for (int trial = 0; trial < 6; trial++) begin
+      now_ps = longint'($realtime * 1000.0);
+      if (now_ps > start_ps + trial * common_ps)
+        give_up($sformatf("clear-edge trial %0d started late", trial));
+      #((start_ps + trial * common_ps - now_ps) / 1000.0);
+      dec_rst_n = 1'b0;
+      #(4 * HCLK_PERIOD + 7.1);
+      dec_rst_n = 1'b1;
+      #2.3;
+
+      // trials 1 to 4 replace a read, 0 and 5 read BRIDGE throughout
+      transfers = {};
+      for (int i = 0; i < BRIDGE_POLL_READS; i++)
+        transfers.push_back(ahb_single(1'b0, BRIDGE_ADDRESS));
+      probe = trial inside {1, 2} ? last_one : trial inside {3, 4} ? last_one + 1 : -1;
+      probe_write = trial inside {1, 3};
+      if (probe >= 0)
+        transfers[probe] = ahb_single(probe_write, CONFIG_ADDRESS, 32'h0000_0041);
+      ahb_burst(transfers, read_data, waits);
+
+      if (trial == 0) begin
+        reference = read_data;
+        for (int i = 0; i + 1 < BRIDGE_POLL_READS; i++)
+          if (last_one < 0 && reference[i] === 32'd1 && reference[i + 1] === 32'd0)
+            last_one = i;
+        if (last_one < 0 || reference[0] !== 32'd1) begin
+          fail($sformatf("clear-edge reference: BRIDGE reads %08h first and never changes from 1 to 0", reference[0]));
+          return;
+        end
+        $display("clear edge: BRIDGE reads 1 up to read %0d at %0.1f ns after dec_rst_n rises", last_one,
+                 ahb_taken_times[last_one] - dec_release_time);
+      end else if (trial == 5) begin
+        foreach (reference[i])
+          if (read_data[i] !== reference[i])
+            fail($sformatf("clear-edge trials: BRIDGE read %0d returns %08h, %08h in the first trial of the same phase",
+                           i, read_data[i], reference[i]));
+      end else begin
+        access = probe_write ? "write" : "read";
+        place = probe == last_one ? "last read of BRIDGE at 1" : "first read of BRIDGE at 0";
+        what = $sformatf("CONFIG %s at the %s", access, place);
+        for (int i = 0; i < probe; i++)
+          if (read_data[i] !== reference[i])
+            fail($sformatf("%s: BRIDGE read %0d returns %08h, %08h in the reference", what, i, read_data[i], reference[i]));
+        if (probe == last_one) begin
+          if (waits[probe] != 0)
+            fail($sformatf("%s, %0.1f ns after dec_rst_n rises: %0d wait states, expected none", what,
+                           ahb_taken_times[probe] - dec_release_time, waits[probe]));
+          if (!probe_write && read_data[probe] !== 32'd0)
+            fail($sformatf("%s, %0.1f ns after dec_rst_n rises: reads %08h, expected 0", what,
+                           ahb_taken_times[probe] - dec_release_time, read_data[probe]));
+        end else if (!probe_write && read_data[probe] !== CONFIG_RESET) begin
+          fail($sformatf("%s: reads %08h, expected %08h", what, read_data[probe], CONFIG_RESET));
+        end
+      end
+
+      wait_bridge_clear();
+      if (trial inside {1, 3})
+        ahb_expect(CONFIG_ADDRESS, trial == 1 ? CONFIG_RESET : 32'h0000_0041, ALL_BITS, {what, ", read back"});
+    end
+  endtask
+
   // DECODER RESET
   task automatic run_dec_reset();
     string name;
@@ -1334,6 +1735,9 @@ module ldpc_decoder_tb;
     bit done_first;
     bit short_pulse;
     real delay;
+    string access;
+    realtime shortest;
+    realtime longest;
 
     name = case_for("z27");
     reset_all();
@@ -1360,9 +1764,9 @@ module ldpc_decoder_tb;
     repeat (3)
       @(posedge hclk);
     ahb_expect(BRIDGE_ADDRESS, 32'd1, ALL_BITS, "BRIDGE in dec_clk reset");
-    ahb_expect(CONFIG_ADDRESS, 32'd0, ALL_BITS, "CONFIG in dec_clk reset");
-    ahb_write(CONFIG_ADDRESS, 32'h0000_0041);
-    ahb_expect(STATUS_ADDRESS, 32'd0, ALL_BITS, "STATUS in dec_clk reset");
+    expect_offline_access(1'b0, CONFIG_ADDRESS, "CONFIG read in dec_clk reset");
+    expect_offline_access(1'b1, CONFIG_ADDRESS, "CONFIG write in dec_clk reset");
+    expect_offline_access(1'b0, STATUS_ADDRESS, "STATUS read in dec_clk reset");
 
     // The next case is offered before the release, so both ports see it at the first edge.
     // Its LLR beats wait for CONFIG unless the case runs at the reset value of CONFIG.
@@ -1376,9 +1780,7 @@ module ldpc_decoder_tb;
       @(posedge dec_clk);
     #(dec_period * 0.45);
     dec_rst_n = 1'b1;
-    ahb_read(CONFIG_ADDRESS, data);
-    if (data !== 32'd0 && data !== CONFIG_RESET)
-      fail($sformatf("CONFIG read in the first hclk cycle after dec_rst_n reads %08h", data));
+    expect_offline_access(1'b0, CONFIG_ADDRESS, "CONFIG read in the first hclk cycle after dec_rst_n rises");
     wait_bridge_clear();
     ahb_expect(CONFIG_ADDRESS, CONFIG_RESET, ALL_BITS, "CONFIG after dec_rst_n");
     ahb_write(CONFIG_ADDRESS, case_config[0]);
@@ -1390,7 +1792,9 @@ module ldpc_decoder_tb;
     expect_counters(result_queue.size(), "after dec_rst_n");
 
     // dec_rst_n in the middle of an access to a dec_clk register. The last eight pulses are
-    // shorter than a dec_clk period, and the write they cut must still be dropped.
+    // shorter than a dec_clk period, and the write they cut must still be dropped. A read cut
+    // by the reset returns 0, or the value from before it if the dec_clk side answered first,
+    // which it cannot have done for an access taken after the assertion.
     for (int trial = 0; trial < 16; trial++) begin
       short_pulse = trial >= 8;
       write = short_pulse || trial % 3 == 2;
@@ -1421,10 +1825,15 @@ module ldpc_decoder_tb;
         if (!write && data !== 32'h0000_0041)
           fail($sformatf("CONFIG read before dec_rst_n reads %08h, expected 00000041", data));
       end else begin
-        if (!write && data !== 32'd0)
-          fail($sformatf("CONFIG read cut by dec_rst_n reads %08h, expected 0", data));
-        if (ahb_done_time - asserted > 4 * HCLK_PERIOD)
-          fail($sformatf("access cut by dec_rst_n completed %0.1f ns after the assertion", ahb_done_time - asserted));
+        if (!write && ahb_taken_times[0] > asserted && data !== 32'd0)
+          fail($sformatf("CONFIG read taken %0.1f ns after dec_rst_n fell reads %08h, expected 0",
+                         ahb_taken_times[0] - asserted, data));
+        else if (!write && data !== 32'd0 && data !== 32'h0000_0041)
+          fail($sformatf("CONFIG read cut by dec_rst_n %0.1f ns into it reads %08h, expected 0 or 00000041",
+                         asserted - ahb_taken_times[0], data));
+        access = write ? "write" : "read";
+        if (ahb_done_time - asserted > CUT_ACCESS_CYCLES * HCLK_PERIOD)
+          fail($sformatf("%s cut by dec_rst_n completed %0.1f ns after the assertion", access, ahb_done_time - asserted));
       end
       if (!short_pulse) begin
         repeat (5)
@@ -1438,6 +1847,11 @@ module ldpc_decoder_tb;
                  $sformatf("CONFIG after a %s dec_rst_n %0.1f ns into a %s", short_pulse ? "short" : "long", delay,
                            write ? "write" : "read"));
     end
+
+    // handshake timing and a second pulse inside it
+    time_bridge_clear(shortest, longest);
+    run_double_dec_reset(shortest, longest);
+    run_bridge_edge();
 
     // a whole case from scratch
     play_case(name);
@@ -1483,6 +1897,10 @@ module ldpc_decoder_tb;
     // ID read in the first hclk cycle after hresetn
     pulse_hresetn("before an ID read");
     first_cycle_expect(ID_ADDRESS, ID_VALUE, "ID in the first hclk cycle after hresetn");
+
+    // BRIDGE reads from the first hclk cycle after hresetn
+    pulse_hresetn("before BRIDGE reads");
+    expect_bridge_after_hresetn(1'b1, "hresetn alone");
 
     // hresetn in the middle of a CONFIG write, then a read in the first hclk cycle after it
     for (int trial = 0; trial < 12; trial++) begin
@@ -1552,6 +1970,160 @@ module ldpc_decoder_tb;
     ahb_expect(STATUS_ADDRESS, 32'd0, ALL_BITS, "STATUS after the case");
   endtask
 
+  // ACCESS IN THE FIRST HCLK CYCLES AFTER HRESETN
+  // A CONFIG access goes in hclk cycle 1 to 4 after hresetn rises, behind BRIDGE reads, with the
+  // dec_clk domain online, held in reset, or in its handshake after a dec_rst_n release just
+  // before hresetn. In the first three cycles the access is taken and waits for the slave to see
+  // the domain. It is then served, or completes with a read of 0 or a dropped write if the
+  // domain is offline. From the fourth cycle an access to an offline domain completes at once,
+  // so a waiting one must be done by the edge that ends the fourth cycle.
+  task automatic run_h_reset_window();
+    ahb_transfer_t transfers [$];
+    logic [31:0] read_data [$];
+    int waits [$];
+    logic [31:0] expected;
+    longint taken_edge;
+    longint done_edge;
+    bit write;
+    bit online;
+    bit early;
+    string state;
+    string access;
+    string what;
+
+    for (int mode = 0; mode < 3; mode++)
+      for (int cycle = 1; cycle <= H_RESET_BRIDGE_CYCLES + 1; cycle++)
+        for (int kind = 0; kind < 2; kind++) begin
+          write = kind == 1;
+          online = mode == 0;
+          early = cycle <= H_RESET_BRIDGE_CYCLES;
+          state = mode == 0 ? "online" : mode == 1 ? "in reset" : "in its reset handshake";
+          access = write ? "write" : "read";
+          what = $sformatf("CONFIG %s in hclk cycle %0d after hresetn rises, dec_clk domain %s", access, cycle, state);
+          set_config(32'h0000_0012);
+
+          // resets
+          @(posedge hclk);
+          #7.3;
+          hresetn = 1'b0;
+          if (!online)
+            dec_rst_n = 1'b0;
+          repeat (3)
+            @(posedge hclk);
+          if (mode == 2) begin
+            #5.1;
+            dec_rst_n = 1'b1;
+          end
+          release_hresetn();
+
+          // BRIDGE reads ahead of the access and one behind it
+          transfers = {};
+          for (int i = 1; i < cycle; i++)
+            transfers.push_back(ahb_single(1'b0, BRIDGE_ADDRESS));
+          transfers.push_back(ahb_single(write, CONFIG_ADDRESS, 32'h0000_0061));
+          transfers.push_back(ahb_single(1'b0, BRIDGE_ADDRESS));
+          first_cycle_burst(transfers, read_data, waits, what);
+          taken_edge = hclk_edges_between(h_release_time, ahb_taken_times[cycle - 1]);
+          done_edge = hclk_edges_between(h_release_time, ahb_taken_times[cycle]);
+          if (taken_edge != cycle)
+            give_up($sformatf("%s: address phase taken at hclk edge %0d after hresetn rises", what, taken_edge));
+
+          // completion
+          if ((online || early) && waits[cycle - 1] == 0)
+            fail($sformatf("%s: completed without wait states, expected to be taken", what));
+          if (!online && !early && waits[cycle - 1] != 0)
+            fail($sformatf("%s: %0d wait states while BRIDGE reads 1, expected none", what, waits[cycle - 1]));
+          if (!online && early && done_edge > H_RESET_BRIDGE_CYCLES + 2)
+            fail($sformatf("%s: completed at hclk edge %0d after hresetn rises, after %0d wait states, expected by edge %0d",
+                           what, done_edge, waits[cycle - 1], H_RESET_BRIDGE_CYCLES + 2));
+          expected = online ? 32'h0000_0012 : 32'd0;
+          if (!write && read_data[cycle - 1] !== expected)
+            fail($sformatf("%s: reads %08h, expected %08h", what, read_data[cycle - 1], expected));
+
+          // write applied or dropped
+          if (mode == 1) begin
+            @(posedge dec_clk);
+            #(dec_period * 0.3);
+            dec_rst_n = 1'b1;
+          end
+          if (!online)
+            wait_bridge_clear();
+          expected = online ? (write ? 32'h0000_0061 : 32'h0000_0012) : CONFIG_RESET;
+          ahb_expect(CONFIG_ADDRESS, expected, ALL_BITS, {what, ", CONFIG after it"});
+        end
+  endtask
+
+  // BOTH RESETS
+  // dec_rst_n and hresetn overlap, asserted and released in either order, with a CONFIG write
+  // in flight. The short gaps release the second reset while the bridge's handshake from the
+  // first still runs, the long ones after it would have completed.
+  task automatic run_both_resets();
+    bit dec_first_down;
+    bit dec_first_up;
+    bit long_gap;
+    realtime gap;
+    realtime delay;
+    string first_down;
+    string first_up;
+    string what;
+
+    for (int trial = 0; trial < 8; trial++) begin
+      dec_first_down = trial[0];
+      dec_first_up = trial[1];
+      long_gap = trial[2];
+      gap = long_gap ? 23.0 * HCLK_PERIOD + 3.3 : 1.3 * HCLK_PERIOD + 1.9 * trial;
+      first_down = dec_first_down ? "dec_rst_n" : "hresetn";
+      first_up = dec_first_up ? "dec_rst_n" : "hresetn";
+      what = $sformatf("%s asserted first, %s released first, %0.1f ns apart", first_down, first_up, gap);
+      set_config(32'h0000_0061);
+      @(posedge hclk);
+      fork
+        ahb_write(CONFIG_ADDRESS, 32'h0000_0033);
+      join_none
+      #(9.0 + 11.3 * trial);
+      if (dec_first_down) begin
+        dec_rst_n = 1'b0;
+        #(13.1 + 2.7 * trial);
+      end
+      hresetn = 1'b0;
+      disable fork;
+      ahb_idle();
+      if (!dec_first_down) begin
+        #(13.1 + 2.7 * trial);
+        dec_rst_n = 1'b0;
+      end
+      repeat (3)
+        @(posedge hclk);
+      $display("both resets: %s", what);
+
+      if (dec_first_up) begin
+        @(posedge dec_clk);
+        #(dec_period * 0.3);
+        dec_rst_n = 1'b1;
+        #(gap);
+        release_hresetn();
+        if (ahb_hreadyout !== 1'b1)
+          fail($sformatf("%s: ahb_hreadyout %b after hresetn rises", what, ahb_hreadyout));
+        expect_bridge_after_hresetn(long_gap, what);
+        wait_bridge_clear();
+      end else begin
+        release_hresetn();
+        if (ahb_hreadyout !== 1'b1)
+          fail($sformatf("%s: ahb_hreadyout %b after hresetn rises", what, ahb_hreadyout));
+        expect_bridge_after_hresetn(1'b0, what);
+        #(gap);
+        dec_rst_n = 1'b1;
+        measure_bridge_clear(what, delay);
+      end
+
+      // both sides idle and the bridge in service
+      ahb_expect(CONFIG_ADDRESS, CONFIG_RESET, ALL_BITS, {"CONFIG after both resets, ", what});
+      ahb_expect(STATUS_ADDRESS, 32'd0, ALL_BITS, {"STATUS after both resets, ", what});
+      ahb_write(CONFIG_ADDRESS, 32'h0000_0052);
+      ahb_expect(CONFIG_ADDRESS, 32'h0000_0052, ALL_BITS, {"CONFIG written after both resets, ", what});
+    end
+  endtask
+
   // RUN SELECTION
   initial begin
     string test;
@@ -1576,8 +2148,11 @@ module ldpc_decoder_tb;
         run_ahb();
       "dec_reset":
         run_dec_reset();
-      "h_reset":
+      "h_reset": begin
         run_h_reset();
+        run_h_reset_window();
+        run_both_resets();
+      end
       default:
         fail({"unknown test ", test});
     endcase
