@@ -62,6 +62,10 @@ module ldpc_decoder_tb;
   localparam real NOMINAL_DEC_PERIOD = 12.82;
   localparam int BRIDGE_POLL_READS = 24;
 
+  // SCAN MODE
+  localparam int RESET_SYNC_EDGES = 2;   // dec_clk edges of the two-flop reset synchronizer
+  localparam int PORTS_UP_EDGES = 8;     // dec_clk edges watched for the ports to rise after dec_rst_n
+
   // CLOCKS AND RESETS
   real dec_period = 12.82;
   logic dec_clk = 1'b0;
@@ -71,6 +75,7 @@ module ldpc_decoder_tb;
   realtime h_release_time = 0.0;
   realtime dec_assert_time = 0.0;
   realtime dec_release_time = 0.0;
+  bit dec_release_scan = 1'b0;   // scan_mode was high when dec_rst_n last rose
   longint dec_cycle = 0;
   longint watchdog_limit = 300000;
 
@@ -90,8 +95,10 @@ module ldpc_decoder_tb;
   always @(negedge dec_rst_n)
     dec_assert_time = $realtime;
 
-  always @(posedge dec_rst_n)
+  always @(posedge dec_rst_n) begin
     dec_release_time = $realtime;
+    dec_release_scan = scan_mode === 1'b1;
+  end
 
   // DEVICE UNDER TEST
   logic iss_valid = 1'b0;
@@ -643,7 +650,7 @@ module ldpc_decoder_tb;
 
   // PORTS IN RESET
   int edges_since_release = 0;
-  realtime dec_up_time = 1.0e12;   // second dec_clk edge after the release of dec_rst_n
+  realtime dec_up_time = 1.0e12;   // the dec_clk domain leaves reset
   bit dec_pulse_seen = 1'b0;
 
   function automatic void check_ports_low(input string when);
@@ -653,7 +660,9 @@ module ldpc_decoder_tb;
   endfunction
 
   // A pulse shorter than a dec_clk period falls between two edges, so its assertion is noted
-  // here and the next edge counts as the first after its release.
+  // here and the next edge counts as the first after its release. A release in scan mode bypasses
+  // the reset synchronizer, so the domain leaves reset as dec_rst_n rises and the ports are not
+  // held low after it.
   always @(negedge dec_rst_n) begin
     dec_pulse_seen = 1'b1;
     dec_up_time = 1.0e12;
@@ -662,11 +671,13 @@ module ldpc_decoder_tb;
   always @(posedge dec_clk) begin
     if (dec_rst_n !== 1'b1)
       check_ports_low("dec_rst_n asserted");
-    else if (dec_pulse_seen || edges_since_release < 2)
+    else if (!dec_release_scan && (dec_pulse_seen || edges_since_release < 2))
       check_ports_low($sformatf("dec_clk edge %0d after the release of dec_rst_n",
                                 dec_pulse_seen ? 1 : edges_since_release + 1));
     if (dec_rst_n !== 1'b1)
       dec_up_time = 1.0e12;
+    else if (dec_release_scan)
+      dec_up_time = dec_release_time;
     else if (!dec_pulse_seen && edges_since_release == 1)
       dec_up_time = $realtime;
     if (dec_rst_n !== 1'b1) begin
@@ -764,6 +775,8 @@ module ldpc_decoder_tb;
   // the handshake can be complete: no earlier than eight dec_clk cycles after the dec_clk domain
   // leaves reset, and at 78 and 50 MHz no earlier than 200 ns after dec_rst_n rises. At those
   // clocks it reads 0 from 280 ns after dec_rst_n rises, outside the three cycles after hresetn.
+  // The 200 to 280 ns window counts the reset synchronizer's two edges, so a release in scan
+  // mode is held only to the eight dec_clk cycles.
   function automatic void check_bridge_read(input realtime taken, input logic [31:0] value);
     realtime offline_from;
     realtime since_release;
@@ -775,7 +788,7 @@ module ldpc_decoder_tb;
     offline_from = dec_assert_time > h_release_time ? dec_assert_time : h_release_time;
     after_h = hclk_edges_between(h_release_time, taken);
     after_offline = hclk_edges_between(offline_from, taken);
-    window = bridge_window_applies();
+    window = bridge_window_applies() && !dec_release_scan;
     released = dec_release_time > dec_assert_time;
     since_release = taken - dec_release_time;
     in_handshake = !released || taken < dec_up_time + SETTLE_DEC_CYCLES * dec_period
@@ -1725,6 +1738,129 @@ module ldpc_decoder_tb;
     end
   endtask
 
+  // SCAN MODE RESETS
+  // With scan_mode high and scan_en low, the synchronized resets follow their raw ports. The
+  // dec_clk domain then leaves reset as dec_rst_n rises, and the streaming ports must rise two
+  // dec_clk edges earlier than after the same release in functional mode. hresetn resets the
+  // AHB slave directly in both modes. The loader raises llr_ready only for a beat offered, so
+  // one beat waits across each release, and a last functional reset drops the codeword it opens.
+  task automatic time_ports_up(output int iss_edge, output int llr_edge);
+    iss_edge = -1;
+    llr_edge = -1;
+    for (int i = 1; i <= PORTS_UP_EDGES; i++) begin
+      @(posedge dec_clk);
+      #(dec_period * 0.5);
+      if (iss_edge < 0 && iss_ready === 1'b1)
+        iss_edge = i;
+      if (llr_edge < 0 && llr_ready === 1'b1)
+        llr_edge = i;
+    end
+  endtask
+
+  task automatic assert_dec_rst_n(input string mode);
+    @(posedge dec_clk);
+    #(dec_period * 0.37);
+    dec_rst_n = 1'b0;
+    #0.1;
+    check_ports_low({"right after the assertion of dec_rst_n in ", mode});
+  endtask
+
+  task automatic offer_one_beat();
+    clear_streams();
+    beat_queue.push_back('0);
+    open_streams();
+  endtask
+
+  task automatic release_dec_rst_n();
+    @(posedge dec_clk);
+    #(dec_period * 0.45);
+    dec_rst_n = 1'b1;
+  endtask
+
+  function automatic void expect_port_up(input string port, input int scan_edge, input int func_edge);
+    if (func_edge < 0)
+      fail($sformatf("%s still low %0d dec_clk edges after dec_rst_n rises in functional mode, no reference for scan mode",
+                     port, PORTS_UP_EDGES));
+    else if (scan_edge < 0)
+      fail($sformatf("%s still low %0d dec_clk edges after dec_rst_n rises in scan mode, up at edge %0d in functional mode",
+                     port, PORTS_UP_EDGES, func_edge));
+    else if (scan_edge != func_edge - RESET_SYNC_EDGES)
+      fail($sformatf("%s up at dec_clk edge %0d after dec_rst_n rises in scan mode and at edge %0d in functional mode, expected edge %0d",
+                     port, scan_edge, func_edge, func_edge - RESET_SYNC_EDGES));
+  endfunction
+
+  task automatic run_scan_resets();
+    int func_iss;
+    int func_llr;
+    int scan_iss;
+    int scan_llr;
+    logic [1:0] ports;
+    logic [31:0] data;
+    int waits;
+
+    // functional mode reference
+    assert_dec_rst_n("functional mode");
+    offer_one_beat();
+    repeat (4)
+      @(posedge dec_clk);
+    release_dec_rst_n();
+    time_ports_up(func_iss, func_llr);
+    wait_bridge_clear();
+    $display("functional mode: iss_ready and llr_ready rise at dec_clk edges %0d and %0d after dec_rst_n rises",
+             func_iss, func_llr);
+
+    // dec_rst_n in scan mode
+    scan_en = 1'b0;
+    scan_mode = 1'b1;
+    set_config(32'h0000_0041);
+    assert_dec_rst_n("scan mode");
+    offer_one_beat();
+    wait_offline_seen();
+    ahb_expect(BRIDGE_ADDRESS, 32'd1, ALL_BITS, "BRIDGE with dec_rst_n asserted in scan mode");
+    expect_offline_access(1'b0, CONFIG_ADDRESS, "CONFIG read with dec_rst_n asserted in scan mode");
+    release_dec_rst_n();
+    time_ports_up(scan_iss, scan_llr);
+    $display("scan mode: iss_ready and llr_ready rise at dec_clk edges %0d and %0d after dec_rst_n rises",
+             scan_iss, scan_llr);
+    expect_port_up("iss_ready", scan_iss, func_iss);
+    expect_port_up("llr_ready", scan_llr, func_llr);
+    wait_bridge_clear();
+    ahb_expect(CONFIG_ADDRESS, CONFIG_RESET, ALL_BITS, "CONFIG after dec_rst_n in scan mode");
+
+    // hresetn in scan mode leaves the dec_clk domain as it is
+    set_config(32'h0000_0052);
+    ports = {iss_ready, llr_ready};
+    @(posedge hclk);
+    #7.3;
+    hresetn = 1'b0;
+    repeat (3) begin
+      @(posedge hclk);
+      if ({iss_ready, llr_ready} !== ports)
+        fail($sformatf("iss_ready and llr_ready %b with hresetn asserted in scan mode, %b before",
+                       {iss_ready, llr_ready}, ports));
+    end
+    release_hresetn();
+    expect_bridge_after_hresetn(1'b1, "hresetn in scan mode");
+    ahb_expect(CONFIG_ADDRESS, 32'h0000_0052, ALL_BITS, "CONFIG after hresetn in scan mode");
+
+    // access in the first hclk cycle after hresetn
+    pulse_hresetn("in scan mode");
+    first_cycle_access(ahb_single(1'b1, CONFIG_ADDRESS, 32'h0000_0061), data, waits,
+                       "CONFIG write in the first hclk cycle after hresetn in scan mode");
+    if (waits == 0)
+      fail("CONFIG write in the first hclk cycle after hresetn in scan mode completed without wait states");
+    ahb_expect(CONFIG_ADDRESS, 32'h0000_0061, ALL_BITS, "CONFIG written after hresetn in scan mode");
+
+    // back to functional mode, loader empty
+    scan_mode = 1'b0;
+    assert_dec_rst_n("functional mode");
+    clear_streams();
+    repeat (4)
+      @(posedge dec_clk);
+    release_dec_rst_n();
+    wait_bridge_clear();
+  endtask
+
   // DECODER RESET
   task automatic run_dec_reset();
     string name;
@@ -1852,6 +1988,7 @@ module ldpc_decoder_tb;
     time_bridge_clear(shortest, longest);
     run_double_dec_reset(shortest, longest);
     run_bridge_edge();
+    run_scan_resets();
 
     // a whole case from scratch
     play_case(name);
