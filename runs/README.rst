@@ -29,12 +29,17 @@ run  change                      stage reached   WNS     TNS      hold         o
 012  one-hot write-back select   clock tree      +0.097  0        +0.090 (ff)  n/a       n/a     n/a
 013  changed flags, route repair antenna stage   +0.108  0        +0.068 (ff)  0         0       n/a
 013  ECO, DRT-1231 retry         final           +0.113  0        +0.086 (ff)  0         0 *     725,902
+014  rebuild, GRT-0228 stop      route stage     n/a     n/a      n/a          0         n/a     n/a
+014  trunk cells held            route stage     n/a     n/a      n/a          0         n/a     n/a
+014  repair without trunk rule   antenna stage   -0.237  -1.024   +0.083 (ff)  0         0       n/a
 ===  ==========================  ==============  ======  =======  ===========  ========  ======  =======
 
 ``*`` run 009: a probe with three congestion iterations; the full global route had not converged after 74 extra iterations. Run 013: DRC of the GDS by sign-off; the router's own count after the ECO was 817, and sign-off's routing and LVS checks find no open or short.
 
-Records: ``001_register_file_depth.rst``, ``002_mutants.rst`` (testbench), ``003_placement.rst``, ``004_congestion_probe.rst``, ``005_clock_tree.rst``, ``006_sram_edge_overflow.rst``, ``007_south_row_fix.rst``, ``008_tree_and_route.rst``, ``009_upright_srams.rst``, ``010_trunk_reroute.rst``, ``011_gate_clusters.rst``, ``012_write_back_select.rst``, ``013_write_back_retimed.rst``. ``signoff.csv`` holds the figures of each recorded ``signoff run``.
+Records: ``001_register_file_depth.rst``, ``002_mutants.rst`` (testbench), ``003_placement.rst``, ``004_congestion_probe.rst``, ``005_clock_tree.rst``, ``006_sram_edge_overflow.rst``, ``007_south_row_fix.rst``, ``008_tree_and_route.rst``, ``009_upright_srams.rst``, ``010_trunk_reroute.rst``, ``011_gate_clusters.rst``, ``012_write_back_select.rst``, ``013_write_back_retimed.rst``, ``014_route_without_trunk_rule.rst``. ``signoff.csv`` holds the figures of each recorded ``signoff run``.
 
 ``make ci`` from a clean clone (empty ``build/``, empty HOME) took 22 minutes with the function checks beside the flow, and repeated the placed figures of run 003 exactly (WNS +0.000 ns at the aged corner, +1.915 ns at ff), because every tool runs with a pinned thread count and seed.
 
 The same on commit 54384d3 (after the floorplan change of run 007) took 26 minutes beside a detailed-routing run and repeated run 007's placed figures exactly.
+
+``make ci FLOW_THREADS=3`` on commit 7129c76 (the R14 RTL and bench), beside run 014's antenna stage, passed in 31 minutes: lock, design, bench, coverage and mutants, the early sign-off on the placed database, the floorplan and scan check and its fault test, the model's self-check and the four-state simulation with its fault test. CI itself runs the flow at 12 threads, so its placed figures are not those of this run.

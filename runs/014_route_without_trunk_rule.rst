@@ -1,0 +1,68 @@
+Run 014: rebuild on a new machine, global route stops with GRT-0228
+====================================================================
+
+Run 014 builds the RTL of commit ``c066996`` from synthesis with ``make layout`` in an empty build folder, 12 threads, on a newly installed machine. It was meant to repeat run 013. Synthesis, floorplan, placement and the clock tree repeat run 013's figures exactly: 52,910 cells, placed WNS -0.004 ns on ideal clocks, +0.098 ns after the tree at the aged corner, hold +0.095 ns at ff, mean dec_clk insertion delay 3.562 ns.
+
+The route stage does not repeat. Its repair on global-route parasitics resized 342 cells and added 221 buffers (run 013: 335 and 237), and the incremental global route that follows it stopped::
+
+    [INFO RSZ-0039] Resized 342 instances.
+    [INFO RSZ-0038] Inserted 221 buffers in 237 nets.
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (198, 105) usage=65533 limit=3000
+    Error: route.tcl, 47 GRT-0228
+
+Diagnosis
+---------
+
+A usage of 65533 is a 16-bit count that has gone three below zero, not congestion. The first global route of the stage had run extra iterations against overflow and dropped the trunk rule from one net to ease it::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: dec_clk_trunk_9_129_net
+
+That net runs 700 um west from x = 758 um, y = 1,066 um. The router keeps a per-edge count for nets with a non-default rule and refunds a net on rip-up by what that count says now, not by what the net was charged, so a rip-up after such a change can take more usage than was put in. The open OpenROAD pull request "GRT: fix NDR usage during 2D rip-up" describes this asymmetry. Run 013 passed the same script on the previous machine, after a different repair.
+
+Attempts
+--------
+
+===  ==================================================================  ==========================================
+try  change                                                              result
+===  ==================================================================  ==========================================
+1    ``6ebd4e0``: every cell on a trunk net (6,790 clock buffers,         the same stop at the same edge
+     inverters and clock gates) kept from resizing and moving through
+     the repair, so that no trunk net is ripped up
+2    ``e3a7233``: the repair and the antenna repair run on a global       the route stage runs through
+     route made without the trunk rule; a fresh global route with the
+     rule then gives the detailed router its guides
+===  ==================================================================  ==========================================
+
+Try 1 shows that the trunk nets' own rip-up was not the cause. In try 2 no route that carries the rule is ever changed incrementally. From ``6_route_repair.txt`` of try 2::
+
+    before repair: setup -0.970 ns, slew violations 157
+    after repair: setup -0.241 ns, slew violations 6
+
+Both global routes of try 2 end without overflow (4 min 48 s without the rule, 7 min 15 s with it on 3,767 trunk nets, and no net loses the rule this time). The antenna repair on the first route added 1,239 diodes in three rounds. The first detailed route ends with no marker after eight passes (43,019 markers after the first pass), and the antenna stage with no marker and no antenna violation.
+
+Figures before the ECO
+----------------------
+
+===============================  ===========  ===========
+figure                           run 013      run 014
+===============================  ===========  ===========
+logic cells after synthesis      51,428       51,428
+tree WNS aged                    +0.098 ns    +0.098 ns
+repair on route estimates        -0.955 ns    -0.970 ns
+after that repair                -0.049 ns    -0.241 ns
+global route overflow            0            0
+first detailed route, markers    45 (10)      0 (8)
+antenna stage, markers           0            0
+extracted WNS aged               +0.108 ns    -0.237 ns
+extracted TNS aged               0            -1.024 ns
+extracted hold ff                +0.068 ns    +0.083 ns
+===============================  ===========  ===========
+
+The worst path after extraction runs from a lane's write-back minima-set register to the inverse rotator's input register::
+
+    Startpoint: u_lanes.group[0].lane[0].u_lane.wb_set_reg
+    Endpoint: u_inverse_rotator.data_in[119]_reg
+                                        -0.237   slack (VIOLATED)
+
+The next four (-0.146 to -0.130 ns) start at the same lane's ``wb_subrow[0]`` register. The repair on a route made without the trunk rule reached -0.241 ns where run 013's reached -0.049 ns, and the extraction kept that figure. The ECO stage's setup repair runs on it next.

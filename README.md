@@ -4,9 +4,11 @@ A layered offset min-sum LDPC decoder for the IEEE 802.11 LDPC codes (lifting fa
 
 ![routed layout](runs/layout.png)
 
-The block is **not signed off**. The figures below come from run 013 (`runs/013_write_back_retimed.rst`), built by `make layout` from an empty build folder at commit `0bfc7a9` (RTL `b6cda86`, 12 threads; the checkout's later commits change only records and `signoff/pending`), judged by a whole `signoff run` with `--record` (`runs/signoff.csv`, written by the sign-off command) and by the project's own checks. The run's verdict was SIGNOFF FAIL: 26 checks passed, DRC of the GDS among them, `slack` failed only on run 010's pending row with nothing left under it (the row is removed), `clocks` failed on 4 pins with no row yet (the row is added), and `electrical` was open on its row. Setup and hold are met in both modes at every corner. The misses are 5 slew pins and one SRAM read pin's load and 4 register clock pins over 150 ps at typical in sign-off, and the trunk rule and the peer-reset check among the project's own checks.
+The block is **not signed off**. The figures below come from run 013 (`runs/013_write_back_retimed.rst`), built by `make layout` from an empty build folder, 12 threads, with the RTL of commit `c066996` and the flow of commit `592582e` (those commits hold the content that run 013 was built from; the ECO script differs only in a comment), judged by a whole `signoff run` with `--record` (`runs/signoff.csv`, written by the sign-off command) and by the project's own checks. The run's verdict was SIGNOFF FAIL: 26 checks passed, DRC of the GDS among them, `slack` failed only on run 010's pending row with nothing left under it (the row is removed), `clocks` failed on 4 pins with no row yet (the row is added), and `electrical` was open on its row. Setup and hold are met in both modes at every corner. The misses are 5 slew pins and one SRAM read pin's load and 4 register clock pins over 150 ps at typical in sign-off, and the trunk rule and the peer-reset check among the project's own checks.
 
-RTL freeze: the RTL (`rtl/`) was frozen at `b7a9c1e`. It changed once since, at `fa7ced4`, for findings R13, R15 and R16 of a second review (`doc/design_review.rst`): the lifting factor is kept with each codeword buffer, hresetn resets the AHB slave directly, and an assertion checks that no pending bit outlives a codeword. It changed twice more for the slack reports of runs 011 and 012 (`runs/012_write_back_select.rst`), with the cycle behaviour kept: the register file is read through a one-hot select register (`7bfbcaf`), and the lanes' changed flags are registered before their OR (`b6cda86`). The freeze stands at `b6cda86`. Later RTL changes need a reason from a report, a review finding or a failing test.
+Run 014 (`runs/014_route_without_trunk_rule.rst`) rebuilds the same RTL on a newly installed machine from an empty build folder. Synthesis, placement and the clock tree repeat run 013 exactly, but the route stage stopped twice with GRT-0228 (a wrapped usage count in the global router after it had dropped the trunk rule from one net). Since commit `e3a7233` the route stage repairs on a global route made without the trunk rule and takes its guides from a fresh global route with it. Run 014 then reaches the antenna stage with no marker and no antenna violation, at -0.237 ns setup (TNS -1.024 ns) and +0.083 ns hold at ff after extraction; its ECO stage was still running when these figures were written.
+
+RTL freeze: the RTL (`rtl/`) was frozen at `b7a9c1e`. It changed once since, at `fa7ced4`, for findings R13, R15 and R16 of a second review (`doc/design_review.rst`): the lifting factor is kept with each codeword buffer, hresetn resets the AHB slave directly, and an assertion checks that no pending bit outlives a codeword. It changed for the slack reports of runs 011 and 012 (`runs/012_write_back_select.rst`), with the cycle behaviour kept: the register file is read through a one-hot select register, and the lanes' changed flags are registered before their OR (both in `c066996`). It changed last at `1873086` for review finding R14: the register bridge has a reset handshake, and the decoder reset reaches the hclk side only through a synchronizer (`doc/interface.rst`). That change is not yet in a layout: run 013 and run 014 are built from `c066996`. Later RTL changes need a reason from a report, a review finding or a failing test.
 
 ## Targets
 
@@ -31,18 +33,19 @@ RTL freeze: the RTL (`rtl/`) was frozen at `b7a9c1e`. It changed once since, at 
 
 Closed:
 - Specification, interface, review table, reference model and the searched firmware schedule (2,474 cycles a codeword in the model).
-- Full RTL and the self-checking testbench, 12 runs; mutants and coverage in CI (two benign survivors listed below). RTL freeze at `b6cda86`.
+- Full RTL and the self-checking testbench, 12 runs; mutants and coverage in CI (two survivors listed below). RTL at `1873086`.
+- Review finding R14: `make peer-reset-paths` finds every path from each domain's reset into the other domain ending at a synchronizer's first stage, on the synthesized netlist of `1873086` (65 endpoints before), and fails on a netlist with one synchronizer stage left out (`make peer-reset-paths-fault`). The bench checks the bridge's reset handshake (both resets together, a second decoder reset during the handshake, accesses as BRIDGE clears and in the first hclk cycles after hresetn); `signoff run --only crossings` passes on that synthesized netlist.
 - The flow from synthesis to a final database, GDS, netlist, abstract, parasitics and timing view of the full design (`make layout`, about 4.5 hours at 12 threads): all ten SRAMs upright, repair on global-route parasitics before the detailed route, global routing without overflow, every clock net in one piece after each stage that routes again (the trunk nets are laid again from their guides in every detailed route after the first), the ECO stage's skew and insertion trims and port buffers, and the clock nets' one-point wires drawn.
 - In run 013's sign-off these checks pass: lock, design, size, bench (12 runs), structure, coverage, equiv, crossings, placement, gatesim (24 of 24), grid, mutants, antenna, macros, parasitics, slack (setup and hold in both modes at every corner), corners, power (183.5 mW), exceptions, constrained, sdc, rtl, ir, routing, LVS, DRC of the GDS and goals.
 - The project's own checks on run 013's final database: floorplan and scan targets (8 of 8), insertion delay and skew at each corner, drawn wire stubs, the scan shift through all 40 chains of the routed netlist, and the four-state reset simulation. Each own check fails on its damaged input (`make own-faults`, run 013).
 
-Open (each miss is a row in `signoff/pending`):
+Open (each miss of sign-off or of an own check is a row in `signoff/pending`):
+- The flow at this commit has not yet given a final database: run 014 reached the antenna stage with the new route stage, and its ECO stage was still running when this was written. The RTL of `1873086` (review finding R14) is in no layout yet.
 - Electrical: 5 pins over the slew limit at the aged corner (post SRAM 0 addr0[7] at 1.323 ns, post SRAM 1 addr0[7] at 1.138 ns, three cell inputs at 1.01 to 1.13 ns), and post SRAM 5's read pin dout1[0] drives 39.2 fF against its 27.56 fF. The route stage's repair took the misses before the ECO from run 011's 2.16 ns to 198 pins at up to 1.70 ns, and the ECO's repair to these.
 - Clock-pin slew at typical: 4 of 11,053 register clock pins reach 167 ps against 150 ps (run 011 had none over).
 - The trunk rule: every clock net is in one piece, but 1,150 of 3,872 trunk nets have met1 or met2 wire away from their pins, mostly 5 to 14 um beside a pin; the detailed router has no layer limit for a net. Rerouting the trunks with met3 and met4 as the only routing layers was tried on run 011's routed database: the first pass reached 53,000 markers and was stopped.
-- Review finding R14 (peer reset indication used asynchronously on the hclk side), shown by `make peer-reset-paths` (65 endpoints).
 - The ECO stage's detailed route: on run 013 it first stopped with DRT-1231 on a pin whose net it had not touched (the stage now removes that net's wire and routes again), and its router then reported 817 markers above post SRAM 4's pin face, where it had resized five o21ai cells among 350 antenna diodes. Sign-off's routing and LVS checks find no open or short there, and DRC of the GDS finds nothing.
-- Known weaknesses: register-file entry 21 is never used by a test case; two mutant survivors change no port behaviour (9: `u_dec_regs.ack` never reset; 92: `u_loader.drain` stuck at 1 in the stage write); hold repair puts delay cells on the scan_mode path to asynchronous resets; the first detailed route of run 013 stopped at its cap of ten passes with 45 markers, which the antenna stage's route cleared.
+- Known weaknesses: register-file entry 21 is never used by a test case; two mutant survivors at `7129c76` change no port behaviour that we have found (90: `u_issue.issue_next` stuck at 1 in the message read enable, which adds message SRAM reads that no lane uses; 92: `u_loader.drain` stuck at 1 in the stage write), and neither is proved equivalent; hold repair puts delay cells on the scan_mode path to asynchronous resets; the first detailed route of run 013 stopped at its cap of ten passes with 45 markers, which the antenna stage's route cleared.
 
 ## Use
 
