@@ -66,3 +66,17 @@ The worst path after extraction runs from a lane's write-back minima-set registe
                                         -0.237   slack (VIOLATED)
 
 The next four (-0.146 to -0.130 ns) start at the same lane's ``wb_subrow[0]`` register. The repair on a route made without the trunk rule reached -0.241 ns where run 013's reached -0.049 ns, and the extraction kept that figure. The ECO stage's setup repair runs on it next.
+
+ECO stage
+---------
+
+From ``7_eco.txt``::
+
+    before | ss_100C_1v60_aged setup -0.237 hold 0.358 | ff_n40C_1v95 setup 2.050 hold 0.083
+    dec_clk trim sky130_fd_sc_hd__clkbuf_2: mean 3.395 to 3.541 ns
+    port buffers added: 36
+    antenna round 1: nets over the ratio 16 before, 4 after
+    antenna round 2: nets over the ratio 4 before, 2 after
+    after | ss_100C_1v60_aged setup 0.023 hold 0.516 | ff_n40C_1v95 setup 1.988 hold 0.090
+
+The setup repair resized 12 cells on the write-back paths (WNS -0.237 to +0.051 ns on its estimate), and 28 hold buffers went in. The detailed route stopped with DRT-1231 on the same pin as in run 013 (``u_ahb_regs.settle[0]_reg/RESET_B``), removed that net's wire and ran again, and then each of its three routes stayed at 640 to 650 markers from the fifth pass (505 shorts and 133 spacing in the first, 438 of them on met1), in two clusters: x = 1,000 to 1,100 um, y = 500 to 600 um among the lanes, and x = 2,500 to 2,550 um, y = 1,500 to 1,600 um above post SRAM 4's pin face, where run 013 stopped too. The report line "cells added or changed" prints a negative count, so that figure of the ECO report is wrong and was not used.

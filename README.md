@@ -6,7 +6,7 @@ A layered offset min-sum LDPC decoder for the IEEE 802.11 LDPC codes (lifting fa
 
 The block is **not signed off**. The figures below come from run 013 (`runs/013_write_back_retimed.rst`), built by `make layout` from an empty build folder, 12 threads, with the RTL of commit `c066996` and the flow of commit `592582e` (those commits hold the content that run 013 was built from; the ECO script differs only in a comment), judged by a whole `signoff run` with `--record` (`runs/signoff.csv`, written by the sign-off command) and by the project's own checks. The run's verdict was SIGNOFF FAIL: 26 checks passed, DRC of the GDS among them, `slack` failed only on run 010's pending row with nothing left under it (the row is removed), `clocks` failed on 4 pins with no row yet (the row is added), and `electrical` was open on its row. Setup and hold are met in both modes at every corner. The misses are 5 slew pins and one SRAM read pin's load and 4 register clock pins over 150 ps at typical in sign-off, and the trunk rule and the peer-reset check among the project's own checks.
 
-Run 014 (`runs/014_route_without_trunk_rule.rst`) rebuilds the same RTL on a newly installed machine from an empty build folder. Synthesis, placement and the clock tree repeat run 013 exactly, but the route stage stopped twice with GRT-0228 (a wrapped usage count in the global router after it had dropped the trunk rule from one net). Since commit `e3a7233` the route stage repairs on a global route made without the trunk rule and takes its guides from a fresh global route with it. Run 014 then reaches the antenna stage with no marker and no antenna violation, at -0.237 ns setup (TNS -1.024 ns) and +0.083 ns hold at ff after extraction; its ECO stage was still running when these figures were written.
+Run 014 (`runs/014_route_without_trunk_rule.rst`) rebuilds the same RTL on a newly installed machine from an empty build folder. Synthesis, placement and the clock tree repeat run 013 exactly, but the route stage stopped twice with GRT-0228 (a wrapped usage count in the global router after it had dropped the trunk rule from one net). Since commit `e3a7233` the route stage repairs on a global route made without the trunk rule and takes its guides from a fresh global route with it. Run 014 then reaches the antenna stage with no marker and no antenna violation, at -0.237 ns setup (TNS -1.024 ns) and +0.083 ns hold at ff after extraction. Its ECO stage ends at +0.023 ns setup aged and +0.090 ns hold at ff, and `make layout` wrote the final database, GDS and hand-off views. In its sign-off (whole run, DRC of the GDS still running when this was written) slack, routing, LVS, rtl, equiv, gatesim, crossings, power and IR pass, and electrical (63 slew pins, one SRAM read pin's load), clocks (4 pins at 154 ps at typical) and antenna (2 nets) miss, each with its row in `signoff/pending`.
 
 RTL freeze: the RTL (`rtl/`) was frozen at `b7a9c1e`. It changed once since, at `fa7ced4`, for findings R13, R15 and R16 of a second review (`doc/design_review.rst`): the lifting factor is kept with each codeword buffer, hresetn resets the AHB slave directly, and an assertion checks that no pending bit outlives a codeword. It changed for the slack reports of runs 011 and 012 (`runs/012_write_back_select.rst`), with the cycle behaviour kept: the register file is read through a one-hot select register, and the lanes' changed flags are registered before their OR (both in `c066996`). It changed last at `1873086` for review finding R14: the register bridge has a reset handshake, and the decoder reset reaches the hclk side only through a synchronizer (`doc/interface.rst`). That change is not yet in a layout: run 013 and run 014 are built from `c066996`. Later RTL changes need a reason from a report, a review finding or a failing test.
 
@@ -40,7 +40,8 @@ Closed:
 - The project's own checks on run 013's final database: floorplan and scan targets (8 of 8), insertion delay and skew at each corner, drawn wire stubs, the scan shift through all 40 chains of the routed netlist, and the four-state reset simulation. Each own check fails on its damaged input (`make own-faults`, run 013).
 
 Open (each miss of sign-off or of an own check is a row in `signoff/pending`):
-- The flow at this commit has not yet given a final database: run 014 reached the antenna stage with the new route stage, and its ECO stage was still running when this was written. The RTL of `1873086` (review finding R14) is in no layout yet.
+- The RTL of `1873086` (review finding R14) is in no layout yet: run 014 was built from `c066996` with the flow of `e3a7233`.
+- Antenna rule: 2 nets over the ratio after the ECO's two antenna rounds in run 014 (run 013 had none).
 - Electrical: 5 pins over the slew limit at the aged corner (post SRAM 0 addr0[7] at 1.323 ns, post SRAM 1 addr0[7] at 1.138 ns, three cell inputs at 1.01 to 1.13 ns), and post SRAM 5's read pin dout1[0] drives 39.2 fF against its 27.56 fF. The route stage's repair took the misses before the ECO from run 011's 2.16 ns to 198 pins at up to 1.70 ns, and the ECO's repair to these.
 - Clock-pin slew at typical: 4 of 11,053 register clock pins reach 167 ps against 150 ps (run 011 had none over).
 - The trunk rule: every clock net is in one piece, but 1,150 of 3,872 trunk nets have met1 or met2 wire away from their pins, mostly 5 to 14 um beside a pin; the detailed router has no layer limit for a net. Rerouting the trunks with met3 and met4 as the only routing layers was tried on run 011's routed database: the first pass reached 53,000 markers and was stopped.
