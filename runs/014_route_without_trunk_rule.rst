@@ -80,3 +80,12 @@ From ``7_eco.txt``::
     after | ss_100C_1v60_aged setup 0.023 hold 0.516 | ff_n40C_1v95 setup 1.988 hold 0.090
 
 The setup repair resized 12 cells on the write-back paths (WNS -0.237 to +0.051 ns on its estimate), and 28 hold buffers went in. The detailed route stopped with DRT-1231 on the same pin as in run 013 (``u_ahb_regs.settle[0]_reg/RESET_B``), removed that net's wire and ran again, and then each of its three routes stayed at 640 to 650 markers from the fifth pass (505 shorts and 133 spacing in the first, 438 of them on met1), in two clusters: x = 1,000 to 1,100 um, y = 500 to 600 um among the lanes, and x = 2,500 to 2,550 um, y = 1,500 to 1,600 um above post SRAM 4's pin face, where run 013 stopped too. The report line "cells added or changed" prints a negative count, so that figure of the ECO report is wrong and was not used.
+
+Sign-off
+--------
+
+A whole ``signoff run --record`` on run 014's final database and GDS gave SIGNOFF FAIL: 26 checks passed, among them slack (setup +0.025 ns aged in func, +8.069 ns in shift; hold +0.090 ns at ff), DRC of the GDS (0 markers, density not checked), LVS, routing, rtl, equiv, gatesim, crossings, power (183.4 mW) and IR (0.05% on each rail). Open on their rows: electrical (63 slew pins at the aged corner, worst 2.121 ns on one net carrying 26 antenna diodes from the ECO's antenna rounds; message SRAM 0 dout1[7] at 49.23 fF against 27.56 fF) and clocks (4 register clock pins at 154 ps at typical). Failed with no row at the time: antenna (2 nets); the row is now in ``signoff/pending``.
+
+The project's own checks on the final database: floorplan 8 of 8, clock tree (dec_clk mean insertion 3.575 ns, skew 0.553 ns aged, 0.299 ns tt, 0.206 ns ff), wire stubs, the scan shift through all 40 chains and the four-state simulation pass. The trunk report fails (3,216 of 3,826 trunk nets with met1 or met2 wire away from their pins; run 013: 1,150 of 3,872). The peer-reset check fails on this netlist, which predates the R14 change, and passes on the synthesized netlist of the current RTL.
+
+Not done: the ECO's electrical figures are worse than run 013's, and the cause lies in the antenna rounds' diodes, which the ECO's repair never sees. No further ECO was tried in this run.

@@ -32,9 +32,10 @@ run  change                      stage reached   WNS     TNS      hold         o
 014  rebuild, GRT-0228 stop      route stage     n/a     n/a      n/a          0         n/a     n/a
 014  trunk cells held            route stage     n/a     n/a      n/a          0         n/a     n/a
 014  repair without trunk rule   antenna stage   -0.237  -1.024   +0.083 (ff)  0         0       n/a
+014  ECO, sign-off              final           +0.025  0        +0.090 (ff)  0         0 *     730,260
 ===  ==========================  ==============  ======  =======  ===========  ========  ======  =======
 
-``*`` run 009: a probe with three congestion iterations; the full global route had not converged after 74 extra iterations. Run 013: DRC of the GDS by sign-off; the router's own count after the ECO was 817, and sign-off's routing and LVS checks find no open or short.
+``*`` run 009: a probe with three congestion iterations; the full global route had not converged after 74 extra iterations. Runs 013 and 014: DRC of the GDS by sign-off; the router's own count after the ECO was 817 and 643, and sign-off's routing and LVS checks find no open or short.
 
 Records: ``001_register_file_depth.rst``, ``002_mutants.rst`` (testbench), ``003_placement.rst``, ``004_congestion_probe.rst``, ``005_clock_tree.rst``, ``006_sram_edge_overflow.rst``, ``007_south_row_fix.rst``, ``008_tree_and_route.rst``, ``009_upright_srams.rst``, ``010_trunk_reroute.rst``, ``011_gate_clusters.rst``, ``012_write_back_select.rst``, ``013_write_back_retimed.rst``, ``014_route_without_trunk_rule.rst``. ``signoff.csv`` holds the figures of each recorded ``signoff run``.
 

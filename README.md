@@ -6,28 +6,30 @@ A layered offset min-sum LDPC decoder for the IEEE 802.11 LDPC codes (lifting fa
 
 The block is **not signed off**. The figures below come from run 013 (`runs/013_write_back_retimed.rst`), built by `make layout` from an empty build folder, 12 threads, with the RTL of commit `c066996` and the flow of commit `592582e` (those commits hold the content that run 013 was built from; the ECO script differs only in a comment), judged by a whole `signoff run` with `--record` (`runs/signoff.csv`, written by the sign-off command) and by the project's own checks. The run's verdict was SIGNOFF FAIL: 26 checks passed, DRC of the GDS among them, `slack` failed only on run 010's pending row with nothing left under it (the row is removed), `clocks` failed on 4 pins with no row yet (the row is added), and `electrical` was open on its row. Setup and hold are met in both modes at every corner. The misses are 5 slew pins and one SRAM read pin's load and 4 register clock pins over 150 ps at typical in sign-off, and the trunk rule and the peer-reset check among the project's own checks.
 
-Run 014 (`runs/014_route_without_trunk_rule.rst`) rebuilds the same RTL on a newly installed machine from an empty build folder. Synthesis, placement and the clock tree repeat run 013 exactly, but the route stage stopped twice with GRT-0228 (a wrapped usage count in the global router after it had dropped the trunk rule from one net). Since commit `e3a7233` the route stage repairs on a global route made without the trunk rule and takes its guides from a fresh global route with it. Run 014 then reaches the antenna stage with no marker and no antenna violation, at -0.237 ns setup (TNS -1.024 ns) and +0.083 ns hold at ff after extraction. Its ECO stage ends at +0.023 ns setup aged and +0.090 ns hold at ff, and `make layout` wrote the final database, GDS and hand-off views. In its sign-off (whole run, DRC of the GDS still running when this was written) slack, routing, LVS, rtl, equiv, gatesim, crossings, power and IR pass, and electrical (63 slew pins, one SRAM read pin's load), clocks (4 pins at 154 ps at typical) and antenna (2 nets) miss, each with its row in `signoff/pending`.
+Run 014 (`runs/014_route_without_trunk_rule.rst`) rebuilds the same RTL on a newly installed machine from an empty build folder. Synthesis, placement and the clock tree repeat run 013 exactly, but the route stage stopped twice with GRT-0228 (a wrapped usage count in the global router after it had dropped the trunk rule from one net). Since commit `e3a7233` the route stage repairs on a global route made without the trunk rule and takes its guides from a fresh global route with it. Run 014 then reaches the antenna stage with no marker and no antenna violation, at -0.237 ns setup (TNS -1.024 ns) and +0.083 ns hold at ff after extraction. Its ECO stage ends at +0.023 ns setup aged and +0.090 ns hold at ff, and `make layout` wrote the final database, GDS and hand-off views. Its whole `signoff run --record` (`runs/signoff.csv` now holds its figures) gave SIGNOFF FAIL with 26 checks passed, DRC of the GDS (0 markers), LVS, routing, slack, rtl, equiv, gatesim, crossings, power and IR among them. Electrical (63 slew pins, one SRAM read pin's load) and clocks (4 pins at 154 ps at typical) were open on their rows, and antenna (2 nets) failed with no row at the time; the row is added. The table gives both runs.
 
 RTL freeze: the RTL (`rtl/`) was frozen at `b7a9c1e`. It changed once since, at `fa7ced4`, for findings R13, R15 and R16 of a second review (`doc/design_review.rst`): the lifting factor is kept with each codeword buffer, hresetn resets the AHB slave directly, and an assertion checks that no pending bit outlives a codeword. It changed for the slack reports of runs 011 and 012 (`runs/012_write_back_select.rst`), with the cycle behaviour kept: the register file is read through a one-hot select register, and the lanes' changed flags are registered before their OR (both in `c066996`). It changed last at `1873086` for review finding R14: the register bridge has a reset handshake, and the decoder reset reaches the hclk side only through a synchronizer (`doc/interface.rst`). That change is not yet in a layout: run 013 and run 014 are built from `c066996`. Later RTL changes need a reason from a report, a review finding or a failing test.
 
 ## Targets
 
-| target | specification | measured | from |
-|---|---|---|---|
-| Throughput, Z = 81, rate 1/2, 8 iterations | 3,000 cycles a codeword | 2,478 | run 013 sign-off, bench |
-| dec_clk setup, aged corner | 12.82 ns | WNS +0.113 ns (func), +8.109 ns (shift) | run 013 sign-off, slack |
-| Hold | 50 ps uncertainty | WNS +0.086 ns at ff, +0.182 ns tt, +0.476 ns aged | run 013 sign-off, slack |
-| dec_clk insertion delay, aged | 3.5 ns mean (3.325 to 3.675) | 3.575 ns | run 013, `check_clock_tree.tcl` on the final database |
-| Skew | 0.6 ns | 0.574 ns aged, 0.304 ns tt, 0.206 ns ff | run 013, `check_clock_tree.tcl` |
-| Trunk rule | no exception | 3,872 trunk nets all in one piece; 1,150 of them with met1 or met2 wire away from their pins | run 013, `check_clock_trunks.py` |
-| Clock-pin slew at typical | sign-off's 150 ps | 167 ps, 4 of 11,053 register clock pins over | run 013 sign-off, clocks |
-| Starting utilization | 45% | 45.1% | run 013, `check_floorplan.py` |
-| Global-route overflow | 0 | 0 | run 013 |
-| Detailed-route markers | 0 | the router's count ended at 817 in the ECO stage; sign-off's routing and LVS checks find no open or short, and DRC of the GDS finds nothing | run 013 logs, sign-off routing, lvs and drc |
-| Antenna rule | no violation | passes | run 013 sign-off, antenna |
-| Max transition | 1.0 ns data, 0.5 ns clock | 5 pins over at the aged corner (post SRAM 0 addr0[7] 1.323 ns) | run 013 sign-off, electrical |
-| Cells | about 37,000 (estimate) | 52,910 cells after synthesis (51,428 logic cells) at RF_DEPTH 22; cell area 725,902 um2 routed | run 013 synthesis and sign-off |
-| Static IR drop | 2% per rail | 0.05% (0.84 mV) on VPWR | run 013 sign-off, ir |
+| target | specification | run 013 (previous machine) | run 014 (this flow) | from |
+|---|---|---|---|---|
+| Throughput, Z = 81, rate 1/2, 8 iterations | 3,000 cycles a codeword | 2,478 | 2,478 | sign-off, bench |
+| dec_clk setup, aged corner | 12.82 ns | WNS +0.113 ns (func), +8.109 ns (shift) | WNS +0.025 ns (func), +8.069 ns (shift) | sign-off, slack |
+| Hold | 50 ps uncertainty | WNS +0.086 ns at ff | WNS +0.090 ns at ff | sign-off, slack |
+| dec_clk insertion delay, aged | 3.5 ns mean (3.325 to 3.675) | 3.575 ns | 3.575 ns | `check_clock_tree.tcl` on the final database |
+| Skew | 0.6 ns | 0.574 ns aged, 0.304 ns tt, 0.206 ns ff | 0.553 ns aged, 0.299 ns tt, 0.206 ns ff | `check_clock_tree.tcl` |
+| Trunk rule | no exception | every clock net in one piece; 1,150 of 3,872 trunk nets with met1 or met2 wire away from their pins | every clock net in one piece; 3,216 of 3,826 trunk nets with met1 or met2 wire away from their pins | `check_clock_trunks.py` |
+| Clock-pin slew at typical | sign-off's 150 ps | 167 ps, 4 of 11,053 register clock pins over | 154 ps, 4 of 11,053 pins over | sign-off, clocks |
+| Starting utilization | 45% | 45.1% | 45.1% | `check_floorplan.py` |
+| Global-route overflow | 0 | 0 | 0 | route stage |
+| Detailed-route markers | 0 | router's count 817 after the ECO | router's count 643 after the ECO | ECO log; sign-off's routing and LVS checks find no open or short in either run |
+| DRC of the GDS | 0 | 0 | 0 | sign-off, drc |
+| Antenna rule | no violation | passes | 2 nets over | sign-off, antenna |
+| Max transition | 1.0 ns data, 0.5 ns clock | 5 pins over at the aged corner (worst 1.323 ns) | 63 pins over at the aged corner (worst 2.121 ns, a net loaded with 26 antenna diodes) | sign-off, electrical |
+| Cells | about 37,000 (estimate) | 52,910 after synthesis (51,428 logic cells) at RF_DEPTH 22; 725,902 um2 routed | 52,910 after synthesis; 730,260 um2 routed | synthesis and sign-off |
+| Power, sustained workload | (none) | 183.5 mW | 183.4 mW | sign-off, power |
+| Static IR drop | 2% per rail | 0.05% on VPWR | 0.05% (0.84 mV) on VPWR and VGND | sign-off, ir |
 
 ## Status
 
