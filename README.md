@@ -4,7 +4,7 @@ A layered offset min-sum LDPC decoder for the IEEE 802.11 LDPC codes (lifting fa
 
 ![routed layout](runs/layout.png)
 
-The block is **not signed off**. The figures below come from run 013 (`runs/013_write_back_retimed.rst`), built by `make layout` from an empty build folder, 12 threads, with the RTL of commit `c066996` and the flow of commit `592582e` (those commits hold the content that run 013 was built from; the ECO script differs only in a comment), judged by a whole `signoff run` with `--record` (`runs/signoff.csv`, written by the sign-off command) and by the project's own checks. The run's verdict was SIGNOFF FAIL: 26 checks passed, DRC of the GDS among them, `slack` failed only on run 010's pending row with nothing left under it (the row is removed), `clocks` failed on 4 pins with no row yet (the row is added), and `electrical` was open on its row. Setup and hold are met in both modes at every corner. The misses are 5 slew pins and one SRAM read pin's load and 4 register clock pins over 150 ps at typical in sign-off, and the trunk rule and the peer-reset check among the project's own checks.
+The block is **not signed off**. The table below gives two runs. Run 013 (`runs/013_write_back_retimed.rst`) was built on the previous machine by `make layout` from an empty build folder, 12 threads, with the RTL of commit `c066996` and the flow of commit `592582e` (those commits hold the content that run 013 was built from; the ECO script differs only in a comment), judged by a whole `signoff run` with `--record` (`runs/signoff.csv`, written by the sign-off command) and by the project's own checks. The run's verdict was SIGNOFF FAIL: 26 checks passed, DRC of the GDS among them, `slack` failed only on run 010's pending row with nothing left under it (the row is removed), `clocks` failed on 4 pins with no row yet (the row is added), and `electrical` was open on its row. Setup and hold are met in both modes at every corner. The misses are 5 slew pins and one SRAM read pin's load and 4 register clock pins over 150 ps at typical in sign-off, and the trunk rule and the peer-reset check among the project's own checks.
 
 Run 014 (`runs/014_route_without_trunk_rule.rst`) rebuilds the same RTL on a newly installed machine from an empty build folder. Synthesis, placement and the clock tree repeat run 013 exactly, but the route stage stopped twice with GRT-0228 (a wrapped usage count in the global router after it had dropped the trunk rule from one net). Since commit `e3a7233` the route stage repairs on a global route made without the trunk rule and takes its guides from a fresh global route with it. Run 014 then reaches the antenna stage with no marker and no antenna violation, at -0.237 ns setup (TNS -1.024 ns) and +0.083 ns hold at ff after extraction. Its ECO stage ends at +0.023 ns setup aged and +0.090 ns hold at ff, and `make layout` wrote the final database, GDS and hand-off views. Its whole `signoff run --record` (`runs/signoff.csv` now holds its figures) gave SIGNOFF FAIL with 26 checks passed, DRC of the GDS (0 markers), LVS, routing, slack, rtl, equiv, gatesim, crossings, power and IR among them. Electrical (63 slew pins, one SRAM read pin's load) and clocks (4 pins at 154 ps at typical) were open on their rows, and antenna (2 nets) failed with no row at the time; the row is added. The table gives both runs.
 
