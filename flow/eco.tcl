@@ -1,6 +1,70 @@
 source flow/setup.tcl
 source flow/backend_common.tcl
 source flow/reroute.tcl
+
+# BUFFERS AT THE DRIVER
+
+# The instance terminal that a pin name of an STA report names ("inst/pin", brackets unescaped),
+# or NULL for a port
+proc report_pin_iterm {pin_name} {
+    set block [ord::get_db_block]
+    set split [string last / $pin_name]
+    if {$split < 0} {
+        return NULL
+    }
+    set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst $inst_name]
+    }
+    if {$inst eq "NULL"} {
+        error "no instance $inst_name for the reported pin $pin_name"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+    if {$iterm eq "NULL"} {
+        error "no pin $pin_name"
+    }
+    return $iterm
+}
+
+# Every signal net with a pin in a violator report of report_check_types gets a buffer beside its
+# driver, which takes over all the net's loads, antenna diodes included. Clock and supply nets,
+# nets of a port and nets without exactly one driving instance are left. Returns the buffers.
+proc driver_buffers {violator_report buffer_cell name_prefix} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set nets [dict create]
+    set channel [open $violator_report r]
+    while {[gets $channel line] >= 0} {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} [string trim $line] -> pin_name]} continue
+        set iterm [report_pin_iterm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        dict set nets [$net getName] $net
+    }
+    close $channel
+    set buffers {}
+    dict for {name net} $nets {
+        if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]]} continue
+        set drivers {}
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend drivers $iterm
+            } else {
+                lappend loads [get_pins [$iterm getName]]
+            }
+        }
+        if {[llength $drivers] != 1 || ![llength $loads]} continue
+        set box [[lindex $drivers 0] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        lappend buffers [insert_buffer -buffer_cell $buffer_cell -load_pins $loads -location [list $x $y] \
+            -buffer_name $name_prefix -net_name ${name_prefix}_net]
+    }
+    return $buffers
+}
+
 read_db $::env(ROUTE_ODB)
 
 set block [ord::get_db_block]
@@ -57,6 +121,70 @@ remove_trunk_rule
 global_route -start_incremental
 
 set slow_corner $::env(SLOW_CORNER)
+
+# CLOCK GATE SPLIT
+
+# In run 014 four register clock pins reached 154 ps of slew at tt against the 150 ps limit, all
+# on one leaf net: sky130_fd_sc_hd__sdlclkp_4, the largest clock gate of the library, drove four
+# registers spread over 120 um through 40 fF of wire, 281 ps at the aged corner (the gate's own
+# clock input 87 ps). The next leaf was at 265 ps aged and 146 ps at tt. A leaf whose gate
+# output is slower than 0.25 ns at the aged corner gets a copy of its gate, with the same
+# inputs, beside the half of its registers farther from the gate; both leaf nets and the gate's
+# input nets lose their wires further down and are routed again.
+set gate_split_slew_ns 0.25
+set rewired_nets {}
+set gate_splits 0
+dict for {name class} [clock_net_classes] {
+    if {$class ne "leaf"} continue
+    set net [$block findNet $name]
+    set gate NULL
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate [$iterm getInst]
+        } elseif {![antenna_diode [[[$iterm getInst] getMaster] getName]]} {
+            lappend sinks $iterm
+        }
+    }
+    if {$gate eq "NULL" || ![clock_gate [[$gate getMaster] getName]] || [llength $sinks] < 2} continue
+    set gate_out [$gate findITerm GCLK]
+    set out_pin [get_pins [$gate_out getName]]
+    set slew [expr {max([get_property $out_pin slew_max_rise], [get_property $out_pin slew_max_fall])}]
+    if {$slew <= $gate_split_slew_ns} continue
+    lassign [$gate getLocation] gate_x gate_y
+    set by_distance {}
+    foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend by_distance [list [expr {abs($x - $gate_x) + abs($y - $gate_y)}] $iterm $x $y]
+    }
+    set by_distance [lsort -integer -index 0 $by_distance]
+    set far [lrange $by_distance [expr {[llength $by_distance] / 2}] end]
+    incr gate_splits
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split"]
+    foreach iterm [$gate getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        lappend rewired_nets [$iterm getNet]
+    }
+    set split_net [odb::dbNet_create $block "${name}_split"]
+    $split_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $split_net
+    set sum_x 0
+    set sum_y 0
+    foreach entry $far {
+        lassign $entry distance iterm x y
+        $iterm disconnect
+        $iterm connect $split_net
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    lappend rewired_nets $net $split_net
+    puts $report [format "clock gate split %s: %.3f ns at %s, %d of %d registers to its copy" \
+        [$gate getName] $slew $slow_corner [llength $far] [llength $sinks]]
+}
+puts $report "clock gates split: $gate_splits"
 
 # SKEW TRIM
 
@@ -219,6 +347,26 @@ puts $report "port buffers added: [llength $port_buffers]"
 # smallest buffers are kept out of it.
 set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
 repair_design -slew_margin 10 -cap_margin 10
+
+# ROUTED-WIRE REPAIR
+
+# repair_design buffers a net by its Steiner estimate, which misses a routed detour. In run 014
+# seven signal nets kept slew or load misses through the ECO: three ran 3.3 to 4.8 times their
+# pins' half perimeter (net14237: 576 um apart, 2,775 um routed on met1 to met3 round a congested
+# stretch, 4.65 kohm and 433 fF, 2.12 ns at the load behind a buf_12), as their guides came from
+# the global route with the trunk rule; the others were SRAM nets of 1,100 to 1,300 um with up
+# to 39 antenna diodes, and one SRAM read pin loaded with 49 fF against its 27.56 fF. Each signal
+# net that still misses its slew or load limit here on the routed parasitics gets a buffer
+# beside its driver that takes over every load and diode; the net then loses its wire below,
+# so the incremental global route gives it a fresh guide.
+set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
+report_check_types -max_slew -max_capacitance -violators > $report_dir/7_eco_electrical_repaired.txt
+set wire_buffers [driver_buffers $report_dir/7_eco_electrical_repaired.txt sky130_fd_sc_hd__buf_8 eco_wire_buf]
+if {[llength $wire_buffers]} {
+    set_dont_touch $wire_buffers
+}
+puts $report "routed-wire repair: [llength $wire_buffers] nets buffered at the driver"
+
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.1 -setup_margin 0.05
 foreach inst $unlocked {
@@ -243,6 +391,10 @@ foreach inst [$block getInsts] {
     }
 }
 
+foreach net $rewired_nets {
+    dict set changed [$net getName] $net
+}
+
 # The router keeps wires that no longer meet their pins, so those nets lose theirs.
 dict for {name net} $changed {
     set wire [$net getWire]
@@ -250,7 +402,14 @@ dict for {name net} $changed {
         odb::dbWire_destroy $wire
     }
 }
-puts $report "cells added or changed: [expr {[llength [$block getInsts]] - [dict size $before]}] added, [dict size $changed] nets rerouted"
+# The fillers were removed above, so new cells are counted by name.
+set added 0
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        incr added
+    }
+}
+puts $report "cells added: $added, nets rerouted: [dict size $changed]"
 global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
 apply_trunk_rule
 
@@ -304,6 +463,9 @@ filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_h
 # with their supply pins unconnected; repair is over, so the mark comes off first.
 if {[llength $port_buffers]} {
     unset_dont_touch $port_buffers
+}
+if {[llength $wire_buffers]} {
+    unset_dont_touch $wire_buffers
 }
 global_connect
 check_placement -verbose

@@ -61,6 +61,14 @@ puts "clock trunk nets with the double-width rule: [apply_trunk_rule]"
 global_route -congestion_report_file $report_dir/6_congestion.rpt -verbose
 write_guides $::env(FLOW_BUILD)/6_route.guide
 
+# The repair above saw the global route without the trunk rule. The same figures on the route
+# that gives the guides show what the rule's detours cost (run 014: 6 slew misses after the
+# repair, 507 once routed and extracted).
+estimate_parasitics -global_routing
+set report [open $report_dir/6_route_repair.txt a]
+puts $report "on the guides' global route: setup [format %.3f [sta::worst_slack -max]] ns, slew violations [sta::max_slew_violation_count]"
+close $report
+
 # DETAILED ROUTE
 
 # In run 008 the count stopped falling after the fifth pass (233, then 203 to 263 up to the

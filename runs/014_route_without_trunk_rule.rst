@@ -88,4 +88,27 @@ A whole ``signoff run --record`` on run 014's final database and GDS gave SIGNOF
 
 The project's own checks on the final database: floorplan 8 of 8, clock tree (dec_clk mean insertion 3.575 ns, skew 0.553 ns aged, 0.299 ns tt, 0.206 ns ff), wire stubs, the scan shift through all 40 chains and the four-state simulation pass. The trunk report fails (3,216 of 3,826 trunk nets with met1 or met2 wire away from their pins; run 013: 1,150 of 3,872). The peer-reset check fails on this netlist, which predates the R14 change, and passes on the synthesized netlist of the current RTL.
 
-Not done: the ECO's electrical figures are worse than run 013's, and the cause lies in the antenna rounds' diodes, which the ECO's repair never sees. No further ECO was tried in this run.
+Not done: no further ECO was tried in this run.
+
+Electrical misses, read after the run
+-------------------------------------
+
+The ECO's own report after extraction (``7_eco_electrical.txt``) lists 64 pins on 7 nets. Their wires were measured in the ECO's DEF, their parasitics read in its aged-corner SPEF, and their guides in ``6_route.guide``:
+
+=================================  ==========  ======  ======  ===============================================
+net                                half perim  routed  diodes  cause
+=================================  ==========  ======  ======  ===============================================
+net14237 (buf_12 to _75257_/B1)    576 um      2,775   26      detour east to x = 2,163 um and back
+net16952 (to 7 register-file D)    470 um      2,132   0       detour
+net17194                           610 um      2,022   2       detour
+net13545                           1,094 um    1,834   1       long net
+net15558 (post SRAM 0/1 addr0[7])  1,304 um    1,627   39      long net, two SRAM pins 540 um apart
+net22469                           1,142 um    1,364   6       long net
+message SRAM 0 rd_data[7]          635 um      432     1       SRAM read pin over its load limit
+=================================  ==========  ======  ======  ===============================================
+
+net14237 carries 433 fF and 4.65 kohm at the aged corner: its load lies 546 um below its buf_12 driver in the lanes, with no macro between, and the wire runs 800 um east on met1 and met2 and back. Its guide in ``6_route.guide`` spans the same box (x = 1,366 to 2,180 um), so the detour comes from the global route that gave the guides, the one with the trunk rule, not from the detailed router. The route stage's repair ran on the route without the rule and saw 6 slew misses; after the detailed route and extraction there were 507, and the ECO's repair, which buffers by each net's Steiner estimate, resized the driver (2.94 to 2.12 ns) but could not see the detour. The 26 diodes add about 23 fF of the 433 fF, so the earlier reading that the antenna rounds' diodes caused the miss was wrong.
+
+The four register clock pins over 150 ps at typical sit on one leaf net: ``u_lanes.group[2].slot[5].u_gate.u_cell_4``, a sdlclkp_4 (the library's largest clock gate), drives four registers over 120 um through 40 fF of wire, 281 ps at the aged corner with 87 ps at the gate's input. The next leaf reads 265 ps aged and 146 ps at typical.
+
+Changes that follow (flow, for the next run): the ECO buffers, beside its driver, every signal net that still misses its slew or load limit on the routed parasitics after its repair, and the net is routed again from a fresh guide; a leaf whose clock gate output is slower than 0.25 ns at the aged corner gets a copy of its gate for the farther half of its registers; the route stage reports the slew misses on the guides' global route as well.

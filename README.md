@@ -44,8 +44,8 @@ Closed:
 Open (each miss of sign-off or of an own check is a row in `signoff/pending`):
 - The RTL of `1873086` (review finding R14) is in no layout yet: run 014 was built from `c066996` with the flow of `e3a7233`.
 - Antenna rule: 2 nets over the ratio after the ECO's two antenna rounds in run 014 (run 013 had none).
-- Electrical: in run 014, 63 pins over the slew limit at the aged corner, worst 2.121 ns on a net that the ECO's antenna rounds loaded with 26 diodes, then post SRAM 0 addr0[7] at 1.32 ns (a net it shares with post SRAM 1) and register-file inputs at 1.31 ns; message SRAM 0's read pin dout1[7] drives 49.23 fF against its 27.56 fF. Run 013 had 5 slew pins and one SRAM read pin over. The ECO's repair runs before its antenna rounds and does not see the diodes they add.
-- Clock-pin slew at typical: 4 of 11,053 register clock pins reach 154 ps against 150 ps in run 014 (167 ps in run 013; run 011 had none over).
+- Electrical: in run 014, 63 pins over the slew limit at the aged corner, worst 2.121 ns on a net that the ECO's antenna rounds loaded with 26 diodes, then post SRAM 0 addr0[7] at 1.32 ns (a net it shares with post SRAM 1) and register-file inputs at 1.31 ns; message SRAM 0's read pin dout1[7] drives 49.23 fF against its 27.56 fF. Run 013 had 5 slew pins and one SRAM read pin over. Read in run 014's database, three of the seven nets run 3.3 to 4.8 times their pins' half perimeter along guides from the global route with the trunk rule (the worst 2,775 um for 576 um), which the ECO's repair, working from each net's Steiner estimate, cannot see; the others are SRAM nets of 1,100 to 1,300 um (`runs/014_route_without_trunk_rule.rst`). The ECO stage now buffers each such net at its driver and routes it again; no run has this change yet.
+- Clock-pin slew at typical: 4 of 11,053 register clock pins reach 154 ps against 150 ps in run 014 (167 ps in run 013; run 011 had none over). They share one leaf whose sdlclkp_4, the library's largest clock gate, drives 40 fF of wire. The ECO stage now gives a leaf whose gate output is slower than 0.25 ns at the aged corner a copy of its gate for half of its registers; no run has this change yet.
 - The trunk rule: every clock net is in one piece, but 3,216 of 3,826 trunk nets have met1 or met2 wire away from their pins in run 014 (1,150 of 3,872 in run 013), mostly 5 to 14 um beside a pin; the detailed router has no layer limit for a net. Rerouting the trunks with met3 and met4 as the only routing layers was tried on run 011's routed database: the first pass reached 53,000 markers and was stopped.
 - The ECO stage's detailed route: on runs 013 and 014 (the same pin) it first stopped with DRT-1231 on a pin whose net it had not touched (the stage now removes that net's wire and routes again), and its router then reported 817 markers in run 013 and 643 in run 014, above post SRAM 4's pin face and, in run 014, among the lanes at x = 1,000 to 1,100 um, y = 500 to 600 um, where in run 013 it had resized five o21ai cells among 350 antenna diodes. Sign-off's routing and LVS checks find no open or short there in either run, and DRC of run 013's GDS finds nothing.
 - Known weaknesses: register-file entry 21 is never used by a test case; two mutant survivors at `7129c76` change no port behaviour that we have found (90: `u_issue.issue_next` stuck at 1 in the message read enable, which adds message SRAM reads that no lane uses; 92: `u_loader.drain` stuck at 1 in the stage write), and neither is proved equivalent; hold repair puts delay cells on the scan_mode path to asynchronous resets; the first detailed route of run 013 stopped at its cap of ten passes with 45 markers, which the antenna stage's route cleared.
