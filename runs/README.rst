@@ -33,11 +33,13 @@ run  change                      stage reached   WNS     TNS      hold         o
 014  trunk cells held            route stage     n/a     n/a      n/a          0         n/a     n/a
 014  repair without trunk rule   antenna stage   -0.237  -1.024   +0.083 (ff)  0         0       n/a
 014  ECO, sign-off              final           +0.025  0        +0.090 (ff)  0         0 *     730,260
+015  R14 handshake RTL          antenna stage   -0.237  -1.433   +0.086 (ff)  0         0       n/a
+015  ECO: gate split, wire bufs  final           +0.028  0        +0.098 (ff)  0         0 *     731,810
 ===  ==========================  ==============  ======  =======  ===========  ========  ======  =======
 
-``*`` run 009: a probe with three congestion iterations; the full global route had not converged after 74 extra iterations. Runs 013 and 014: DRC of the GDS by sign-off; the router's own count after the ECO was 817 and 643, and sign-off's routing and LVS checks find no open or short.
+``*`` run 009: a probe with three congestion iterations; the full global route had not converged after 74 extra iterations. Runs 013, 014 and 015: DRC of the GDS by sign-off; the router's own count after the ECO was 817, 643 and 0, and sign-off's routing and LVS checks find no open or short.
 
-Records: ``001_register_file_depth.rst``, ``002_mutants.rst`` (testbench), ``003_placement.rst``, ``004_congestion_probe.rst``, ``005_clock_tree.rst``, ``006_sram_edge_overflow.rst``, ``007_south_row_fix.rst``, ``008_tree_and_route.rst``, ``009_upright_srams.rst``, ``010_trunk_reroute.rst``, ``011_gate_clusters.rst``, ``012_write_back_select.rst``, ``013_write_back_retimed.rst``, ``014_route_without_trunk_rule.rst``. ``signoff.csv`` holds the figures of each recorded ``signoff run``.
+Records: ``001_register_file_depth.rst``, ``002_mutants.rst`` (testbench), ``003_placement.rst``, ``004_congestion_probe.rst``, ``005_clock_tree.rst``, ``006_sram_edge_overflow.rst``, ``007_south_row_fix.rst``, ``008_tree_and_route.rst``, ``009_upright_srams.rst``, ``010_trunk_reroute.rst``, ``011_gate_clusters.rst``, ``012_write_back_select.rst``, ``013_write_back_retimed.rst``, ``014_route_without_trunk_rule.rst``, ``015_bridge_handshake_layout.rst``. ``signoff.csv`` holds the figures of each recorded ``signoff run``.
 
 ``make ci`` from a clean clone (empty ``build/``, empty HOME) took 22 minutes with the function checks beside the flow, and repeated the placed figures of run 003 exactly (WNS +0.000 ns at the aged corner, +1.915 ns at ff), because every tool runs with a pinned thread count and seed.
 
