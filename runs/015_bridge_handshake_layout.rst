@@ -57,4 +57,4 @@ The project's own checks on the final database (``make own-checks FLOW_THREADS=3
 Next
 ----
 
-The four slew nets need repeaters along the wire, not a buffer at the driver: ``repair_design`` before the detailed route with a wire-length limit near 600 um would split them and the SRAM nets like them, and shorter segments need fewer diodes. The trunk-rule detours of the guides' global route remain: a second repair on that route needs an incremental route with the trunk rule, which stopped run 014 with GRT-0228.
+The four slew nets need repeaters along the wire, not a buffer at the driver. A probe on run 015's tree database ran the route stage's repair with ``-max_wire_length 600``: it inserted 1,155 buffers in 1,053 nets and ended at +0.009 ns with 12 slew misses on the route without the trunk rule (-0.002 ns and 11 without the limit), and the guides' route then read -0.274 ns with 248 misses (-0.261 ns and 222). The limit splits the long SRAM nets but does nothing for the trunk rule's detours, so it was not taken into the flow on this figure alone; the detailed route and extraction would show whether the SRAM address nets close. The trunk-rule detours of the guides' global route remain: a second repair on that route needs an incremental route with the trunk rule, which stopped run 014 with GRT-0228.

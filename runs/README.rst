@@ -46,3 +46,5 @@ Records: ``001_register_file_depth.rst``, ``002_mutants.rst`` (testbench), ``003
 The same on commit 54384d3 (after the floorplan change of run 007) took 26 minutes beside a detailed-routing run and repeated run 007's placed figures exactly.
 
 ``make ci FLOW_THREADS=3`` on commit 7129c76 (the R14 RTL and bench), beside run 014's antenna stage, passed in 31 minutes: lock, design, bench, coverage and mutants, the early sign-off on the placed database, the floorplan and scan check and its fault test, the model's self-check and the four-state simulation with its fault test. CI itself runs the flow at 12 threads, so its placed figures are not those of this run.
+
+``make ci`` on commit 550e834 (run 015's records) from a fresh worktree with an empty build folder, at 12 threads beside a 3-thread probe, passed in 28 minutes.
