@@ -117,6 +117,8 @@ foreach inst [$block getInsts] {
 
 # The incremental global route stops with GRT-0183 on the trunks' non-default rule, so the rule
 # is off until the changed nets have their guides; the routed trunks keep their wires.
+set trunk_pins_before [trunk_pins]
+set saved_trunk_wires [save_trunk_wires]
 remove_trunk_rule
 global_route -start_incremental
 
@@ -412,6 +414,7 @@ foreach inst [$block getInsts] {
 puts $report "cells added: $added, nets rerouted: [dict size $changed]"
 global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
 apply_trunk_rule
+puts $report "fixed trunk wires restored after the repair: [restore_trunk_wires $saved_trunk_wires $trunk_pins_before]"
 
 # In run 013 the ECO's detailed route stopped in its third pass with DRT-1231 on a pin whose net the ECO
 # had not touched (u_ahb_regs.settle[0]_reg/RESET_B). A net whose pin has lost its access point

@@ -55,9 +55,43 @@ proc release_changed_trunks {before} {
     return $released
 }
 
-# In run 016 the antenna stage's detailed routes dropped the fixed wires of three trunk nets
-# whose pins had not changed, and laid nothing in their place. A trunk net left without a wire
-# after a detailed route is therefore routed again at once, from its guides.
+# Fixed trunk wires kept aside while the global router repairs. repair_antennas recomputes pin
+# access for the cells beside each new diode and destroys the wire of every net on their pins,
+# fixed or not, with their pins unchanged (run 016: three trunk nets). The detailed router
+# still holds such a net as fixed from its first read in the session, so it routes it and
+# never writes the result. A trunk net that has lost its wire with its pins unchanged therefore
+# gets its saved wire back before the detailed route.
+proc save_trunk_wires {} {
+    set block [ord::get_db_block]
+    set saved [dict create]
+    dict for {name class} [clock_net_classes] {
+        if {$class ne "trunk"} continue
+        set wire [[$block findNet $name] getWire]
+        if {$wire eq "NULL" || ![wire_is_fixed $wire]} continue
+        set copy [odb::dbWire_create $block]
+        $copy append $wire
+        dict set saved $name $copy
+    }
+    return $saved
+}
+
+proc restore_trunk_wires {saved pins_before} {
+    set block [ord::get_db_block]
+    set pins_after [trunk_pins]
+    set restored 0
+    dict for {name copy} $saved {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] eq "NULL" && [dict exists $pins_after $name]
+            && [dict get $pins_before $name] eq [dict get $pins_after $name]} {
+            $copy attach $net
+            incr restored
+        } else {
+            odb::dbWire_destroy $copy
+        }
+    }
+    return $restored
+}
+
 proc lost_trunks {} {
     set block [ord::get_db_block]
     set lost {}
@@ -69,10 +103,14 @@ proc lost_trunks {} {
     return $lost
 }
 
+# A trunk net released for a change to its pins is in the same state: the router routes it and
+# keeps the result to itself. pin_access reads the whole design again from the database, which
+# clears the router's fixed marks, before the next detailed route.
 proc route_lost_trunks {drc_report passes channel} {
     set lost [lost_trunks]
     if {![llength $lost]} return
     puts $channel "trunk nets without a wire after the detailed route: [llength $lost] ([join [lrange $lost 0 9] {, }])"
+    pin_access
     detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $passes
     set lost [lost_trunks]
     if {[llength $lost]} {
@@ -90,9 +128,11 @@ proc antenna_rounds {max_rounds drc_report passes channel} {
     set count [check_antennas]
     for {set round 1} {$round <= $max_rounds && $count > 0} {incr round} {
         set pins [trunk_pins]
+        set saved [save_trunk_wires]
         remove_trunk_rule
         repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
         apply_trunk_rule
+        puts $channel "fixed trunk wires restored after the repair: [restore_trunk_wires $saved $pins]"
         puts $channel "fixed trunk wires released after a change to their pins: [release_changed_trunks $pins]"
         puts $channel "routed trunk wires removed before the detailed route: [remove_trunk_wires]"
         detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $passes
