@@ -355,49 +355,6 @@ foreach clock {dec_clk hclk} {
     puts "$clock: [llength [dict get $branches $clock]] leaf drivers, trunk depth $depth, $inversions inverters"
 }
 
-# OUTLYING LEAF BUFFERS
-
-# A leaf buffer far from its trunk inverter slows every branch on that inverter. In run 016 most
-# of the 40 latest of 3,024 branches hung on last-level inverters with one buffer near a die edge,
-# 330 to 780 um away, and the balance then delayed 2,712 branches to meet them. Such a buffer is
-# moved toward its inverter, so that it drives the long wire on its own leaf net, and the inverter
-# goes to the centroid of its loads again.
-set leaf_reach_um 100
-set moved 0
-foreach inst [$block getInsts] {
-    if {![string match dec_clk_trunk_* [$inst getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    set box [$inst getBBox]
-    set node_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set node_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set items {}
-    set changed 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set leaf [$iterm getInst]
-        set item [item_of $iterm]
-        lassign $item - x y
-        set distance [expr {double(abs($x - $node_x) + abs($y - $node_y)) / $dbu}]
-        if {[string match dec_clk_leaf_* [$leaf getName]] && $distance > $leaf_reach_um} {
-            set scale [expr {$leaf_reach_um / $distance}]
-            lassign [legal_point [expr {round($node_x + ($x - $node_x) * $scale)}] \
-                                 [expr {round($node_y + ($y - $node_y) * $scale)}]] x y
-            set master [$leaf getMaster]
-            $leaf setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-            set item [item_of $iterm]
-            incr moved
-            set changed 1
-        }
-        lappend items $item
-    }
-    if {$changed} {
-        lassign [legal_point {*}[centroid $items]] x y
-        set master [$inst getMaster]
-        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    }
-}
-puts "leaf buffers moved toward their trunk inverter: $moved"
-
 global_connect
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
@@ -470,18 +427,38 @@ proc pad {item delay prefix} {
     return [list $count $added]
 }
 
-# Early branches are delayed to within the skew goal of the latest one. The delay cells go right
-# ahead of each leaf driver: higher up, they would change the load and so the delay of the
-# branches beside them. What the mean then lacks of the insertion target is added once for all
-# branches at the pin.
-set branch_items [lmap item [dict get $branches dec_clk] {item_of [lindex $item 0]}]
+# Early branches are delayed to a common latency, chosen so that the registers' mean meets the
+# insertion target where the spread allows it. The delay cells go right ahead of each leaf
+# driver: higher up, they would change the load and so the delay of the branches beside them.
+set branch_items [dict get $branches dec_clk]
 for {set round 1} {$round <= 2} {incr round} {
     set measured [branch_latencies $branch_items $slow_corner]
     lassign [latency_summary $measured] mean spread
     set means [lmap latencies $measured {
         tcl::mathop::/ [tcl::mathop::+ {*}[lmap entry $latencies {lindex $entry 0}]] [llength $latencies]
     }]
-    set common [expr {[tcl::mathfunc::max {*}$means] - $skew_goal_ns}]
+    set latest [tcl::mathfunc::max {*}$means]
+    set low [tcl::mathfunc::min {*}$means]
+    set high $latest
+    for {set step 0} {$step < 30} {incr step} {
+        set common [expr {($low + $high) / 2.0}]
+        set sum 0.0
+        set count 0
+        foreach latencies $measured branch_mean $means {
+            set shift [expr {max(0.0, $common - $branch_mean)}]
+            foreach entry $latencies {
+                if {[lindex $entry 1]} continue
+                set sum [expr {$sum + [lindex $entry 0] + $shift}]
+                incr count
+            }
+        }
+        if {$sum / $count > $insertion_target_ns} {
+            set high $common
+        } else {
+            set low $common
+        }
+    }
+    set common [expr {max($common, $latest - $skew_goal_ns)}]
     set pads 0
     set index 0
     foreach item $branch_items branch_mean $means {
@@ -494,12 +471,10 @@ for {set round 1} {$round <= 2} {incr round} {
 
 # INSERTION DELAY
 
-# A mean short of the target is made up by delay cells beside the pin. They go ahead of the pin's
-# buffer, whose input is light: ahead of an x16 inverter a delay cell takes about twice its
-# nominal delay.
+# A mean short of the target is made up by delay cells beside the pin, ahead of the spine.
 set measured [branch_latencies $branch_items $slow_corner]
 lassign [latency_summary $measured] mean spread
-set chain_item [item_of [[$block findInst dec_clk_pin] findITerm A]]
+set chain_item [item_of [[$block findInst dec_clk_split] findITerm A]]
 set chain [lindex [pad $chain_item [expr {$insertion_target_ns - $mean}] dec_clk_delay] 0]
 estimate_parasitics -placement
 set measured [branch_latencies $branch_items $slow_corner]
