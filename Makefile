@@ -49,7 +49,8 @@ ci:
 
 # Every own check runs, whatever the others give; the target fails if any of them fails and
 # names those that did.
-OWN_CHECKS := check-floorplan check-clock-trunks check-clock-tree check-wire-stubs scan-shift four-state peer-reset-paths
+OWN_CHECKS := check-floorplan check-clock-trunks check-clock-tree check-wire-stubs scan-shift four-state peer-reset-paths \
+    check-abstract
 
 own-checks: layout
 	@failed=; for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
@@ -57,7 +58,7 @@ own-checks: layout
 
 # Each own check is seen to fail on a damaged input.
 OWN_FAULTS := check-floorplan-fault check-clock-fault check-wire-stubs-fault scan-shift-fault four-state-fault \
-    peer-reset-paths-fault
+    peer-reset-paths-fault check-abstract-fault
 
 own-faults: layout
 	@failed=; for check in $(OWN_FAULTS); do $(MAKE) $$check || failed="$$failed $$check"; done; \

@@ -38,9 +38,52 @@ The firmware keeps the base matrices and the pass schedule in its own tables. Fo
 Floorplan and power
 -------------------
 
-The LLR pins are on the west edge, the hard-decision pins on the east edge, and every other pin on the south edge. The 400 x 400 um area at the north-east corner is kept clear of cells, macros and met1 to met4 for the chip's aging monitor, and only the block's met5 straps cross it. Signals use met1 to met4, and the power grid uses met4 and met5 with the block's power pins on met5.
+The LLR pins are on the west edge, the hard-decision pins on the east edge, and every other pin on the south edge. Signals use met1 to met4. The power grid has met1 rails, vertical met4 straps and horizontal met5 straps, and the met5 straps are the block's power pins VPWR and VGND.
+
+We keep the north-east corner for the chip's aging monitor:
+
+- A hard placement blockage covers the 400 x 400 um at the core's north-east corner, and the rows are cut out of it, so the block has no cell, tap or macro there.
+- Routing blockages on met1 to met4 run from the south-west corner of that square out to the die edge, which takes in the core margin (10.12 um on the east, 10.88 um on the north) and makes 410.12 x 410.88 um. No signal wire, met1 rail or met4 strap of the block enters them, and no pin lies there.
+- The met5 straps cross the whole core width, the corner included. They alternate between VGND and VPWR every 13.6 um and are 1.6 um wide. They are the only shapes the block has in the corner.
+
+The chip may therefore place the monitor's cells in the corner and route them on li1 and met1 to met4, with the vias up to via3. It adds no met5 there, because the block's straps hold that layer, and the abstract obstructs met5 over the whole core. Where the monitor runs on VPWR and VGND, it may take them from the straps above it with via4. Shapes next to the corner's edges keep the usual spacing to the block's shapes outside it, which the abstract shows layer by layer.
+
+The abstract's outline is still the whole die rectangle, because the sky130hd technology LEF has no OVERLAP layer to cut the corner out of it. A placer that treats a block's outline as blocked will not use the corner, so the chip places the monitor there as fixed cells.
 
 Scan
 ----
 
 There are 40 chains of at most 400 flip-flops: chains 0 to 38 on dec_clk and chain 39 on hclk. In shift mode scan_en and scan_mode are high and both clocks run at 25 MHz.
+
+Hand-off views
+--------------
+
+``make handoff RUN=017`` fills ``build/handoff/`` for run 017 (the run name is ``unnamed`` when RUN is not given). It takes the final database, its GDS and the timing model, and reruns no earlier stage. ``flow/handoff.tcl`` writes the abstract and the LVS netlist from the final database, and the other files are copies of the finishing stage's views.
+
+=========================================  =============================================================================
+file                                       view
+=========================================  =============================================================================
+``ldpc_decoder.gds``                       layout, streamed by KLayout from the final DEF
+``ldpc_decoder.lef``                       abstract with every pin, VPWR and VGND on met5, and the obstructions by layer
+``ldpc_decoder_ss_100C_1v60_aged.lib``     timing model in func mode at the aged corner
+``ldpc_decoder.v``                         netlist without supply pins
+``ldpc_decoder_lvs.v``                     netlist with VPWR and VGND, for the chip's LVS
+``ldpc_decoder_ss_100C_1v60_aged.spef``    parasitics at the aged corner (maximum RC)
+``ldpc_decoder_tt_025C_1v80.spef``         parasitics at typical (nominal RC)
+``ldpc_decoder_ff_n40C_1v95.spef``         parasitics at the fast corner (minimum RC)
+``ldpc_decoder_func.sdc``                  constraints of func mode
+``ldpc_decoder_shift.sdc``                 constraints of shift mode
+``MANIFEST.txt``                           run name, commit, source database, and each file's sha256 and size
+=========================================  =============================================================================
+
+Notes on the views:
+
+- The abstract follows the block's own shapes on each layer. Each shape is grown by ten track pitches of its layer and shrunk back, which merges close neighbours and keeps the file small. The keep-out's routing blockages are left out, so the corner is open below met5. The obstructions on nwell and pwell are dropped too, since the chip uses no well shape of the block.
+- ``make check-abstract`` checks that the abstract has a pin for every terminal of the database, VPWR and VGND on met5 only, and no shape on met4 or below in the keep-out, which it reads from the database's blockages. ``make check-abstract-fault`` shows that it fails on a copy with one met2 obstruction in the keep-out and one pin left out. ``make handoff`` runs the check before it copies anything.
+- Both netlists leave out fill and tap cells. The kit's subcircuits for them hold no device, so the extracted layout has nothing to match them with. Antenna diodes hold a device and stay.
+- ``MANIFEST.txt`` is written by ``flow/handoff_manifest.py``. It names the run, the commit and whether the work tree had changes, and the checksum of the database the views came from.
+
+Figures of the hand-off
+~~~~~~~~~~~~~~~~~~~~~~~
+
+**Not yet recorded.** The size of the abstract, its obstructions per layer, the result of the check and the manifest's commit are added here from the first ``make handoff`` on a routed final database.

@@ -23,7 +23,15 @@ FINAL_LIB := $(FINAL_DIR)/$(DESIGN)_$(SLOW_CORNER).lib
 # Parasitics the ECO stage starts from; sign-off's are build/signoff/$(DESIGN)/parasitics/%s.spef
 ECO_SPEF ?= $(FLOW_BUILD)/6_route_%s.spef
 
-export TYPICAL_CORNER TYPICAL_LIB RCX_RULES ROUTE_THREADS CTS_ODB DIODE_ODB TRUNK_ODB TRUNK_FIXED_ODB DROUTE_ODB ROUTE_ODB ECO_ODB FINAL_DIR ECO_SPEF
+# The abstract and LVS netlist come from HANDOFF_ODB, which may name a copy of an earlier stage's
+# database to try the step on its own.
+HANDOFF_ODB ?= $(FINAL_ODB)
+HANDOFF_VIEWS ?= $(FLOW_BUILD)/handoff_views
+HANDOFF_LEF := $(HANDOFF_VIEWS)/$(DESIGN).lef
+HANDOFF_DIR := build/handoff
+RUN ?= unnamed
+
+export TYPICAL_CORNER TYPICAL_LIB RCX_RULES ROUTE_THREADS CTS_ODB DIODE_ODB TRUNK_ODB TRUNK_FIXED_ODB DROUTE_ODB ROUTE_ODB ECO_ODB FINAL_DIR ECO_SPEF HANDOFF_ODB HANDOFF_VIEWS
 
 STAMP_INPUTS_cts := flow/cts.tcl $(BACKEND_TCL)
 STAMP_INPUTS_route := flow/route_antenna.tcl flow/route.tcl flow/droute.tcl flow/trunk_wires.py flow/check_clock_trunks.py $(BACKEND_TCL)
@@ -31,8 +39,9 @@ STAMP_INPUTS_antenna := flow/antenna.tcl flow/reroute.tcl $(BACKEND_TCL)
 STAMP_INPUTS_eco := flow/eco.tcl flow/reroute.tcl $(BACKEND_TCL)
 STAMP_INPUTS_finish := flow/finish.tcl flow/wire_stubs.py flow/setup.tcl
 STAMP_INPUTS_timing_model := flow/timing_model.tcl constraints/func.sdc
+STAMP_INPUTS_handoff := flow/handoff.tcl flow/abstract_obs.py flow/setup.tcl
 
-.PHONY: cts route eco finish path-excerpts layout check-clock-trunks check-clock-tree check-clock-fault check-wire-stubs check-wire-stubs-fault clean-backend
+.PHONY: cts route eco finish handoff-views handoff check-abstract check-abstract-fault path-excerpts layout check-clock-trunks check-clock-tree check-clock-fault check-wire-stubs check-wire-stubs-fault clean-backend
 
 # CLOCK TREE
 
@@ -119,6 +128,37 @@ $(FINAL_GDS): $(FINAL_ODB) $(PLATFORM_DIR)/sky130hd.lyt $(CELL_GDS) $(SRAM_GDS)
 	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/8_gds.log 2>&1 || (tail -20 $(FLOW_LOGS)/8_gds.log; exit 1)
 	! grep -q ERROR $(FLOW_LOGS)/8_gds.log
 
+# HAND-OFF
+
+handoff-views: $(HANDOFF_LEF)
+
+# The writer's OBS on nwell and pwell are left out of the abstract. The chip uses no well shape of
+# the block, and in a placed block they are most of the file.
+$(HANDOFF_LEF): $(call stamp,handoff) $(HANDOFF_ODB) $(SLOW_LIB) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)
+	@mkdir -p $(FLOW_LOGS)
+	$(OPENROAD) flow/handoff.tcl > $(FLOW_LOGS)/9_handoff.log 2>&1 || (tail -20 $(FLOW_LOGS)/9_handoff.log; exit 1)
+	python3 flow/abstract_obs.py $(HANDOFF_VIEWS)/$(DESIGN)_writer.lef $@ --drop nwell pwell
+
+check-abstract: $(HANDOFF_LEF)
+	openroad -python -no_init -exit flow/check_abstract.py $(HANDOFF_ODB) $(HANDOFF_LEF)
+
+check-abstract-fault: $(HANDOFF_LEF)
+	bash tests/abstract_fault.sh $(HANDOFF_ODB) $(HANDOFF_LEF)
+
+# The folder is made anew from the final views, so that nothing of an earlier hand-off is left in
+# it, and the manifest is written last.
+HANDOFF_SPEF := $(foreach corner,$(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER),$(FINAL_DIR)/$(DESIGN)_$(corner).spef)
+HANDOFF_SDC := $(FINAL_DIR)/$(DESIGN)_func.sdc $(FINAL_DIR)/$(DESIGN)_shift.sdc
+
+handoff: $(HANDOFF_LEF) $(FINAL_GDS) $(FINAL_LIB)
+	@test "$(HANDOFF_ODB)" = "$(FINAL_ODB)" || { echo "make handoff takes the final database, not $(HANDOFF_ODB)"; exit 1; }
+	openroad -python -no_init -exit flow/check_abstract.py $(HANDOFF_ODB) $(HANDOFF_LEF)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL_GDS) $(HANDOFF_LEF) $(FINAL_LIB) $(FINAL_DIR)/$(DESIGN).v $(HANDOFF_VIEWS)/$(DESIGN)_lvs.v \
+	    $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_DIR)/
+	python3 flow/handoff_manifest.py $(HANDOFF_DIR) --run "$(RUN)" --database $(HANDOFF_ODB)
+
 # PATH EXCERPTS
 
 path-excerpts: $(FINAL_ODB)
@@ -159,4 +199,5 @@ check-wire-stubs-fault: $(FINAL_ODB)
 
 clean-backend:
 	rm -rf $(CTS_ODB) $(DIODE_ODB) $(TRUNK_ODB) $(TRUNK_FIXED_ODB) $(DROUTE_ODB) $(ROUTE_ODB) $(ECO_ODB) $(FINAL_DIR) $(FLOW_BUILD)/5_1_tree.odb $(FLOW_BUILD)/6_route.* \
-	    $(FLOW_BUILD)/6_route_*.spef $(FLOW_BUILD)/7_eco.* $(FLOW_BUILD)/7_eco_*.spef
+	    $(FLOW_BUILD)/6_route_*.spef $(FLOW_BUILD)/7_eco.* $(FLOW_BUILD)/7_eco_*.spef \
+	    $(FLOW_BUILD)/handoff_views

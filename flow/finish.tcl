@@ -24,10 +24,6 @@ write_def $final_dir/$name.def
 write_verilog -remove_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4
     sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__tapvpwrvgnd_1} $final_dir/$name.v
 
-# ABSTRACT
-
-write_abstract_lef -bloat_occupied_layers $final_dir/$name.lef
-
 # PARASITICS
 
 define_process_corner -ext_model_index 0 X

@@ -59,10 +59,12 @@ The tools come with the machine: Yosys with read_slang, SymbiYosys with Yices, O
 |---|---|
 | `make ci` | the test command: sign-off of lock, design, testbench and mutants; the model's self-check; the mutant proofs; the flow through global placement; `signoff --early` on that database; the floorplan and scan check |
 | `make place` | synthesis, floorplan, power grid and placement into `build/flow/` |
-| `make layout` | clock tree, routing, ECO and the hand-off views |
+| `make layout` | clock tree, routing, ECO, the final database, GDS, netlist, parasitics and timing model |
+| `make handoff RUN=017` | the chip's copy of every view in `build/handoff/`, with a manifest naming the run and commit (`doc/integration.rst`) |
 | `make signoff` | every stage from a clean checkout, the sign-off command and the project's own checks |
 | `make own-checks` | the project's own checks on the final database; every check runs, and those that fail are named |
 | `make own-faults` | each own check on a damaged input, where it must fail |
+| `make check-abstract` | the hand-off abstract has every pin, VPWR and VGND on met5 and nothing below met5 in the keep-out; `make check-abstract-fault` shows it failing on a damaged copy |
 | `make mutant-proofs` | equivalence proofs of the mutant survivors that no stimulus can catch |
 | `make mutant-proofs-fault` | the same proofs on port-visible changes, which each must reject |
 
