@@ -3,15 +3,33 @@ Integration notes
 
 The ``ldpc_decoder`` block is hardened flat and delivered as a macro with GDS, LEF, an aged-corner Liberty model, the netlist, SPEF and the SDC of each mode. These notes cover what the chip integration needs beyond the port list in ``interface.rst``.
 
-Clocks and resets
------------------
+Clocks
+------
 
-- dec_clk (78 MHz) is shared with the control core and the demapper. The block's tree is built for a mean insertion delay of 3.5 ns at the aged slow corner to match the core's tree, and its port budgets count from that mean arrival.
-- hclk (50 MHz) is asynchronous to dec_clk. Every crossing inside the block is a two-flop synchronizer or a handshake with held data.
-- dec_rst_n and hresetn may be asserted at any time, independently.
+==========  =========  ========  ======================  ===================================================
+clock       frequency  period    uncertainty setup/hold  requirement
+==========  =========  ========  ======================  ===================================================
+dec_clk     78 MHz     12.82 ns  0.4 / 0.05 ns           mean insertion delay 3.5 ns at the aged corner, within 0.175 ns
+hclk        50 MHz     20 ns     0.6 / 0.05 ns           asynchronous to dec_clk, 35 MHz or faster
+shift mode  25 MHz     40 ns     as above                both clocks, scan_en and scan_mode high
+==========  =========  ========  ======================  ===================================================
+
+- dec_clk is shared with the control core and the demapper. The block's tree is built for a mean insertion delay of 3.5 ns at the aged slow corner to match the core's tree, and its port budgets count from that mean arrival. The mean may differ from 3.5 ns by at most 0.175 ns, which keeps the skew between the block's registers and the core's under half of the 0.4 ns setup uncertainty. Skew inside the block is at most 0.6 ns at every corner.
+- hclk has no insertion target, and its budgets count from the block's own mean arrival. Every crossing between hclk and dec_clk inside the block is a two-flop synchronizer or a handshake with held data.
 - After dec_rst_n the register bridge waits for a reset handshake with the hclk side, which counts eight dec_clk cycles. That count must outlast three hclk cycles and two dec_clk cycles, so hclk must run at 35 MHz or faster with dec_clk at 78 MHz. While hclk is stopped, BRIDGE stays 1 after a dec_clk reset, but the streaming ports work.
+
+``make check-clock-tree`` measures the insertion delay and skew of both clocks on the final database at each corner. Its reports give this table:
+
+.. include:: integration_tables.rst
+   :start-after: .. CLOCK TREE
+
+Resets
+------
+
+- dec_rst_n and hresetn may be asserted at any time, independently.
 - dec_rst_n is released inside the block through a reset synchronizer. The streaming ports hold their ready and valid outputs low until it releases, so a transfer can be offered in the first cycle after dec_rst_n rises and waits.
 - hresetn must be released synchronously to hclk, as the AHB specification requires of HRESETn, within the AHB input budget of 10 ns. It resets the AHB slave directly, and the block's timing checks recovery and removal on it, so the slave takes an address phase in the first hclk cycle after the release.
+- dec_rst_n has no budget. The block bounds its paths to the reset synchronizers by one dec_clk period, and it is left out of the port tables below.
 
 Port timing
 -----------
@@ -28,7 +46,29 @@ AHB-Lite                      10 ns       on hclk
 scan, shift mode              16 ns       40% of the 40 ns shift period
 ============================  ==========  ==================================
 
-Every input is assumed to be driven by a sky130_fd_sc_hd__buf_2 and every output to drive 20 fF.
+Every input is assumed to be driven by a sky130_fd_sc_hd__buf_2 and every output to drive 20 fF. The minimum input and output delay is 0 on every port with a budget.
+
+The timing model ``ldpc_decoder_ss_100C_1v60_aged.lib`` is written by OpenROAD's ``write_timing_model`` from the final database with the aged corner's parasitics, in func mode. We read its arcs as follows:
+
+- Setup and hold arcs are single values that count from the edge at the block's clock pin. They take in the block's clock tree. A setup value is the latest data path from the pin to a register, less the insertion delay of that register's clock, plus its setup time. On dec_clk, whose tree takes about 3.5 ns, setup values are therefore small or negative and hold values large.
+- Clock-to-output tables also count from the edge at the clock pin, with the insertion delay in them, and are indexed by the load on the output. We read them at 20 fF.
+- The model is written without a driving cell on the inputs, because ``flow/timing_model.tcl`` drops it so that the chip's driver is not counted twice. Setup and hold therefore hold for an ideal input edge. The chip's timing counts its driver's delay into the model's pin capacitance, but not the effect of the driver's slower edge on the first cell inside the block.
+- The model carries no OCV derate and no clock uncertainty. ``write_timing_model`` sets the derates of the constraints aside while it measures. A trial model written from the clock-tree stage's database matched the block's own path reports once their derates were taken out. Its figures are nominal at the aged corner, whereas the block's sign-off adds 5% each way on cells and nets and 10% on the SRAMs.
+- The clock pins carry ``min_clock_tree_path`` and ``max_clock_tree_path``, the earliest and latest insertion delay to any register, for a chip tool that takes the block's clock latency from the model.
+- There is one clock-to-output table per edge, the late one. A chip hold check at a register outside that uses it is optimistic. The block's own sign-off checks output hold against the minimum budget of 0 at every corner.
+- Paths through the SRAMs rest on the flow's scaled SRAM views (``flow/sram_liberty.py``), so every model figure whose worst path passes through an SRAM is an estimate. The model does not show which ports those are.
+
+We check each interface against its budget with the clock at the registers outside the block, which the budgets count from. For dec_clk those are the core's registers, 3.5 ns after the edge at the block's pin, the insertion delay the block is matched to. For hclk we take the block's own mean arrival at the aged corner.
+
+- For an input, the outside arrival, the budget, the setup value and the setup uncertainty together must not exceed the period.
+- For an input's hold, the outside arrival plus the minimum budget must be at least the hold value plus the hold uncertainty.
+- For an output, the clock-to-output, the budget and the setup uncertainty together must not exceed the period plus the outside arrival.
+
+The margins are what is left. They differ from the block's sign-off slack by the OCV that the model leaves out, and on dec_clk also by the offset of the block's mean insertion delay from 3.5 ns. hresetn also has arcs on dec_clk, for its path into the dec_clk side's reset synchronizer. That is a crossing, which the block bounds by one dec_clk period and the chip leaves untimed, so those arcs have no margin. An input without any arc has no load in the block, such as the instruction bits other than funct3. An output without an arc is driven by a tie cell, such as ahb_hresp.
+
+.. include:: integration_tables.rst
+   :start-after: .. PORT TIMING
+   :end-before: .. CLOCK TREE
 
 Firmware
 --------
@@ -38,7 +78,13 @@ The firmware keeps the base matrices and the pass schedule in its own tables. Fo
 Floorplan and power
 -------------------
 
-The LLR pins are on the west edge, the hard-decision pins on the east edge, and every other pin on the south edge. Signals use met1 to met4. The power grid has met1 rails, vertical met4 straps and horizontal met5 straps, and the met5 straps are the block's power pins VPWR and VGND.
+The LLR pins are on the west edge, the hard-decision pins on the east edge, and every other pin on the south edge. Signals use met1 to met4. The pin map below is read from the hand-off abstract:
+
+.. include:: integration_tables.rst
+   :start-after: .. PIN MAP
+   :end-before: .. PORT TIMING
+
+The power grid is built by ``flow/pdn.tcl``. Rails of 0.48 um on met1 follow the rows. Vertical met4 straps, 1.6 um wide at a pitch of 27.14 um, are joined to the rails, and horizontal met5 straps, 1.6 um wide at a pitch of 27.2 um, are joined to the met4 straps where they cross. The met5 straps alternate between VGND and VPWR every 13.6 um and cross the whole core. They are the block's power pins VPWR and VGND, and the chip's supply reaches the block through them alone. The SRAMs' met4 rings are joined to the met5 straps where these cross them. Static IR drop is limited to 2% of the supply per rail with each SRAM at 5 mW, and run 015 signed off at 0.05% (0.84 mV) on both rails.
 
 We keep the north-east corner for the chip's aging monitor:
 
@@ -54,6 +100,19 @@ Scan
 ----
 
 There are 40 chains of at most 400 flip-flops: chains 0 to 38 on dec_clk and chain 39 on hclk. In shift mode scan_en and scan_mode are high and both clocks run at 25 MHz.
+
+- In functional use the chip holds scan_en and scan_mode low. The timing model is written in func mode with both held low, so the scan ports are left out of the port tables.
+- scan_en is also the test enable of every clock gate, and scan_mode makes the synchronized resets follow dec_rst_n and hresetn directly.
+- Shift mode has no timing model. ``ldpc_decoder_shift.sdc`` gives every port of either clock, the scan ports among them, 16 ns of the 40 ns period outside the block, counted from the mean clock arrival like the functional budgets. Both resets are held inactive in shift mode.
+
+Clock trunk rule
+----------------
+
+Every clock net above the leaf level is a trunk net. Trunk nets are routed on met3 and met4 at double width and double spacing, apart from pin access within 5 um of a pin, for electromigration margin over the 15-year grade. The rule concerns the block's own wires, and the chip has no part in it, but it is not met in full yet. In run 015 every clock net is in one piece, and the trunk report lists 3,249 exceptions on 1,172 of 3,763 trunk nets, nearly all short hops on met1 and met2 between the lowest levels of the tree and the delay cells ahead of the leaf drivers. Run 016 routes the trunk nets first and fixes their wires to reduce them.
+
+The per-net report is one of the block's own checks, ``make check-clock-trunks``, run on the final database. It writes ``build/flow/reports/clock_trunks.txt`` and fails on any exception. The sign-off command does not judge it.
+
+**Not yet recorded.** The trunk report's count of exceptions and trunk nets for the run of this hand-off is added here from ``make check-clock-trunks`` on its final database.
 
 Hand-off views
 --------------
@@ -82,8 +141,18 @@ Notes on the views:
 - ``make check-abstract`` checks that the abstract has a pin for every terminal of the database, VPWR and VGND on met5 only, and no shape on met4 or below in the keep-out, which it reads from the database's blockages. ``make check-abstract-fault`` shows that it fails on a copy with one met2 obstruction in the keep-out and one pin left out. ``make handoff`` runs the check before it copies anything.
 - Both netlists leave out fill and tap cells. The kit's subcircuits for them hold no device, so the extracted layout has nothing to match them with. Antenna diodes hold a device and stay.
 - ``MANIFEST.txt`` is written by ``flow/handoff_manifest.py``. It names the run, the commit and whether the work tree had changes, and the checksum of the database the views came from.
+- ``make integration-tables`` writes ``doc/integration_tables.rst``, the pin map, port timing and clock tables of this document, with ``scripts/integration_tables.py``. It reads the abstract and the timing model, which must match the checksums of the hand-off's manifest, ``constraints/func.sdc``, and the reports of ``make check-clock-tree`` on the same final database. The file's first line names the run and commit of the manifest. The script stops with a message on a missing file, a line it does not understand or a figure it does not find, and writes nothing then. ``make integration-tables-fault`` shows it stopping on a model with one input's timing groups removed, on a truncated abstract, on an abstract that differs from the delivered one, on a clock report without its insertion offset line and on a missing model.
 
 Figures of the hand-off
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 **Not yet recorded.** The size of the abstract, its obstructions per layer, the result of the check and the manifest's commit are added here from the first ``make handoff`` on a routed final database.
+
+Open items
+----------
+
+- The block is not signed off. In run 015, the last signed-off run, the electrical rows (130 slew pins on 4 long nets at the aged corner) and the antenna rule (3 nets) were open, and among the block's own checks the trunk report failed. Run 016 is in progress.
+- ``doc/integration_tables.rst``, which this document includes, is generated by ``make integration-tables`` after ``make handoff RUN=N`` and ``make check-clock-tree`` on the first routed final database. Until then no figure of the abstract, the timing model or the clock tree is given here.
+- Every timing figure through an SRAM rests on the flow's scaled views and stays an estimate while the SRAMs have a typical view only.
+
+**Not yet recorded.** The open items of the hand-off's run, with its sign-off verdict, its figures and the rows of ``signoff/pending``, are added here from that run's record in ``runs/``.

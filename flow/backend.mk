@@ -41,7 +41,7 @@ STAMP_INPUTS_finish := flow/finish.tcl flow/wire_stubs.py flow/setup.tcl
 STAMP_INPUTS_timing_model := flow/timing_model.tcl constraints/func.sdc
 STAMP_INPUTS_handoff := flow/handoff.tcl flow/abstract_obs.py flow/setup.tcl
 
-.PHONY: cts route eco finish handoff-views handoff check-abstract check-abstract-fault path-excerpts layout check-clock-trunks check-clock-tree check-clock-fault check-wire-stubs check-wire-stubs-fault clean-backend
+.PHONY: cts route eco finish handoff-views handoff check-abstract check-abstract-fault integration-tables integration-tables-fault path-excerpts layout check-clock-trunks check-clock-tree check-clock-fault check-wire-stubs check-wire-stubs-fault clean-backend
 
 # CLOCK TREE
 
@@ -158,6 +158,26 @@ handoff: $(HANDOFF_LEF) $(FINAL_GDS) $(FINAL_LIB)
 	cp $(FINAL_GDS) $(HANDOFF_LEF) $(FINAL_LIB) $(FINAL_DIR)/$(DESIGN).v $(HANDOFF_VIEWS)/$(DESIGN)_lvs.v \
 	    $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_DIR)/
 	python3 flow/handoff_manifest.py $(HANDOFF_DIR) --run "$(RUN)" --database $(HANDOFF_ODB)
+
+# INTEGRATION TABLES
+
+# The tables of doc/integration.rst come from the views that make handoff delivered, checked
+# against its manifest, and from the clock-tree reports of make check-clock-tree on the same
+# final database. The INTEGRATION_ settings may name other copies to try the script on.
+INTEGRATION_TABLES ?= doc/integration_tables.rst
+INTEGRATION_LEF ?= $(HANDOFF_LEF)
+INTEGRATION_LIB ?= $(FINAL_LIB)
+INTEGRATION_CLOCK_REPORTS ?= $(FLOW_BUILD)/reports
+INTEGRATION_MANIFEST ?= $(HANDOFF_DIR)/MANIFEST.txt
+
+integration-tables:
+	python3 scripts/integration_tables.py --lef $(INTEGRATION_LEF) --liberty $(INTEGRATION_LIB) --sdc constraints/func.sdc \
+	    --clock-check flow/check_clock_tree.tcl --clock-reports $(INTEGRATION_CLOCK_REPORTS) \
+	    --corners $(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER) --design $(DESIGN) \
+	    --manifest $(INTEGRATION_MANIFEST) --output $(INTEGRATION_TABLES)
+
+integration-tables-fault:
+	bash tests/integration_tables_fault.sh $(INTEGRATION_LEF) $(INTEGRATION_LIB) $(INTEGRATION_CLOCK_REPORTS) $(INTEGRATION_MANIFEST)
 
 # PATH EXCERPTS
 

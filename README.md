@@ -65,6 +65,7 @@ The tools come with the machine: Yosys with read_slang, SymbiYosys with Yices, O
 | `make own-checks` | the project's own checks on the final database; every check runs, and those that fail are named |
 | `make own-faults` | each own check on a damaged input, where it must fail |
 | `make check-abstract` | the hand-off abstract has every pin, VPWR and VGND on met5 and nothing below met5 in the keep-out; `make check-abstract-fault` shows it failing on a damaged copy |
+| `make integration-tables` | the pin map, port timing and clock tables of `doc/integration.rst`, written to `doc/integration_tables.rst` from the hand-off's abstract and timing model and the clock-tree reports; `make integration-tables-fault` shows the script stopping on damaged inputs |
 | `make mutant-proofs` | equivalence proofs of the mutant survivors that no stimulus can catch |
 | `make mutant-proofs-fault` | the same proofs on port-visible changes, which each must reject |
 
