@@ -15,6 +15,7 @@ TRUNK_FIXED_ODB := $(FLOW_BUILD)/6_0_trunks_fixed.odb
 DROUTE_ODB := $(FLOW_BUILD)/6_1_droute.odb
 ROUTE_ODB := $(FLOW_BUILD)/6_route.odb
 ECO_ODB := $(FLOW_BUILD)/7_eco.odb
+ECO2_ODB := $(FLOW_BUILD)/7_1_eco.odb
 FINAL_DIR := $(FLOW_BUILD)/final
 FINAL_ODB := $(FINAL_DIR)/$(DESIGN).odb
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
@@ -105,12 +106,21 @@ $(ECO_ODB): $(call stamp,eco) $(ROUTE_ODB)
 	$(call clock_opens,7_eco)
 	cat $(FLOW_BUILD)/reports/7_eco.txt
 
+# The second pass repairs on the parasitics of the first pass's routed result. Run 017's first
+# pass repaired on estimates for the nets it changed and, once routed, left one setup endpoint at
+# -0.037 ns and four pins at 1.001 ns of slew.
+$(ECO2_ODB): $(call stamp,eco) $(ECO_ODB)
+	ROUTE_ODB=$(ECO_ODB) ECO_SPEF=$(FLOW_BUILD)/7_eco_%s.spef ECO_ODB=$(ECO2_ODB) \
+	    $(OPENROAD) flow/eco.tcl > $(FLOW_LOGS)/7_1_eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/7_1_eco.log; exit 1)
+	$(call clock_opens,7_1_eco)
+	cat $(FLOW_BUILD)/reports/7_1_eco.txt
+
 # HAND-OFF VIEWS
 
 finish: $(FINAL_GDS) $(FINAL_LIB)
 
-$(FINAL_ODB): $(call stamp,finish) $(ECO_ODB)
-	$(OPENROAD) flow/finish.tcl > $(FLOW_LOGS)/8_finish.log 2>&1 || (tail -20 $(FLOW_LOGS)/8_finish.log; exit 1)
+$(FINAL_ODB): $(call stamp,finish) $(ECO2_ODB)
+	ECO_ODB=$(ECO2_ODB) $(OPENROAD) flow/finish.tcl > $(FLOW_LOGS)/8_finish.log 2>&1 || (tail -20 $(FLOW_LOGS)/8_finish.log; exit 1)
 
 $(FINAL_LIB): $(call stamp,timing_model) $(FINAL_ODB)
 	$(OPENROAD) flow/timing_model.tcl > $(FLOW_LOGS)/8_timing_model.log 2>&1 || (tail -20 $(FLOW_LOGS)/8_timing_model.log; exit 1)
@@ -219,5 +229,5 @@ check-wire-stubs-fault: $(FINAL_ODB)
 
 clean-backend:
 	rm -rf $(CTS_ODB) $(DIODE_ODB) $(TRUNK_ODB) $(TRUNK_FIXED_ODB) $(DROUTE_ODB) $(ROUTE_ODB) $(ECO_ODB) $(FINAL_DIR) $(FLOW_BUILD)/5_1_tree.odb $(FLOW_BUILD)/6_route.* \
-	    $(FLOW_BUILD)/6_route_*.spef $(FLOW_BUILD)/7_eco.* $(FLOW_BUILD)/7_eco_*.spef \
+	    $(FLOW_BUILD)/6_route_*.spef $(FLOW_BUILD)/7_eco.* $(FLOW_BUILD)/7_eco_*.spef $(FLOW_BUILD)/7_1_eco.* $(FLOW_BUILD)/7_1_eco_*.spef \
 	    $(FLOW_BUILD)/handoff_views

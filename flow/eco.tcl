@@ -94,9 +94,12 @@ proc slack_line {label} {
     return $line
 }
 
-set report [open $report_dir/7_eco.txt w]
+# The stage runs twice, the second time on the first pass's routed result, and each pass names its
+# reports after its database.
+set eco_name [file rootname [file tail $::env(ECO_ODB)]]
+set report [open $report_dir/$eco_name.txt w]
 puts $report [slack_line "before"]
-report_check_types -max_slew -max_capacitance -violators > $report_dir/7_eco_electrical_before.txt
+report_check_types -max_slew -max_capacitance -violators > $report_dir/${eco_name}_electrical_before.txt
 
 # REPAIR
 
@@ -362,8 +365,8 @@ repair_design -max_wire_length $max_wire_um -slew_margin 10 -cap_margin 10
 # beside its driver that takes over every load and diode; the net then loses its wire below,
 # so the incremental global route gives it a fresh guide.
 set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
-report_check_types -max_slew -max_capacitance -violators > $report_dir/7_eco_electrical_repaired.txt
-set wire_buffers [driver_buffers $report_dir/7_eco_electrical_repaired.txt sky130_fd_sc_hd__buf_8 eco_wire_buf]
+report_check_types -max_slew -max_capacitance -violators > $report_dir/${eco_name}_electrical_repaired.txt
+set wire_buffers [driver_buffers $report_dir/${eco_name}_electrical_repaired.txt sky130_fd_sc_hd__buf_8 eco_wire_buf]
 if {[llength $wire_buffers]} {
     set_dont_touch $wire_buffers
 }
@@ -412,7 +415,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts $report "cells added: $added, nets rerouted: [dict size $changed]"
-global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/${eco_name}_congestion.rpt
 apply_trunk_rule
 puts $report "fixed trunk wires restored after the repair: [restore_trunk_wires $saved_trunk_wires $trunk_pins_before]"
 
@@ -423,7 +426,7 @@ puts $report "fixed trunk wires restored after the repair: [restore_trunk_wires 
 rename detailed_route detailed_route_once
 proc detailed_route {args} {
     set block [ord::get_db_block]
-    set log_file [file join $::env(FLOW_BUILD) logs 7_eco.log]
+    set log_file [file join $::env(FLOW_BUILD) logs $::eco_name.log]
     for {set attempt 1} {$attempt <= 10} {incr attempt} {
         if {![catch {detailed_route_once {*}$args} message]} {
             return
@@ -454,11 +457,11 @@ set route_passes 10
 if {[dict size $changed]} {
     set_thread_count $::env(ROUTE_THREADS)
     puts $report "trunk wires removed before the detailed route: [remove_trunk_wires]"
-    detailed_route -output_drc $report_dir/7_eco_drc.rpt -verbose 1 -droute_end_iter $route_passes
-    route_lost_trunks $report_dir/7_eco_drc.rpt $route_passes $report
-    antenna_rounds 4 $report_dir/7_eco_drc.rpt $route_passes $report
+    detailed_route -output_drc $report_dir/${eco_name}_drc.rpt -verbose 1 -droute_end_iter $route_passes
+    route_lost_trunks $report_dir/${eco_name}_drc.rpt $route_passes $report
+    antenna_rounds 4 $report_dir/${eco_name}_drc.rpt $route_passes $report
 }
-check_antennas -report_file $report_dir/7_eco_antennas.txt
+check_antennas -report_file $report_dir/${eco_name}_antennas.txt
 
 # FILL
 
@@ -493,6 +496,6 @@ foreach corner [list $::env(SLOW_CORNER) $::env(FAST_CORNER)] {
 
 puts $report [slack_line "after"]
 close $report
-report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 > $report_dir/7_eco_paths.txt
-report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 3 >> $report_dir/7_eco_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/7_eco_electrical.txt
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 > $report_dir/${eco_name}_paths.txt
+report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 3 >> $report_dir/${eco_name}_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${eco_name}_electrical.txt

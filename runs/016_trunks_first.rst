@@ -106,3 +106,10 @@ With ``c1417b9`` the stage repeated the first start exactly up to the second rou
     Error: antenna.tcl, 19 trunk nets still without a wire: dec_clk_trunk_9_178_net, dec_clk_pad_1_1713_1_net, dec_clk_pad_1_2094_1_net
 
 So the router neither keeps nor routes these three nets, although they have pins, guides and no wire, and the stage stops as it should. The stage wrote no database; the run stands at its first detailed route. Why the router skips them is the next thing to find (their guides, and the state the router reads from the database for a net that once held a fixed wire), before the ECO, the finish and sign-off of run 016 can follow. Nothing after the antenna stage was run, so run 016 has no sign-off, no own checks on a final database and no layout picture.
+
+Cause of the lost trunk wires
+-----------------------------
+
+The cause was found after the run by reading the sources of OpenROAD's global and detailed routers, and run 017 confirmed it. ``repair_antennas`` places each diode and then recomputes pin access for the cells in the rows beside it. Every net on a pin whose access point is rewritten is marked dirty, and the incremental update destroys the wires of dirty nets, whatever their type, even when their pins have not moved. The detailed router of the same session had read those nets as fixed in its first route, and it keeps that mark for the session. It therefore routes such a net again from its guides but never writes a fixed net back to the database, so the net stays without a wire and without a marker. The three nets had 66, 3 and 0 new diodes inside their pin boxes. The recomputed cluster of cells reaches beyond the diode's own neighbours, which is how a net with no diode in its pin box can lose its wire too.
+
+Since ``8918d83`` the antenna and ECO stages keep a copy of every fixed trunk wire before the repair and put it back on any trunk net whose wire is gone while its pins are where they were. A trunk net still without a wire after a detailed route is routed again after ``pin_access``, which reads the whole design from the database and so clears the router's marks. In run 017 the second antenna round put back three wires and no net was left without one (``runs/017_tree_and_kept_trunks.rst``).
