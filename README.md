@@ -4,7 +4,7 @@ A layered offset min-sum LDPC decoder for the IEEE 802.11 LDPC codes (lifting fa
 
 ![routed layout](runs/layout.png)
 
-The block is **not signed off**. The latest run judged by sign-off is run 017 (`runs/017_tree_and_kept_trunks.rst`): `make layout` from an empty build folder at 12 threads with the RTL of `1873086`, the tree and route stages of `1738ba8`, and the ECO's second pass, finishing stage and hand-off of the flow committed with its record. Its `signoff run --record` (`runs/signoff.csv`) gave SIGNOFF FAIL with 25 checks passed, among them slack (setup +0.050 ns at the aged corner, hold +0.098 ns, both modes, every corner), LVS, equiv, gatesim, crossings, clocks, power and IR, and no net over the antenna ratio (that check failed only on a pending row that the run had read before its removal). Failed: routing and DRC of the GDS, with 42 and 44 met3 spacing violations between the fixed clock trunk wires and signal nets, which the router did not see. Open on its row: electrical, 4 pins on one net at 1.34 ns. Among the project's own checks only the trunk report fails, with 1,416 exceptions on 315 of 3,757 trunk nets (run 015: 3,249 on 1,172). The targets table gives runs 015 and 017.
+The block is **not signed off**. The latest run judged by sign-off is run 017 (`runs/017_tree_and_kept_trunks.rst`): `make layout` from an empty build folder at 12 threads with the RTL of `1873086`, the tree and route stages of `1738ba8`, and the ECO's second pass, finishing stage and hand-off of the flow committed with its record. Its `signoff run --record` (`runs/signoff.csv`) gave SIGNOFF FAIL with 25 checks passed, among them slack (setup +0.050 ns at the aged corner, hold +0.098 ns, both modes, every corner), LVS, equiv, gatesim, crossings, clocks, power and IR, and no net over the antenna ratio (that check failed only on a pending row that the run had read before its removal). Failed: routing and DRC of the GDS, with 42 and 44 met3 spacing violations between the fixed clock trunk wires and signal nets, which the router did not see. Open on its row: electrical, 4 pins on one net at 1.34 ns. Among the project's own checks only the trunk report fails, with 1,416 exceptions on 315 of 3,757 trunk nets (run 015: 3,249 on 1,172). The targets table gives runs 015 and 017. Run 017's figures come from commit `8499ae3`, whose flow made its ECO's second pass, finishing stage and hand-off.
 
 RTL freeze: the RTL (`rtl/`) was frozen at `b7a9c1e`. It changed once since, at `fa7ced4`, for findings R13, R15 and R16 of a second review (`doc/design_review.rst`): the lifting factor is kept with each codeword buffer, hresetn resets the AHB slave directly, and an assertion checks that no pending bit outlives a codeword. It changed for the slack reports of runs 011 and 012 (`runs/012_write_back_select.rst`), with the cycle behaviour kept: the register file is read through a one-hot select register, and the lanes' changed flags are registered before their OR (both in `c066996`). It changed last at `1873086` for review finding R14: the register bridge has a reset handshake, and the decoder reset reaches the hclk side only through a synchronizer (`doc/interface.rst`). Run 015 is the first layout with it. Later RTL changes need a reason from a report, a review finding or a failing test.
 
