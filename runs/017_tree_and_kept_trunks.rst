@@ -186,4 +186,4 @@ Not done or not checked
 - The met3 spacing violations are new with the fixed trunk wires. Their cause is read from the router's source and not yet confirmed on a marker. The fix to try next is to give the router the wire's real width: route the trunk nets again in each session from their guides, as run 015 did, but on met3 and met4 only, or write the fixed wires so that the reader takes their width.
 - The second ECO pass's new buffer: the slew repair of the ECO does not see the wire of a net it makes. The ECO's routed-wire repair after the route, or a third pass, was not tried.
 - The ECO's second pass, the finishing stage and the second sign-off ran after ``260c54c``, with the scripts that the next commit holds. The first pass ran before the ECO script named its reports after its database, which changes no command of the pass, so the stage's content stamp was set to the new script by hand rather than the pass run again.
-- ``make ci`` was not run on these commits.
+- ``make own-faults`` on the final database first failed: the wire-stub check passed its damaged copy, because the damage put its one-point met3 path 2 um east of the ``dec_clk`` net's first pin, where the trunk now has met3 wire, so the copy was not damaged at all. ``tests/wire_stubs/damage.py`` now puts the path at the nearest spot that no met3 shape of the net covers, and every fault test then passed: each own check fails on its damaged input.

@@ -1,6 +1,7 @@
 """Adds one undrawn one-point path to a copy of a routed database: the first trunk net with the
-clock rule gets a met3 path of one point with an extension, 2 um to the east of its first pin,
-as the router writes a via landing's minimum-area patch. wire_stubs.py --check must fail on it.
+clock rule gets a met3 path of one point with an extension, near its first pin but outside every
+met3 shape of its wire, as the router writes a via landing's minimum-area patch.
+wire_stubs.py --check must fail on it.
 
 usage: damage.py DATABASE OUTPUT
 """
@@ -21,8 +22,23 @@ if net is None:
 layer = tech.findLayer("met3")
 rule = net.getNonDefaultRule().getLayerRule(layer)
 box = net.getITerms()[0].getBBox()
-x = (box.xMin() // 10) * 10 + 2000
-y = (box.yMin() // 10) * 10
+
+# A trunk laid on met3 may already cover the spot beside its pin, which would hide the stub.
+covers = []
+paths = odb.dbWirePathItr()
+paths.begin(net.getWire())
+path = odb.dbWirePath()
+shape = odb.dbWirePathShape()
+while paths.getNextPath(path):
+    while paths.getNextShape(shape):
+        if not shape.shape.isVia() and shape.shape.getTechLayer() == layer:
+            covers.append(shape.shape.getBox())
+spots = [((box.xMin() // 10) * 10 + dx, (box.yMin() // 10) * 10 + dy)
+         for step in range(2000, 40001, 2000) for dx, dy in ((step, 0), (-step, 0), (0, step), (0, -step))]
+x, y = next(((x, y) for x, y in spots
+             if not any(c.xMin() <= x <= c.xMax() and c.yMin() <= y <= c.yMax() for c in covers)), (None, None))
+if x is None:
+    sys.exit("no free met3 spot within 40 um of the first pin of %s" % net.getName())
 encoder = odb.dbWireEncoder()
 encoder.append(net.getWire())
 if rule is not None:

@@ -42,7 +42,7 @@ Closed:
 - Hand-off: `make handoff RUN=017` builds GDS, an abstract with the keep-out open below met5, the aged timing model, both netlists, SPEF at three corners and the SDC of each mode with a manifest; `doc/integration.rst` with tables generated from those views (`make integration-tables`).
 - Slack, antenna and the long-net slew misses are closed in run 017: setup +0.050 ns and hold +0.098 ns in sign-off, no net over the antenna ratio (run 015: 3), and the slew misses of run 015's long address nets are gone.
 - In run 017's sign-off these checks pass: lock, design, size, structure, bench (16 items), equiv, coverage, crossings, placement, grid, parasitics, slack, corners, gatesim (24 of 24), mutants, power (186.2 mW), exceptions, constrained, sdc, macros, rtl, clocks, IR, LVS and goals.
-- The project's own checks on run 017's final database: floorplan and scan targets (8 of 8), insertion delay (offset -0.008 ns) and skew at each corner, drawn wire stubs, the scan shift through all 40 chains of the routed netlist, the four-state reset simulation, the peer-reset check and the hand-off abstract. Each own check fails on its damaged input (`make own-faults`, run 015; the abstract check on development copies).
+- The project's own checks on run 017's final database: floorplan and scan targets (8 of 8), insertion delay (offset -0.008 ns) and skew at each corner, drawn wire stubs, the scan shift through all 40 chains of the routed netlist, the four-state reset simulation, the peer-reset check and the hand-off abstract. Each own check fails on its damaged input (`make own-faults` on run 017's final database).
 
 Open (each miss of sign-off or of an own check is a row in `signoff/pending`):
 - Routing and DRC: 42 met3 spacing violations in sign-off's routing check and 44 of rule m3.2 in the GDS, each between a fixed trunk wire and a signal wire. The router counted none. The likely cause, read in the router's source and not yet confirmed, is that it takes a fixed wire from the database at the layer's minimum width, without the trunk rule's double width. Run 015, whose trunk wires were laid again in every route, had none.
