@@ -348,9 +348,12 @@ if {[llength $port_buffers]} {
 puts $report "port buffers added: [llength $port_buffers]"
 
 # Repair here times the nets it makes with no parasitics (EST-0027), only their pin loads, so in
-# run 011 it drove routed SRAM data nets from clkbuf_1 cells at up to 6 ns of slew. The
-# smallest buffers are kept out of it.
-set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
+# run 011 it drove routed SRAM data nets from clkbuf_1 cells at up to 6 ns of slew, and in run
+# 017's second pass a clkbuf_2 drove 709 um of routed wire at 1.34 ns. A new net can be as long
+# as the 600 um cut, which only a buf_4 or larger holds under 1.0 ns, so the buffers of drive 1
+# and 2 are kept out of every repair of the stage.
+set weak_buffers {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_2}
+set_dont_use $weak_buffers
 repair_design -max_wire_length $max_wire_um -slew_margin 10 -cap_margin 10
 
 # ROUTED-WIRE REPAIR
@@ -364,7 +367,6 @@ repair_design -max_wire_length $max_wire_um -slew_margin 10 -cap_margin 10
 # net that still misses its slew or load limit here on the routed parasitics gets a buffer
 # beside its driver that takes over every load and diode; the net then loses its wire below,
 # so the incremental global route gives it a fresh guide.
-set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
 report_check_types -max_slew -max_capacitance -violators > $report_dir/${eco_name}_electrical_repaired.txt
 set wire_buffers [driver_buffers $report_dir/${eco_name}_electrical_repaired.txt sky130_fd_sc_hd__buf_8 eco_wire_buf]
 if {[llength $wire_buffers]} {

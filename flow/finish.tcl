@@ -1,11 +1,18 @@
 source flow/setup.tcl
 
+# TRUNK PATCHES
+
+# The patches that showed the detailed router each fixed trunk wire's real width come off first
+# (flow/trunk_wires.py): they repeat metal that the wire already draws.
+set unpatched_odb $::env(FLOW_BUILD)/8_0_unpatched.odb
+exec openroad -python -no_init -exit flow/trunk_wires.py STRIP $::env(ECO_ODB) $unpatched_odb >@ stdout 2>@ stderr
+
 # DRAWN STUBS
 
 # One-point paths of the clock nets get a length first, so that the GDS and every reader of the
 # database draw their metal (flow/wire_stubs.py says why); the script fails if any is left.
 set stub_odb $::env(FLOW_BUILD)/8_stubs.odb
-exec openroad -python -no_init -exit flow/wire_stubs.py $::env(ECO_ODB) $stub_odb \
+exec openroad -python -no_init -exit flow/wire_stubs.py $unpatched_odb $stub_odb \
     $::env(FLOW_BUILD)/reports/8_wire_stubs.txt >@ stdout 2>@ stderr
 read_db $stub_odb
 

@@ -69,12 +69,34 @@ write_guides $::env(FLOW_BUILD)/6_route.guide
 # hops on met1 and met2 (run 015: 2,906 exceptions after the first detailed route). They are
 # therefore routed alone, on met3 and met4, each pin reached by a stacked via. flow/trunk_wires.py
 # then marks their wires fixed, and the detailed route of every other net keeps them.
+#
+# A trunk net whose two pins lie at most 3 um apart is wholly within the 5 um pin-access reach,
+# so it needs no stacked via, and in the trunk route it only crowded its neighbours' vias (a
+# probe on run 017: 1,022 trunk-route markers with them, 572 without). Such nets are left to the
+# detailed route of every other net.
+proc pin_gap_um {net} {
+    set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
+    if {[llength $boxes] != 2 || [llength [$net getBTerms]]} {
+        return Inf
+    }
+    lassign $boxes first second
+    set gap_x [expr {max(0, [$second xMin] - [$first xMax], [$first xMin] - [$second xMax])}]
+    set gap_y [expr {max(0, [$second yMin] - [$first yMax], [$first yMin] - [$second yMax])}]
+    return [expr {double($gap_x + $gap_y) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+set short_trunk_um 3.0
 set trunk_nets [dict filter [clock_net_classes] value trunk]
+set short_trunks 0
 foreach net [$block getNets] {
     if {![dict exists $trunk_nets [$net getName]]} {
         $net clearGuides
+    } elseif {[pin_gap_um $net] <= $short_trunk_um} {
+        $net clearGuides
+        incr short_trunks
     }
 }
+puts "trunk nets left to the detailed route for pins within the access reach: $short_trunks"
 set_routing_layers -signal met3-met4 -clock met3-met4
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $report_dir/6_0_trunks_drc.rpt -verbose 1 -droute_end_iter 10
