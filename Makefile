@@ -65,5 +65,7 @@ own-faults: layout
 	    if [ -n "$$failed" ]; then echo "fault tests failed:$$failed"; exit 1; fi; echo "fault tests passed"
 
 # The own checks run whatever the command's verdict, and either failure fails the target.
+# SIGNOFF_ARGS passes options to the command, for example --record or -j.
+SIGNOFF_ARGS ?=
 signoff: layout
-	signoff run $(SIGNOFF_CONFIG); verdict=$$?; $(MAKE) own-checks || exit 1; exit $$verdict
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); verdict=$$?; $(MAKE) own-checks || exit 1; exit $$verdict
