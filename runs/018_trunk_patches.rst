@@ -122,3 +122,26 @@ Not done or not checked
 - The ECO's repair still times a new net on its pin loads. With the drive-1 and drive-2 buffers kept out, no new net missed a limit in this run, but a new net longer than the 600 um cut is not excluded by construction.
 - The ODB-0062 warnings of the saved trunk wire copies remain in the antenna and ECO logs.
 - `make own-faults FLOW_THREADS=3` on run 018's final database passed: each own check failed on its damaged input.
+
+Trunk attempt 4 (probe): padded tree cells
+------------------------------------------
+
+Every remaining exception sits on a trunk net that the trunk-only route left with a marker, and nearly all those markers lie between the stacked vias of tree cells placed side by side. A probe therefore gave every tree cell master (the clock buffers, clock inverters and delay cells, 10 masters) two free sites on either side before the tree stage's last legalization (``set_placement_padding`` in a copy of ``flow/cts.tcl``), and ran run 018's flow from that stage to the first detailed route at 12 threads, in a build folder of its own. Placement, the route stage's scripts and the patches were those of run 018.
+
+================================  ===================  ===================
+figure                            run 018              attempt 4
+================================  ===================  ===================
+spread after the tree stage       0.456 ns             0.456 ns
+route-stage repair, setup         +0.037 ns            -0.144 ns
+route-stage repair, slew misses   5                    0
+short trunk nets (pins <= 3 um)   951                  744
+trunk route, first pass           8,536 markers        7,912 markers
+trunk route, last pass            572 markers          338 markers
+trunk nets fixed                  2,387                2,667
+trunk nets named by a marker      418                  345
+================================  ===================  ===================
+
+
+The padding takes two fifths off the trunk route's markers and a sixth off the nets that the detailed route of every other net then lays, at the cost of 0.18 ns of setup after the route stage's repair, which the ECO would have to recover.
+
+The first detailed route of the probe ended at 52 markers (run 018: 23), and the trunk report on its database reads ``3756 trunk nets, 3029 leaf nets, 1406 exceptions``, on 187 nets (135 tree nets, 52 delay-cell nets), against 1,269 on 222 nets in run 018 at the same point. Fewer nets have an exception, but those that do have more met1 and met2 hops, so the report is no cleaner, and setup is worse. The probe was stopped there, was not taken through the antenna stage, the ECO or sign-off, and the padding is not in the flow. Its figures are from the probe's logs and reports, which are not kept.
