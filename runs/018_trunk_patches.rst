@@ -141,7 +141,6 @@ trunk nets fixed                  2,387                2,667
 trunk nets named by a marker      418                  345
 ================================  ===================  ===================
 
-
 The padding takes two fifths off the trunk route's markers and a sixth off the nets that the detailed route of every other net then lays, at the cost of 0.18 ns of setup after the route stage's repair, which the ECO would have to recover.
 
 The first detailed route of the probe ended at 52 markers (run 018: 23), and the trunk report on its database reads ``3756 trunk nets, 3029 leaf nets, 1406 exceptions``, on 187 nets (135 tree nets, 52 delay-cell nets), against 1,269 on 222 nets in run 018 at the same point. Fewer nets have an exception, but those that do have more met1 and met2 hops, so the report is no cleaner, and setup is worse. The probe was stopped there, was not taken through the antenna stage, the ECO or sign-off, and the padding is not in the flow. Its figures are from the probe's logs and reports, which are not kept.
