@@ -46,7 +46,7 @@ Closed:
 - The project's own checks on run 018's final database: floorplan and scan targets (8 of 8), insertion delay (offset -0.030 ns) and skew at each corner, drawn wire stubs, the scan shift through all 40 chains of the routed netlist, the four-state reset simulation, the peer-reset check and the hand-off abstract. Each own check fails on its damaged input (`make own-faults` on run 018's final database).
 
 Open (each miss of sign-off or of an own check is a row in `signoff/pending`):
-- The trunk rule: every clock net is in one piece, but run 018's trunk report lists 938 exceptions on 226 of 3,756 trunk nets (run 017: 1,416 on 315, run 015: 3,249 on 1,172), short met1 and met2 hops on the trunk nets that the trunk-first route left with a marker. Three attempts are recorded (`runs/017_tree_and_kept_trunks.rst`, `runs/018_trunk_patches.rst`): trunks routed first and fixed, a tree with a quarter fewer delay cells (no gain in a probe), and the short trunk nets left to the detailed route (in run 018).
+- The trunk rule: every clock net is in one piece, but run 018's trunk report lists 938 exceptions on 226 of 3,756 trunk nets (run 017: 1,416 on 315, run 015: 3,249 on 1,172), short met1 and met2 hops on the trunk nets that the trunk-first route left with a marker. Three attempts are recorded (`runs/017_tree_and_kept_trunks.rst`, `runs/018_trunk_patches.rst`): trunks routed first and fixed, a tree with a quarter fewer delay cells (no gain in a probe), and the short trunk nets left to the detailed route (in run 018). A fourth probe, with the tree cells padded, left more exceptions on fewer nets and less setup, and was not taken.
 - The double spacing of the trunk rule is checked by no check: sign-off holds nets with a non-default rule to the LEF's spacing.
 - Release 1.0 is not made, since the block is not signed off.
 
