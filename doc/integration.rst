@@ -84,7 +84,7 @@ The LLR pins are on the west edge, the hard-decision pins on the east edge, and 
    :start-after: .. PIN MAP
    :end-before: .. PORT TIMING
 
-The power grid is built by ``flow/pdn.tcl``. Rails of 0.48 um on met1 follow the rows. Vertical met4 straps, 1.6 um wide at a pitch of 27.14 um, are joined to the rails, and horizontal met5 straps, 1.6 um wide at a pitch of 27.2 um, are joined to the met4 straps where they cross. The met5 straps alternate between VGND and VPWR every 13.6 um and cross the whole core. They are the block's power pins VPWR and VGND, and the chip's supply reaches the block through them alone. The SRAMs' met4 rings are joined to the met5 straps where these cross them. Static IR drop is limited to 2% of the supply per rail with each SRAM at 5 mW, and run 018 passed sign-off at 0.047% (0.84 mV) on each rail.
+The power grid is built by ``flow/pdn.tcl``. Rails of 0.48 um on met1 follow the rows. Vertical met4 straps, 1.6 um wide at a pitch of 27.14 um, are joined to the rails, and horizontal met5 straps, 1.6 um wide at a pitch of 27.2 um, are joined to the met4 straps where they cross. The met5 straps alternate between VGND and VPWR every 13.6 um and cross the whole core. They are the block's power pins VPWR and VGND, and the chip's supply reaches the block through them alone. The SRAMs' met4 rings are joined to the met5 straps where these cross them. Static IR drop is limited to 2% of the supply per rail with each SRAM at 5 mW, and run 019 passed sign-off at 0.047% (0.84 mV) on each rail.
 
 We keep the north-east corner for the chip's aging monitor:
 
@@ -112,12 +112,12 @@ Every clock net above the leaf level is a trunk net. Trunk nets are routed on me
 
 The per-net report is one of the block's own checks, ``make check-clock-trunks``, run on the final database. It writes ``build/flow/reports/clock_trunks.txt`` and fails on any exception. The sign-off command does not judge it.
 
-In run 018, the run of this hand-off, every clock net is in one piece, but the report lists 938 exceptions on 226 of the 3,756 trunk nets. They are short met1 and met2 hops at the tree's lowest levels, between the last inverters, the delay cells and the leaf drivers. The rule is therefore not met, and ``runs/017_tree_and_kept_trunks.rst`` and ``runs/018_trunk_patches.rst`` record the attempts at it. The double spacing of the trunk wires is checked by no check: sign-off's routing check holds nets with a non-default rule to the LEF's spacing only.
+In run 019, the run of this hand-off, every clock net is in one piece, but the report lists 938 exceptions on 226 of the 3,756 trunk nets. They are short met1 and met2 hops at the tree's lowest levels, between the last inverters, the delay cells and the leaf drivers. The rule is therefore not met, and ``runs/017_tree_and_kept_trunks.rst`` and ``runs/018_trunk_patches.rst`` record the attempts at it. The double spacing of the trunk wires is checked by no check: sign-off's routing check holds nets with a non-default rule to the LEF's spacing only.
 
 Hand-off views
 --------------
 
-``make handoff RUN=018`` fills ``build/handoff/`` for run 018 (the run name is ``unnamed`` when RUN is not given). It takes the final database, its GDS and the timing model, and reruns no earlier stage. ``flow/handoff.tcl`` writes the abstract and the LVS netlist from the final database, and the other files are copies of the finishing stage's views.
+``make handoff RUN=019`` fills ``build/handoff/`` for run 019 (the run name is ``unnamed`` when RUN is not given). It takes the final database, its GDS and the timing model, and reruns no earlier stage. ``flow/handoff.tcl`` writes the abstract and the LVS netlist from the final database, and the other files are copies of the finishing stage's views.
 
 =========================================  =============================================================================
 file                                       view
@@ -146,12 +146,12 @@ Notes on the views:
 Figures of the hand-off
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-From run 018's final database the abstract is 247 kB with obstructions on li1 (22 shapes), met1 (101), met2 (3,302), met3 (531), met4 (222) and met5 (2). ``make check-abstract`` passes on it (outline, a pin for each terminal, VPWR and VGND on met5, nothing below met5 in the keep-out). The manifest names the run and the commit it was built from.
+From run 019's final database the abstract is 247 kB with obstructions on li1 (22 shapes), met1 (101), met2 (3,302), met3 (531), met4 (222) and met5 (2). ``make check-abstract`` passes on it (outline, a pin for each terminal, VPWR and VGND on met5, nothing below met5 in the keep-out). The manifest names the run and the commit it was built from.
 
 Open items
 ----------
 
-The views come from run 018 (``runs/018_trunk_patches.rst``). Its sign-off run gave SIGNOFF PASS with 29 checks passed: setup +0.051 ns at the aged corner, hold +0.097 ns, no pin over the slew, load or fanout limits, no net over the antenna ratio, and routing, DRC and LVS clean. The block is still not signed off, because one exit criterion of the specification is not met:
+The views come from run 019, the run of release 1.0 (``runs/019_release.rst``), which repeated run 018 (``runs/018_trunk_patches.rst``) figure for figure. Its sign-off run gave SIGNOFF PASS with 29 checks passed: setup +0.051 ns at the aged corner, hold +0.097 ns, no pin over the slew, load or fanout limits, no net over the antenna ratio, and routing, DRC and LVS clean. The block is still not signed off, because one exit criterion of the specification is not met:
 
 - Trunk rule: 938 exceptions on 226 of the 3,756 trunk nets, as above. The chip sees no figure of this, but the electromigration margin of those short met1 and met2 hops is that of single-width wire.
 - The double spacing of the trunk wires is checked by no check.

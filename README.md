@@ -4,15 +4,15 @@ A layered offset min-sum LDPC decoder for the IEEE 802.11 LDPC codes (lifting fa
 
 ![routed layout](runs/layout.png)
 
-The block is **not signed off**. The closing run is run 018 (`runs/018_trunk_patches.rst`): `make signoff SIGNOFF_ARGS="--record -j 12"` from an empty build folder at 12 threads, with the RTL of `1873086` and the flow of `eef662c`, and its sign-off run again on `7255954` once the rows of the closed items were out of `signoff/pending`. The sign-off command gives **SIGNOFF PASS** with 29 checks passed (`runs/signoff.csv`). The project's own trunk report fails, with 938 exceptions on 226 of 3,756 trunk nets, and the specification's exit criteria ask for a clean one. That miss stands in `signoff/pending` after three recorded attempts, so release 1.0 is not made. The hand-off views (`make handoff RUN=018`) come from run 018's final database.
+Release 1.0 (tag `v1.0`) is built by run 019 (`runs/019_release.rst`): `make signoff SIGNOFF_ARGS="--record -j 12"` and `make handoff RUN=019` from a clean checkout of `8e21247` with an empty build folder, at 12 threads. The release commit changes only documents and records against `8e21247`. The sign-off command gives **SIGNOFF PASS** with 29 checks passed (`runs/signoff.csv`), but the block is **not signed off**: the project's own trunk report fails, with 938 exceptions on 226 of 3,756 trunk nets, and the specification's exit criteria ask for a clean one. That miss stands in `signoff/pending` after three recorded attempts, so `signoff run --release` was not run. The hand-off views come from run 019's final database, which repeats run 018 figure for figure.
 
 RTL freeze: the RTL (`rtl/`) was frozen at `b7a9c1e`. It changed once since, at `fa7ced4`, for findings R13, R15 and R16 of a second review (`doc/design_review.rst`): the lifting factor is kept with each codeword buffer, hresetn resets the AHB slave directly, and an assertion checks that no pending bit outlives a codeword. It changed for the slack reports of runs 011 and 012 (`runs/012_write_back_select.rst`), with the cycle behaviour kept: the register file is read through a one-hot select register, and the lanes' changed flags are registered before their OR (both in `c066996`). It changed last at `1873086` for review finding R14: the register bridge has a reset handshake, and the decoder reset reaches the hclk side only through a synchronizer (`doc/interface.rst`). Run 015 is the first layout with it. Later RTL changes need a reason from a report, a review finding or a failing test.
 
 ## Targets
 
-Figures of run 018 (flow `eef662c`, RTL `1873086`).
+Figures of run 019, the release run (commit `8e21247`, RTL `1873086`). Run 018 on the same flow gave the same figures.
 
-| target | specification | run 018 | from |
+| target | specification | run 019 | from |
 |---|---|---|---|
 | Throughput, Z = 81, rate 1/2, 8 iterations | 3,000 cycles a codeword | 2,478 | sign-off, bench |
 | dec_clk setup, aged corner | 12.82 ns | WNS +0.051 ns | sign-off, slack |
@@ -40,15 +40,15 @@ Closed:
 - Hold repair no longer puts delay cells on paths from the scan controls (four sat between scan_mode and the reset muxes in run 015): no mode times a path from them, so the flow gives them no minimum input delay (`runs/016_trunks_first.rst`). Run 016 is the first layout with it.
 - Mutant survivors 92 (`u_loader.drain` stuck at 1 in the stage write) and 90 of earlier draws (`u_issue.issue_next` stuck at 1 in the message read enable) are proved equivalent by induction with SymbiYosys and Yosys's equivalence passes (`make mutant-proofs`). Each proof rejects a port-visible change in the same logic (`make mutant-proofs-fault`).
 - Review finding R14: `make peer-reset-paths` finds every path from each domain's reset into the other domain ending at a synchronizer's first stage, on the synthesized netlist of `1873086` (65 endpoints before), and fails on a netlist with one synchronizer stage left out (`make peer-reset-paths-fault`). The bench checks the bridge's reset handshake (both resets together, a second decoder reset during the handshake, accesses as BRIDGE clears and in the first hclk cycles after hresetn); `signoff run --only crossings` passes on that synthesized netlist.
-- The flow from synthesis to a final database, GDS, netlist, parasitics and timing view of the full design (`make layout`, about 3 hours at 12 threads in run 018): all ten SRAMs upright, repair on the global route with the trunk rule that also gives the guides, every net cut at 600 um, global routing without overflow, the trunk nets routed first on met3 and met4 with fixed wires that the later routes keep (the global router's antenna repair destroys some, and they are put back, `runs/016_trunks_first.rst`), every clock net in one piece after each stage that routes again, and an ECO in two passes with skew and insertion trims, clock gate copies, port buffers and repair on the routed parasitics.
-- Hand-off: `make handoff RUN=018` builds GDS, an abstract with the keep-out open below met5, the aged timing model, both netlists, SPEF at three corners and the SDC of each mode with a manifest; `doc/integration.rst` with tables generated from those views (`make integration-tables`).
-- Every check of the sign-off command passes in run 018 (SIGNOFF PASS, 29 checks): slack in both modes at every corner, electrical, antenna, routing, DRC and LVS of the GDS, IR drop, power, equivalence, gate-level simulation, mutants, coverage, crossings and the rest. Run 017's met3 spacing violations came from the router reading the fixed trunk wires at minimum width; the fixed wires now carry patches of their real width (`runs/018_trunk_patches.rst`).
-- The project's own checks on run 018's final database: floorplan and scan targets (8 of 8), insertion delay (offset -0.030 ns) and skew at each corner, drawn wire stubs, the scan shift through all 40 chains of the routed netlist, the four-state reset simulation, the peer-reset check and the hand-off abstract. Each own check fails on its damaged input (`make own-faults` on run 018's final database).
+- The flow from synthesis to a final database, GDS, netlist, parasitics and timing view of the full design (`make layout`, about 3 hours at 12 threads in runs 018 and 019): all ten SRAMs upright, repair on the global route with the trunk rule that also gives the guides, every net cut at 600 um, global routing without overflow, the trunk nets routed first on met3 and met4 with fixed wires that the later routes keep (the global router's antenna repair destroys some, and they are put back, `runs/016_trunks_first.rst`), every clock net in one piece after each stage that routes again, and an ECO in two passes with skew and insertion trims, clock gate copies, port buffers and repair on the routed parasitics.
+- Hand-off: `make handoff RUN=019` builds GDS, an abstract with the keep-out open below met5, the aged timing model, both netlists, SPEF at three corners and the SDC of each mode with a manifest; `doc/integration.rst` with tables generated from those views (`make integration-tables`).
+- Every check of the sign-off command passes in runs 018 and 019 (SIGNOFF PASS, 29 checks): slack in both modes at every corner, electrical, antenna, routing, DRC and LVS of the GDS, IR drop, power, equivalence, gate-level simulation, mutants, coverage, crossings and the rest. Run 017's met3 spacing violations came from the router reading the fixed trunk wires at minimum width; the fixed wires now carry patches of their real width (`runs/018_trunk_patches.rst`).
+- The project's own checks on run 019's final database: floorplan and scan targets (8 of 8), insertion delay (offset -0.030 ns) and skew at each corner, drawn wire stubs, the scan shift through all 40 chains of the routed netlist, the four-state reset simulation, the peer-reset check and the hand-off abstract. Each own check fails on its damaged input (`make own-faults` on the final databases of runs 018 and 019).
 
 Open (each miss of sign-off or of an own check is a row in `signoff/pending`):
-- The trunk rule: every clock net is in one piece, but run 018's trunk report lists 938 exceptions on 226 of 3,756 trunk nets (run 017: 1,416 on 315, run 015: 3,249 on 1,172), short met1 and met2 hops on the trunk nets that the trunk-first route left with a marker. Three attempts are recorded (`runs/017_tree_and_kept_trunks.rst`, `runs/018_trunk_patches.rst`): trunks routed first and fixed, a tree with a quarter fewer delay cells (no gain in a probe), and the short trunk nets left to the detailed route (in run 018). A fourth probe, with the tree cells padded, left more exceptions on fewer nets and less setup, and was not taken.
+- The trunk rule: every clock net is in one piece, but the trunk report of runs 018 and 019 lists 938 exceptions on 226 of 3,756 trunk nets (run 017: 1,416 on 315, run 015: 3,249 on 1,172), short met1 and met2 hops on the trunk nets that the trunk-first route left with a marker. Three attempts are recorded (`runs/017_tree_and_kept_trunks.rst`, `runs/018_trunk_patches.rst`): trunks routed first and fixed, a tree with a quarter fewer delay cells (no gain in a probe), and the short trunk nets left to the detailed route (in run 018). A fourth probe, with the tree cells padded, left more exceptions on fewer nets and less setup, and was not taken.
 - The double spacing of the trunk rule is checked by no check: sign-off holds nets with a non-default rule to the LEF's spacing.
-- Release 1.0 is not made, since the block is not signed off.
+- Release 1.0 is made with the block not signed off, and without `signoff run --release`, which needs every check to pass.
 
 ## Use
 
@@ -59,7 +59,7 @@ The tools come with the machine: Yosys with read_slang, SymbiYosys with Yices, O
 | `make ci` | the test command: sign-off of lock, design, testbench and mutants; the model's self-check; the mutant proofs; the flow through global placement; `signoff --early` on that database; the floorplan and scan check |
 | `make place` | synthesis, floorplan, power grid and placement into `build/flow/` |
 | `make layout` | clock tree, routing, ECO, the final database, GDS, netlist, parasitics and timing model |
-| `make handoff RUN=018` | the chip's copy of every view in `build/handoff/`, with a manifest naming the run and commit (`doc/integration.rst`) |
+| `make handoff RUN=019` | the chip's copy of every view in `build/handoff/`, with a manifest naming the run and commit (`doc/integration.rst`) |
 | `make signoff` | every stage from a clean checkout, the sign-off command and the project's own checks (`SIGNOFF_ARGS` passes options to the command) |
 | `make own-checks` | the project's own checks on the final database; every check runs, and those that fail are named |
 | `make own-faults` | each own check on a damaged input, where it must fail |
