@@ -49,7 +49,7 @@ ci:
 
 # Every own check runs, whatever the others give; the target fails if any of them fails and
 # names those that did.
-OWN_CHECKS := check-floorplan check-clock-trunks check-clock-tree check-wire-stubs scan-shift four-state peer-reset-paths \
+OWN_CHECKS := check-floorplan check-clock-trunks check-trunk-spacing check-clock-tree check-wire-stubs scan-shift four-state peer-reset-paths \
     check-abstract
 
 own-checks: layout
@@ -57,7 +57,7 @@ own-checks: layout
 	    if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
 # Each own check is seen to fail on a damaged input.
-OWN_FAULTS := check-floorplan-fault check-clock-fault check-wire-stubs-fault scan-shift-fault four-state-fault \
+OWN_FAULTS := check-floorplan-fault check-clock-fault check-trunk-spacing-fault check-wire-stubs-fault scan-shift-fault four-state-fault \
     peer-reset-paths-fault check-abstract-fault
 
 own-faults: layout

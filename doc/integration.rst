@@ -112,7 +112,7 @@ Every clock net above the leaf level is a trunk net. Trunk nets are routed on me
 
 The per-net report is one of the block's own checks, ``make check-clock-trunks``, run on the final database. It writes ``build/flow/reports/clock_trunks.txt`` and fails on any exception. The sign-off command does not judge it.
 
-In run 019, the run of this hand-off, every clock net is in one piece, but the report lists 938 exceptions on 226 of the 3,756 trunk nets. They are short met1 and met2 hops at the tree's lowest levels, between the last inverters, the delay cells and the leaf drivers. The rule is therefore not met, and ``runs/017_tree_and_kept_trunks.rst`` and ``runs/018_trunk_patches.rst`` record the attempts at it. The double spacing of the trunk wires is checked by no check: sign-off's routing check holds nets with a non-default rule to the LEF's spacing only.
+In run 019, the run of this hand-off, every clock net is in one piece, but the report lists 938 exceptions on 226 of the 3,756 trunk nets. They are short met1 and met2 hops at the tree's lowest levels, between the last inverters, the delay cells and the leaf drivers. The rule is therefore not met, and ``runs/017_tree_and_kept_trunks.rst`` and ``runs/018_trunk_patches.rst`` record the attempts at it. Sign-off's routing check holds nets with a non-default rule to the LEF's spacing only, so the double spacing has an own check, ``make check-trunk-spacing``. It takes every met3 and met4 shape of a trunk net more than 5 um from the net's pins and lists each shape of another net, pin or obstruction on the same layer closer than the rule's 0.6 um, corner to corner by the Euclidean distance. On run 019's final database, checked after the release, it lists 120 such places on 107 trunk nets: 29 side by side at 0.40 to 0.58 um and 91 corner to corner.
 
 Hand-off views
 --------------
@@ -154,5 +154,5 @@ Open items
 The views come from run 019, the run of release 1.0 (``runs/019_release.rst``), which repeated run 018 (``runs/018_trunk_patches.rst``) figure for figure. Its sign-off run gave SIGNOFF PASS with 29 checks passed: setup +0.051 ns at the aged corner, hold +0.097 ns, no pin over the slew, load or fanout limits, no net over the antenna ratio, and routing, DRC and LVS clean. The block is still not signed off, because one exit criterion of the specification is not met:
 
 - Trunk rule: 938 exceptions on 226 of the 3,756 trunk nets, as above. The chip sees no figure of this, but the electromigration margin of those short met1 and met2 hops is that of single-width wire.
-- The double spacing of the trunk wires is checked by no check.
+- Trunk double spacing: 120 places on 107 trunk nets closer than 0.6 um to another net, as above.
 - Every timing figure through an SRAM rests on the flow's scaled views and stays an estimate while the SRAMs have a typical view only.

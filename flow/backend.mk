@@ -42,7 +42,7 @@ STAMP_INPUTS_finish := flow/finish.tcl flow/wire_stubs.py flow/trunk_wires.py fl
 STAMP_INPUTS_timing_model := flow/timing_model.tcl constraints/func.sdc
 STAMP_INPUTS_handoff := flow/handoff.tcl flow/abstract_obs.py flow/setup.tcl
 
-.PHONY: cts route eco finish handoff-views handoff check-abstract check-abstract-fault integration-tables integration-tables-fault path-excerpts layout check-clock-trunks check-clock-tree check-clock-fault check-wire-stubs check-wire-stubs-fault clean-backend
+.PHONY: cts route eco finish handoff-views handoff check-abstract check-abstract-fault integration-tables integration-tables-fault path-excerpts layout check-clock-trunks check-trunk-spacing check-trunk-spacing-fault check-clock-tree check-clock-fault check-wire-stubs check-wire-stubs-fault clean-backend
 
 # CLOCK TREE
 
@@ -204,6 +204,21 @@ layout: finish
 
 check-clock-trunks: $(FINAL_ODB)
 	openroad -python -no_init -exit flow/check_clock_trunks.py $(FINAL_ODB) $(FLOW_BUILD)/reports/clock_trunks.txt
+
+# The sign-off routing check holds nets with a non-default rule to the LEF's spacing, so the trunk
+# rule's double spacing has a check of its own.
+check-trunk-spacing: $(FINAL_ODB)
+	openroad -python -no_init -exit flow/check_trunk_spacing.py $(FINAL_ODB) $(FLOW_BUILD)/reports/trunk_spacing.txt
+
+check-trunk-spacing-fault: $(FINAL_ODB)
+	@mkdir -p build/checks/trunk_spacing_fault
+	openroad -python -no_init -exit tests/trunk_spacing/damage.py $(FINAL_ODB) build/checks/trunk_spacing_fault/close.odb
+	@if openroad -python -no_init -exit flow/check_trunk_spacing.py build/checks/trunk_spacing_fault/close.odb \
+	        build/checks/trunk_spacing_fault/trunk_spacing.txt; then \
+	    echo "FAIL: the spacing check passed a wire 0.45 um from a trunk segment"; exit 1; fi; \
+	    grep -q "is 0.450 um from trunk_spacing_fault" build/checks/trunk_spacing_fault/trunk_spacing.txt \
+	    || { echo "FAIL: the close wire of trunk_spacing_fault is not in the report"; exit 1; }; \
+	    echo "PASS: the spacing check fails on the damaged copy"
 
 check-clock-tree: $(FINAL_ODB)
 	for corner in $(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER); do \

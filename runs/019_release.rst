@@ -63,3 +63,13 @@ Not done or not checked
 - The trunk rule stays a listed miss with 938 exceptions on 226 trunk nets, as in run 018.
 - ``signoff run --release`` was not run, since an own check fails.
 - ``make own-faults FLOW_THREADS=3`` ran on run 019's final database after the hand-off and ended with ``fault tests passed``: each own check failed on its damaged input.
+
+Double spacing of the trunk wires, after the release
+----------------------------------------------------
+
+Sign-off's routing check holds nets with a non-default rule to the LEF's spacing only. ``flow/check_trunk_spacing.py`` (``make check-trunk-spacing``, an own check from the commit after the release) measures the rule's double spacing: every met3 and met4 shape of a trunk net more than 5 um from the net's pins, against every shape of another net, every pin and every obstruction on the same layer, by the Euclidean distance between the boxes. On run 019's final database::
+
+    3756 trunk nets, 11336 segments away from pins, 226146 shapes read, 120 exceptions on 107 nets, 91 of them corner to corner
+          met4 at (1795.08, 1276.40) is 0.470 um from net23323
+
+29 places are side by side, at 0.40 to 0.58 um, and 91 corner to corner, at 0.33 to 0.52 um. Every one is against a signal net's wire or via. On run 019's first detailed route it found 168 on 138 nets, and on the trunk route alone 7 between trunk nets, which are among that route's markers. ``make check-trunk-spacing-fault`` adds a net with one minimum-width met3 wire 0.45 um beside a trunk segment, away from pins, and the check fails and names it. The row ``trunk_spacing`` in ``signoff/pending`` holds the figure; no attempt at a fix has been made.

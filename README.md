@@ -20,6 +20,7 @@ Figures of run 019, the release run (commit `8e21247`, RTL `1873086`). Run 018 o
 | dec_clk insertion delay, aged | 3.5 ns mean, within 0.175 ns | 3.470 ns | `check_clock_tree.tcl` on the final database |
 | Skew | 0.6 ns | 0.547 ns aged, 0.271 ns tt, 0.187 ns ff | `check_clock_tree.tcl` |
 | Trunk rule | no exception | every clock net in one piece; 938 exceptions on 226 of 3,756 trunk nets | `check_clock_trunks.py` |
+| Trunk double spacing | 0.6 um on met3 and met4 | 120 exceptions on 107 trunk nets, 91 of them corner to corner (run 019, checked after the release) | `check_trunk_spacing.py` |
 | Max transition | 1.0 ns data, 0.5 ns clock | none over at any corner (worst data 0.814 ns aged) | sign-off, electrical |
 | Clock-pin slew at typical | sign-off's 150 ps | 136 ps | sign-off, clocks |
 | Starting utilization | 45% | 45.1% | `check_floorplan.py` |
@@ -47,7 +48,7 @@ Closed:
 
 Open (each miss of sign-off or of an own check is a row in `signoff/pending`):
 - The trunk rule: every clock net is in one piece, but the trunk report of runs 018 and 019 lists 938 exceptions on 226 of 3,756 trunk nets (run 017: 1,416 on 315, run 015: 3,249 on 1,172), short met1 and met2 hops on the trunk nets that the trunk-first route left with a marker. Three attempts are recorded (`runs/017_tree_and_kept_trunks.rst`, `runs/018_trunk_patches.rst`): trunks routed first and fixed, a tree with a quarter fewer delay cells (no gain in a probe), and the short trunk nets left to the detailed route (in run 018). A fourth probe, with the tree cells padded, left more exceptions on fewer nets and less setup, and was not taken.
-- The double spacing of the trunk rule is checked by no check: sign-off holds nets with a non-default rule to the LEF's spacing.
+- The double spacing of the trunk rule: sign-off holds nets with a non-default rule to the LEF's spacing only, so `make check-trunk-spacing` measures it. On run 019's final database, after the release, it lists 120 places on 107 trunk nets where another net's met3 or met4 shape comes closer than 0.6 um to a trunk wire away from its pins, 29 of them side by side (0.40 to 0.58 um) and 91 corner to corner.
 - Release 1.0 is made with the block not signed off, and without `signoff run --release`, which needs every check to pass.
 
 ## Use
@@ -63,6 +64,7 @@ The tools come with the machine: Yosys with read_slang, SymbiYosys with Yices, O
 | `make signoff` | every stage from a clean checkout, the sign-off command and the project's own checks (`SIGNOFF_ARGS` passes options to the command) |
 | `make own-checks` | the project's own checks on the final database; every check runs, and those that fail are named |
 | `make own-faults` | each own check on a damaged input, where it must fail |
+| `make check-trunk-spacing` | the trunk rule's double spacing on met3 and met4, away from pins, against every other shape on those layers; `make check-trunk-spacing-fault` shows it failing on a copy with a wire 0.45 um from a trunk |
 | `make check-abstract` | the hand-off abstract has every pin, VPWR and VGND on met5 and nothing below met5 in the keep-out; `make check-abstract-fault` shows it failing on a damaged copy |
 | `make integration-tables` | the pin map, port timing and clock tables of `doc/integration.rst`, written to `doc/integration_tables.rst` from the hand-off's abstract and timing model and the clock-tree reports; `make integration-tables-fault` shows the script stopping on damaged inputs |
 | `make mutant-proofs` | equivalence proofs of the mutant survivors that no stimulus can catch |
