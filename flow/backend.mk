@@ -11,6 +11,8 @@ BACKEND_TCL := flow/setup.tcl flow/backend_common.tcl constraints/func.sdc
 CTS_ODB := $(FLOW_BUILD)/5_cts.odb
 DIODE_ODB := $(FLOW_BUILD)/6_0_diodes.odb
 TRUNK_ODB := $(FLOW_BUILD)/6_0_trunks.odb
+TRUNK_RETRY_IN := $(FLOW_BUILD)/6_0_trunks_kept.odb
+TRUNK_RETRY_ODB := $(FLOW_BUILD)/6_0_trunks_retry.odb
 TRUNK_FIXED_ODB := $(FLOW_BUILD)/6_0_trunks_fixed.odb
 DROUTE_ODB := $(FLOW_BUILD)/6_1_droute.odb
 ROUTE_ODB := $(FLOW_BUILD)/6_route.odb
@@ -32,10 +34,10 @@ HANDOFF_LEF := $(HANDOFF_VIEWS)/$(DESIGN).lef
 HANDOFF_DIR := build/handoff
 RUN ?= unnamed
 
-export TYPICAL_CORNER TYPICAL_LIB RCX_RULES ROUTE_THREADS CTS_ODB DIODE_ODB TRUNK_ODB TRUNK_FIXED_ODB DROUTE_ODB ROUTE_ODB ECO_ODB FINAL_DIR ECO_SPEF HANDOFF_ODB HANDOFF_VIEWS
+export TYPICAL_CORNER TYPICAL_LIB RCX_RULES ROUTE_THREADS CTS_ODB DIODE_ODB TRUNK_ODB TRUNK_RETRY_IN TRUNK_RETRY_ODB TRUNK_FIXED_ODB DROUTE_ODB ROUTE_ODB ECO_ODB FINAL_DIR ECO_SPEF HANDOFF_ODB HANDOFF_VIEWS
 
 STAMP_INPUTS_cts := flow/cts.tcl $(BACKEND_TCL)
-STAMP_INPUTS_route := flow/route_antenna.tcl flow/route.tcl flow/droute.tcl flow/trunk_wires.py flow/check_clock_trunks.py $(BACKEND_TCL)
+STAMP_INPUTS_route := flow/route_antenna.tcl flow/route.tcl flow/trunk_retry.tcl flow/droute.tcl flow/trunk_wires.py flow/check_clock_trunks.py $(BACKEND_TCL)
 STAMP_INPUTS_antenna := flow/antenna.tcl flow/reroute.tcl $(BACKEND_TCL)
 STAMP_INPUTS_eco := flow/eco.tcl flow/reroute.tcl $(BACKEND_TCL)
 STAMP_INPUTS_finish := flow/finish.tcl flow/wire_stubs.py flow/trunk_wires.py flow/setup.tcl
@@ -77,8 +79,15 @@ $(TRUNK_ODB): $(DIODE_ODB)
 	$(OPENROAD) flow/route.tcl > $(FLOW_LOGS)/6_0_trunks.log 2>&1 || (tail -20 $(FLOW_LOGS)/6_0_trunks.log; exit 1)
 	cat $(FLOW_BUILD)/reports/6_route_repair.txt
 
-$(TRUNK_FIXED_ODB): $(TRUNK_ODB)
-	openroad -python -no_init -exit flow/trunk_wires.py FIXED $< $@ $(FLOW_BUILD)/reports/6_0_trunks_drc.rpt > $(FLOW_LOGS)/6_0_trunks_fixed.log 2>&1 \
+# Trunks without a marker are fixed first; those with one are routed again alone, with met2 for
+# pin access (flow/trunk_retry.tcl), and then fixed too.
+$(TRUNK_RETRY_ODB): $(TRUNK_ODB)
+	openroad -python -no_init -exit flow/trunk_wires.py FIXED $< $(TRUNK_RETRY_IN) $(FLOW_BUILD)/reports/6_0_trunks_drc.rpt \
+	    > $(FLOW_LOGS)/6_0_trunks_kept.log 2>&1 || (tail -20 $(FLOW_LOGS)/6_0_trunks_kept.log; exit 1)
+	$(OPENROAD) flow/trunk_retry.tcl > $(FLOW_LOGS)/6_0_trunks_retry.log 2>&1 || (tail -20 $(FLOW_LOGS)/6_0_trunks_retry.log; exit 1)
+
+$(TRUNK_FIXED_ODB): $(TRUNK_RETRY_ODB)
+	openroad -python -no_init -exit flow/trunk_wires.py FIXED $< $@ $(FLOW_BUILD)/reports/6_0_trunks_retry_drc.rpt > $(FLOW_LOGS)/6_0_trunks_fixed.log 2>&1 \
 	    || (tail -20 $(FLOW_LOGS)/6_0_trunks_fixed.log; exit 1)
 	-openroad -python -no_init -exit flow/check_clock_trunks.py $@ $(FLOW_BUILD)/reports/6_0_trunks.txt \
 	    > $(FLOW_LOGS)/6_0_trunks_report.log 2>&1
@@ -243,6 +252,6 @@ check-wire-stubs-fault: $(FINAL_ODB)
 	    echo "PASS: the stub check fails on the damaged copy"
 
 clean-backend:
-	rm -rf $(CTS_ODB) $(DIODE_ODB) $(TRUNK_ODB) $(TRUNK_FIXED_ODB) $(DROUTE_ODB) $(ROUTE_ODB) $(ECO_ODB) $(FINAL_DIR) $(FLOW_BUILD)/5_1_tree.odb $(FLOW_BUILD)/6_route.* \
+	rm -rf $(CTS_ODB) $(DIODE_ODB) $(TRUNK_ODB) $(TRUNK_RETRY_IN) $(TRUNK_RETRY_ODB) $(TRUNK_FIXED_ODB) $(DROUTE_ODB) $(ROUTE_ODB) $(ECO_ODB) $(FINAL_DIR) $(FLOW_BUILD)/5_1_tree.odb $(FLOW_BUILD)/6_route.* \
 	    $(FLOW_BUILD)/6_route_*.spef $(FLOW_BUILD)/7_eco.* $(FLOW_BUILD)/7_eco_*.spef $(FLOW_BUILD)/7_1_eco.* $(FLOW_BUILD)/7_1_eco_*.spef \
 	    $(FLOW_BUILD)/handoff_views

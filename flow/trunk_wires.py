@@ -148,6 +148,10 @@ def is_patch(calls, index):
     return centred and min(x2 - x1, y2 - y1) == 2 * path[1].getWidth()
 
 
+def is_fixed(net):
+    return (net.getWire().getOpcode(0) & 0xE0) == 0x40
+
+
 def strip_patches(net, tech):
     calls = decode(net)
     kept = []
@@ -161,7 +165,7 @@ def strip_patches(net, tech):
         kept.append(calls[index])
         index += 1
     if stripped:
-        wire_type = "FIXED" if (net.getWire().getOpcode(0) & 0xE0) == 0x40 else "ROUTED"
+        wire_type = "FIXED" if is_fixed(net) else "ROUTED"
         encode(net, kept, wire_type)
     return stripped
 
@@ -194,15 +198,20 @@ def main():
         print("trunk patches stripped: %d on %d nets" % (stripped, nets))
         return
     # A trunk with a marker keeps a routed wire, so that the next detailed route can mend it.
+    # A wire fixed by an earlier call already has its patches.
     with_markers = marker_nets(args[3]) if len(args) == 4 else set()
     changed = 0
     kept = 0
+    already = 0
     patches = 0
     for name, (net, kind) in sorted(trunks.clock_nets(block).items()):
         if kind != "trunk" or net.getWire() is None:
             continue
         if name in with_markers:
             kept += 1
+            continue
+        if wire_type == "FIXED" and is_fixed(net):
+            already += 1
             continue
         before = raw_codes(net)
         encode(net, decode(net), wire_type)
@@ -212,7 +221,8 @@ def main():
         if wire_type == "FIXED":
             patches += add_patches(net, tech, wire_type)
     odb.write_db(database, args[2])
-    print("trunk nets with %s wire: %d, left as they were for their markers: %d" % (wire_type, changed, kept))
+    print("trunk nets with %s wire: %d, left as they were for their markers: %d, fixed before: %d" % (
+        wire_type, changed, kept, already))
     print("patches of double-width segments on fixed wires: %d" % patches)
 
 
