@@ -18,6 +18,7 @@ DROUTE_ODB := $(FLOW_BUILD)/6_1_droute.odb
 ROUTE_ODB := $(FLOW_BUILD)/6_route.odb
 ECO_ODB := $(FLOW_BUILD)/7_eco.odb
 ECO2_ODB := $(FLOW_BUILD)/7_1_eco.odb
+MARKER_ODB := $(FLOW_BUILD)/7_2_markers.odb
 FINAL_DIR := $(FLOW_BUILD)/final
 FINAL_ODB := $(FINAL_DIR)/$(DESIGN).odb
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
@@ -34,12 +35,13 @@ HANDOFF_LEF := $(HANDOFF_VIEWS)/$(DESIGN).lef
 HANDOFF_DIR := build/handoff
 RUN ?= unnamed
 
-export TYPICAL_CORNER TYPICAL_LIB RCX_RULES ROUTE_THREADS CTS_ODB DIODE_ODB TRUNK_ODB TRUNK_RETRY_IN TRUNK_RETRY_ODB TRUNK_FIXED_ODB DROUTE_ODB ROUTE_ODB ECO_ODB FINAL_DIR ECO_SPEF HANDOFF_ODB HANDOFF_VIEWS
+export TYPICAL_CORNER TYPICAL_LIB RCX_RULES ROUTE_THREADS ECO2_ODB MARKER_ODB CTS_ODB DIODE_ODB TRUNK_ODB TRUNK_RETRY_IN TRUNK_RETRY_ODB TRUNK_FIXED_ODB DROUTE_ODB ROUTE_ODB ECO_ODB FINAL_DIR ECO_SPEF HANDOFF_ODB HANDOFF_VIEWS
 
 STAMP_INPUTS_cts := flow/cts.tcl $(BACKEND_TCL)
 STAMP_INPUTS_route := flow/route_antenna.tcl flow/route.tcl flow/trunk_retry.tcl flow/droute.tcl flow/trunk_wires.py flow/check_clock_trunks.py $(BACKEND_TCL)
 STAMP_INPUTS_antenna := flow/antenna.tcl flow/reroute.tcl $(BACKEND_TCL)
 STAMP_INPUTS_eco := flow/eco.tcl flow/reroute.tcl $(BACKEND_TCL)
+STAMP_INPUTS_markers := flow/route_markers.tcl flow/reroute.tcl $(BACKEND_TCL)
 STAMP_INPUTS_finish := flow/finish.tcl flow/wire_stubs.py flow/trunk_wires.py flow/setup.tcl
 STAMP_INPUTS_timing_model := flow/timing_model.tcl constraints/func.sdc
 STAMP_INPUTS_handoff := flow/handoff.tcl flow/abstract_obs.py flow/setup.tcl
@@ -128,8 +130,13 @@ $(ECO2_ODB): $(call stamp,eco) $(ECO_ODB)
 
 finish: $(FINAL_GDS) $(FINAL_LIB)
 
-$(FINAL_ODB): $(call stamp,finish) $(ECO2_ODB)
-	ECO_ODB=$(ECO2_ODB) $(OPENROAD) flow/finish.tcl > $(FLOW_LOGS)/8_finish.log 2>&1 || (tail -20 $(FLOW_LOGS)/8_finish.log; exit 1)
+# Nets named by a marker of the ECO's last route are routed again, fixed trunks among them.
+$(MARKER_ODB): $(call stamp,markers) $(ECO2_ODB)
+	$(OPENROAD) flow/route_markers.tcl > $(FLOW_LOGS)/7_2_markers.log 2>&1 || (tail -20 $(FLOW_LOGS)/7_2_markers.log; exit 1)
+	$(call clock_opens,7_2_markers)
+
+$(FINAL_ODB): $(call stamp,finish) $(MARKER_ODB)
+	ECO_ODB=$(MARKER_ODB) $(OPENROAD) flow/finish.tcl > $(FLOW_LOGS)/8_finish.log 2>&1 || (tail -20 $(FLOW_LOGS)/8_finish.log; exit 1)
 
 $(FINAL_LIB): $(call stamp,timing_model) $(FINAL_ODB)
 	$(OPENROAD) flow/timing_model.tcl > $(FLOW_LOGS)/8_timing_model.log 2>&1 || (tail -20 $(FLOW_LOGS)/8_timing_model.log; exit 1)
@@ -253,5 +260,5 @@ check-wire-stubs-fault: $(FINAL_ODB)
 
 clean-backend:
 	rm -rf $(CTS_ODB) $(DIODE_ODB) $(TRUNK_ODB) $(TRUNK_RETRY_IN) $(TRUNK_RETRY_ODB) $(TRUNK_FIXED_ODB) $(DROUTE_ODB) $(ROUTE_ODB) $(ECO_ODB) $(FINAL_DIR) $(FLOW_BUILD)/5_1_tree.odb $(FLOW_BUILD)/6_route.* \
-	    $(FLOW_BUILD)/6_route_*.spef $(FLOW_BUILD)/7_eco.* $(FLOW_BUILD)/7_eco_*.spef $(FLOW_BUILD)/7_1_eco.* $(FLOW_BUILD)/7_1_eco_*.spef \
+	    $(FLOW_BUILD)/6_route_*.spef $(FLOW_BUILD)/7_eco.* $(FLOW_BUILD)/7_eco_*.spef $(FLOW_BUILD)/7_1_eco.* $(FLOW_BUILD)/7_1_eco_*.spef $(FLOW_BUILD)/7_2_markers.* \
 	    $(FLOW_BUILD)/handoff_views
