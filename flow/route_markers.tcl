@@ -41,6 +41,7 @@ puts "wires removed for the markers of the ECO: [llength $released] ([join $rele
 if {[llength $released]} {
     set_routing_layers -signal met1-met4 -clock met3-met4
     set_thread_count $::env(ROUTE_THREADS)
+    puts "trunk wires removed before the detailed route: [remove_trunk_wires]"
     detailed_route -output_drc $report_dir/7_2_markers_drc.rpt -verbose 1 -droute_end_iter 10
     route_lost_trunks $report_dir/7_2_markers_drc.rpt 10 stdout
 }
