@@ -153,6 +153,6 @@ Open items
 
 The views come from run 019, the run of release 1.0 (``runs/019_release.rst``), which repeated run 018 (``runs/018_trunk_patches.rst``) figure for figure. Its sign-off run gave SIGNOFF PASS with 29 checks passed: setup +0.051 ns at the aged corner, hold +0.097 ns, no pin over the slew, load or fanout limits, no net over the antenna ratio, and routing, DRC and LVS clean. The block is still not signed off, because one exit criterion of the specification is not met:
 
-- Trunk rule: 938 exceptions on 226 of the 3,756 trunk nets, as above. The chip sees no figure of this, but the electromigration margin of those short met1 and met2 hops is that of single-width wire.
+- Trunk rule: 938 exceptions on 226 of the 3,756 trunk nets, as above. Run 020, after the release, routes the trunk nets that the trunk-only route leaves with a marker once more and takes the figure to 546 on 214 nets (``runs/020_trunk_retry.rst``), with SIGNOFF PASS. Its views are not handed off. The chip sees no figure of this, but the electromigration margin of those short met1 and met2 hops is that of single-width wire.
 - Trunk double spacing: 120 places on 107 trunk nets closer than 0.6 um to another net, as above.
 - Every timing figure through an SRAM rests on the flow's scaled views and stays an estimate while the SRAMs have a typical view only.
