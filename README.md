@@ -1,10 +1,10 @@
 # ldpc_decoder
 
-A layered offset min-sum LDPC decoder for the IEEE 802.11 LDPC codes (lifting factors 27, 54 and 81, codewords up to 1,944 bits), built as one flat block on sky130hd for the chip's V2X demodulator. The RV32 control core drives it with custom instructions (one per block edge), LLRs stream in from the demapper, hard decisions stream out, and an AHB-Lite register file on the fabric clock holds configuration, status and counters. It has 27 check-node lanes around a 22-entry soft-value register file, six 256x32 posterior SRAMs and four 512x32 message SRAMs, runs dec_clk at 78 MHz and is signed off at an aged slow corner (ss, 1.60 V, 100 C, every delay and transition raised 6%).
+A layered offset min-sum LDPC decoder for the IEEE 802.11 LDPC codes (lifting factors 27, 54 and 81, codewords up to 1,944 bits), built as one flat block on sky130hd for the chip's V2X demodulator. The RV32 control core drives it with custom instructions (one per block edge), LLRs stream in from the demapper, hard decisions stream out, and an AHB-Lite register file on the fabric clock holds configuration, status and counters. It has 27 check-node lanes around a 22-entry soft-value register file, six 256x32 posterior SRAMs and four 512x32 message SRAMs, runs dec_clk at 78 MHz and is timed for sign-off at an aged slow corner (ss, 1.60 V, 100 C, every delay and transition raised 6%).
 
 ![routed layout](runs/layout.png)
 
-Release 1.0 (tag `v1.0`) is built by run 019 (`runs/019_release.rst`): `make signoff SIGNOFF_ARGS="--record -j 12"` and `make handoff RUN=019` from a clean checkout of `8e21247` with an empty build folder, at 12 threads. The release commit changes only documents and records against `8e21247`. The sign-off command gives **SIGNOFF PASS** with 29 checks passed (`runs/signoff.csv`), but the block is **not signed off**: the project's own trunk report fails, with 938 exceptions on 226 of 3,756 trunk nets, and the specification's exit criteria ask for a clean one. That miss stands in `signoff/pending` after three recorded attempts, so `signoff run --release` was not run. The hand-off views come from run 019's final database, which repeats run 018 figure for figure.
+Release 1.0 (tag `v1.0`) is built by run 019 (`runs/019_release.rst`): `make signoff SIGNOFF_ARGS="--record -j 12"` and `make handoff RUN=019` from a clean checkout of `8e21247` with an empty build folder, at 12 threads. The release commit changes only documents and records against `8e21247`. The sign-off command gives **SIGNOFF PASS** with 29 checks passed (`runs/signoff.csv`), but the block is **not signed off**: the project's own trunk report fails, with 938 exceptions on 226 of 3,756 trunk nets, and the specification's exit criteria ask for a clean one. That miss stands in `signoff/pending` with its recorded attempts, so `signoff run --release` was not run. The hand-off views come from run 019's final database, which repeats run 018 figure for figure.
 
 After the release, run 020 (`runs/020_trunk_retry.rst`, the flow of the present commit) routes the trunk nets that the trunk-only route leaves with a marker once more, alone and with met2 for pin access, and mends the ECO's last markers in a stage of its own. It also gives SIGNOFF PASS with 29 checks and takes the trunk report to 546 exceptions on 214 nets. It ran from copies of run 019's first stages, not from an empty build folder, so the release stays with run 019.
 
