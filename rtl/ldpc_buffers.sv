@@ -9,6 +9,7 @@ module ldpc_buffers (
   input  logic       load_take,
   input  logic       load_done,
   input  logic [1:0] load_lifting,
+  input  logic [2:0] load_offset,
 
   // DECODER
   output logic       decode_full,
@@ -24,6 +25,7 @@ module ldpc_buffers (
   output logic [4:0] unload_info_columns,
   output logic [1:0] unload_lifting,
   output logic [3:0] buffer_liftings,     // buffer 1 in the upper half
+  output logic [5:0] buffer_offsets,      // buffer 1 in the upper half
   input  logic       unload_take,
   input  logic       unload_done,
 
@@ -41,6 +43,7 @@ module ldpc_buffers (
   logic [2:0] state [2];
   logic [4:0] info_columns [2];
   logic [1:0] lifting [2];
+  logic [2:0] offset [2];
 
   // The loader and unloader indices advance when their codeword is complete, so each index
   // names the buffer in use for the whole load or unload.
@@ -90,14 +93,17 @@ module ldpc_buffers (
     end
   end
 
-  // Each buffer keeps the lifting factor that its codeword was loaded with, for decoding and
-  // unloading, so CONFIG can be changed for the next codeword while this one is in use.
+  // Each buffer keeps the CONFIG that its codeword was loaded with, for decoding and unloading,
+  // so CONFIG can be changed for the next codeword while this one is in use.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lifting[0] <= 2'd2;
       lifting[1] <= 2'd2;
+      offset[0] <= 3'd0;
+      offset[1] <= 3'd0;
     end else if (load_done) begin
       lifting[load_buffer] <= load_lifting;
+      offset[load_buffer] <= load_offset;
     end
   end
 
@@ -107,6 +113,7 @@ module ldpc_buffers (
   assign unload_info_columns = info_columns[unload_buffer];
   assign unload_lifting = lifting[unload_buffer];
   assign buffer_liftings = {lifting[1], lifting[0]};
+  assign buffer_offsets = {offset[1], offset[0]};
   assign buffer0_state = state[0];
   assign buffer1_state = state[1];
 

@@ -146,6 +146,8 @@ module ldpc_decoder #(parameter int RF_DEPTH = 22) (
   logic       unload_done;
   logic [1:0] load_lifting;
   logic [3:0] buffer_liftings;
+  logic [2:0] load_offset;
+  logic [5:0] buffer_offsets;
   logic [1:0] unload_lifting;
 
   ldpc_buffers u_buffers (
@@ -156,6 +158,7 @@ module ldpc_decoder #(parameter int RF_DEPTH = 22) (
     .load_take           (load_take),
     .load_done           (load_done),
     .load_lifting        (load_lifting),
+    .load_offset         (load_offset),
     .decode_full         (decode_full),
     .decode_buffer       (decode_buffer),
     .decode_start        (decode_start),
@@ -167,6 +170,7 @@ module ldpc_decoder #(parameter int RF_DEPTH = 22) (
     .unload_info_columns (unload_info_columns),
     .unload_lifting      (unload_lifting),
     .buffer_liftings     (buffer_liftings),
+    .buffer_offsets      (buffer_offsets),
     .unload_take         (unload_take),
     .unload_done         (unload_done),
     .buffer0_state       (buffer0_state),
@@ -251,6 +255,7 @@ module ldpc_decoder #(parameter int RF_DEPTH = 22) (
   logic [RF_DEPTH-1:0] wb_select;
   logic [1:0] wb_subrow;
   logic       wb_set;
+  logic [2:0] wb_offset;
 
   ldpc_writeback #(.RF_DEPTH(RF_DEPTH)) u_writeback (
     .clk          (dec_clk),
@@ -278,6 +283,8 @@ module ldpc_decoder #(parameter int RF_DEPTH = 22) (
     .wb_select    (wb_select),
     .wb_subrow    (wb_subrow),
     .wb_set       (wb_set),
+    .buffer_offsets (buffer_offsets),
+    .wb_offset    (wb_offset),
     .stopped      (stopped),
     .fl_valid     (fl_valid),
     .fl_write     (fl_write),
@@ -319,6 +326,7 @@ module ldpc_decoder #(parameter int RF_DEPTH = 22) (
     .clk         (dec_clk),
     .rst_n       (dec_reset_n),
     .lifting     (lifting),
+    .offset      (offset),
     .llr_valid   (llr_valid),
     .llr_ready   (llr_ready),
     .llr_data    (llr_data),
@@ -327,6 +335,7 @@ module ldpc_decoder #(parameter int RF_DEPTH = 22) (
     .load_take   (load_take),
     .load_done   (load_done),
     .load_lifting (load_lifting),
+    .load_offset (load_offset),
     .wr_req      (load_wr_req),
     .wr_row      (load_wr_row),
     .wr_data     (load_wr_data),
@@ -441,7 +450,7 @@ module ldpc_decoder #(parameter int RF_DEPTH = 22) (
     .clk        (dec_clk),
     .rst_n      (dec_reset_n),
     .scan_en    (scan_en),
-    .offset     (offset),
+    .offset     (wb_offset),
     .acc_valid  (acc_valid),
     .acc_entry  (acc_entry),
     .acc_subrow (acc_subrow),

@@ -88,8 +88,17 @@ module ldpc_issue (
   instr_t     head;
   logic       result_owed;
   logic       result_owed_next;
+  logic       incoming_start;
   logic       incoming_finish;
-  logic       ready_next;
+  logic       room;
+  logic       open_taken;
+  logic       start_queued;
+  logic       start_waits;
+  logic       start_ahead;
+  logic       p_valid;
+  logic [2:0] p_funct;
+  logic       d_valid;
+  logic [2:0] d_funct;
 
   logic [28:0] unused_instr;
   logic [33:0] unused_operands;
@@ -106,24 +115,27 @@ module ldpc_issue (
 
   assign queue_push = iss_valid && iss_ready;
   assign queue_count_next = queue_count + 2'(queue_push) - 2'(queue_pop);
+  assign incoming_start = incoming.funct == FUNCT_START;
   assign incoming_finish = incoming.funct == FUNCT_FINISH;
 
-  // A FINISH must not be taken while an earlier result is owed. iss_ready is a register, so while
-  // a result is owed the port takes an instruction only after it has been offered for a cycle.
+  // PORT WAITS
+  // iss_ready follows the offered funct3 so that only a START that will open a codeword and a
+  // FINISH wait at the port. Everything else in it comes from flip-flops, which keeps the path
+  // from iss_instr to iss_ready to two gates inside the port budgets. open_taken is the open
+  // state that the instructions taken so far leave behind, so a START taken while it is set will
+  // be dropped and need not wait.
+  assign start_queued = (queue_count != 2'd0 && queue[0].funct == FUNCT_START) || (queue_count == 2'd2 && queue[1].funct == FUNCT_START) || start_ahead;
+  assign start_waits = !open_taken && (!decode_full || start_queued);
+  assign iss_ready = room && !(incoming_start && start_waits) && !(incoming_finish && result_owed);
+
   always_comb begin
     if (result_owed) begin
       result_owed_next = !(res_valid && res_ready);
     end else begin
       result_owed_next = queue_push && incoming_finish;
     end
-    if (queue_count_next == 2'd2) begin
-      ready_next = 1'b0;
-    end else if (!result_owed_next) begin
-      ready_next = 1'b1;
-    end else begin
-      ready_next = iss_valid && !iss_ready && !incoming_finish;
-    end
   end
+
   assign head = queue[0];
 
   // The head stays in entry 0 so that decoding starts from flip-flops.
@@ -139,11 +151,17 @@ module ldpc_issue (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      iss_ready <= 1'b0;
+      room <= 1'b0;
+      open_taken <= 1'b0;
       queue_count <= 2'd0;
       result_owed <= 1'b0;
     end else begin
-      iss_ready <= ready_next;
+      room <= queue_count_next != 2'd2;
+      if (queue_push && incoming_start) begin
+        open_taken <= 1'b1;
+      end else if (queue_push && incoming_finish) begin
+        open_taken <= 1'b0;
+      end
       queue_count <= queue_count_next;
       result_owed <= result_owed_next;
     end
@@ -211,10 +229,8 @@ module ldpc_issue (
     end
   end
 
-  logic            p_valid;
   logic            p_load;
   logic            d_load;
-  logic [2:0]      p_funct;
   logic [2:0]      p_mask;
   logic [2:0][1:0] p_subrow;
   logic [4:0]      p_lanes;
@@ -275,9 +291,7 @@ module ldpc_issue (
   end
 
   // DECODED INSTRUCTION
-  logic       d_valid;
   logic [2:0] d_mask;
-  logic [2:0] d_funct;
   logic [2:0][6:0] d_row;
   logic [2:0][4:0] d_rotation;
   logic [2:0][1:0] d_subrow;
@@ -290,7 +304,6 @@ module ldpc_issue (
   logic [1:0] slot;
   logic [2:0] remaining;
   logic       last_slot;
-  logic       start_ahead;
 
   // An instruction behind a START is decoded only once the START has executed, because it takes
   // the lifting factor of the buffer that the START opens.

@@ -3,6 +3,7 @@ module ldpc_loader (
   input  logic         clk,
   input  logic         rst_n,
   input  logic [1:0]   lifting,
+  input  logic [2:0]   offset,
   input  logic         llr_valid,
   output logic         llr_ready,
   input  logic [55:0]  llr_data,
@@ -10,7 +11,8 @@ module ldpc_loader (
   input  logic         load_buffer,
   output logic         load_take,
   output logic         load_done,
-  output logic [1:0]   load_lifting,        // CONFIG lifting taken with the codeword's first beat
+  output logic [1:0]   load_lifting,        // CONFIG taken with the codeword's first beat
+  output logic [2:0]   load_offset,
   output logic         wr_req,
   output logic [7:0]   wr_row,
   output logic [188:0] wr_data,
@@ -203,6 +205,7 @@ module ldpc_loader (
       load_take <= 1'b0;
       load_done <= 1'b0;
       load_lifting <= 2'd2;
+      load_offset <= 3'd0;
       llr_ready <= 1'b0;
     end else begin
       active <= active_next;
@@ -216,6 +219,7 @@ module ldpc_loader (
       if (take) begin
         buffer <= load_buffer;
         load_lifting <= lifting;
+        load_offset <= offset;
         case (lifting)
           2'd0: sub_rows <= 2'd1;
           2'd1: sub_rows <= 2'd2;

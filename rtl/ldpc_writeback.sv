@@ -33,6 +33,8 @@ module ldpc_writeback #(parameter int RF_DEPTH = 22) (
   output logic [RF_DEPTH-1:0] wb_select,  // wb_entry one-hot
   output logic [1:0] wb_subrow,
   output logic       wb_set,
+  input  logic [5:0] buffer_offsets,      // buffer 1 in the upper half
+  output logic [2:0] wb_offset,           // CONFIG offset of the pass's codeword
 
   // WRITE FLIGHT
   input  logic [1:0] stopped,
@@ -148,6 +150,7 @@ module ldpc_writeback #(parameter int RF_DEPTH = 22) (
       wb_last_entry <= stage3.entry;
       wb_set <= stage3.set;
       wb_buffer <= stage3.row[7];
+      wb_offset <= stage3.row[7] ? buffer_offsets[5:3] : buffer_offsets[2:0];
       wb_subrow <= (stage3.entry == 5'd0) ? stage3.subrow : table_subrow[0];
     end else if (wb_more) begin
       wb_entry <= wb_entry + 5'd1;
