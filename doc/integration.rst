@@ -10,13 +10,20 @@ Clocks
 clock       frequency  period    uncertainty setup/hold  requirement
 ==========  =========  ========  ======================  ===================================================
 dec_clk     78 MHz     12.82 ns  0.4 / 0.05 ns           mean insertion delay 3.5 ns at the aged corner, within 0.175 ns
-hclk        50 MHz     20 ns     0.6 / 0.05 ns           asynchronous to dec_clk, 35 MHz or faster
+hclk        50 MHz     20 ns     0.6 / 0.05 ns           asynchronous to dec_clk, 41 to 58 MHz with dec_clk at 78 MHz
 shift mode  25 MHz     40 ns     as above                both clocks, scan_en and scan_mode high
 ==========  =========  ========  ======================  ===================================================
 
 - dec_clk is shared with the control core and the demapper. The block's tree is built for a mean insertion delay of 3.5 ns at the aged slow corner to match the core's tree, and its port budgets count from that mean arrival. The mean may differ from 3.5 ns by at most 0.175 ns, which keeps the skew between the block's registers and the core's under half of the 0.4 ns setup uncertainty. Skew inside the block is at most 0.6 ns at every corner.
 - hclk has no insertion target, and its budgets count from the block's own mean arrival. Every crossing between hclk and dec_clk inside the block is a two-flop synchronizer or a handshake with held data.
-- After dec_rst_n the register bridge waits for a reset handshake with the hclk side, which counts eight dec_clk cycles. That count must outlast three hclk cycles and two dec_clk cycles, so hclk must run at 35 MHz or faster with dec_clk at 78 MHz. While hclk is stopped, BRIDGE stays 1 after a dec_clk reset, but the streaming ports work.
+- The register bridge bounds hclk at both ends, and the derivation is below. While hclk is stopped, BRIDGE stays 1 after a dec_clk reset, but the streaming ports work.
+
+We derive the hclk range at dec_clk 78 MHz (period T_d = 12.82 ns, hclk period T_h) from the bridge's two reset handshakes. Each crossing into a two-flop synchronizer is given 1 ns for its wire and the first flip-flop's setup, and the flip-flops of one side may see dec_clk up to 0.55 ns apart (the aged corner's skew of 0.547 ns). hclk's own skew is 0.035 ns and is left out. A synchronizer that resolves a cycle late does so only because its input changed at the sampling edge, so in time it costs no more than that window, which the 1 ns covers.
+
+- Lower end. After dec_rst_n the dec_clk side serves again only after the acknowledgement has been high for eight dec_clk cycles (102.6 ns). The count must outlast an acknowledgement left from an earlier reset, which the AHB side drops within three hclk cycles of the offline flag falling and which then takes two dec_clk cycles through the synchronizer. With both crossings and the skew, 3 T_h + 2 T_d + 2.55 ns must stay below 8 T_d, so T_h is at most 24.8 ns and hclk at least 40.3 MHz. The dec_clk reset synchronizer and the acknowledgement's synchronizer add four dec_clk edges ahead of the count, which the bound leaves as margin.
+- Upper end. After hresetn the AHB side trusts its acknowledge synchronizer from the third hclk edge after the release. The dec_clk side can still raise an acknowledge for the request that hresetn cut, and drops it at the third dec_clk edge after the assertion reaches its peer synchronizer. The assertion comes at the latest 10 ns after an hclk edge, because the release follows it within hresetn's input budget. The acknowledge must therefore be gone before that edge's third successor, so 3 T_h must be at least 10 ns + 3 T_d + 2.55 ns. T_h is then at least 17.0 ns and hclk at most 58.8 MHz. Above that, a read taken at the second hclk edge after the release can complete with OKAY and the data of the cut request, and a write can complete without being applied.
+
+We state the range as 41 to 58 MHz. At 50 MHz the period of 20 ns is 3.0 ns above the upper-end limit and 4.8 ns below the lower-end limit.
 
 ``make check-clock-tree`` measures the insertion delay and skew of both clocks on the final database at each corner. Its reports give this table:
 
@@ -27,7 +34,7 @@ Resets
 ------
 
 - dec_rst_n and hresetn may be asserted at any time, independently.
-- dec_rst_n is released inside the block through a reset synchronizer. The streaming ports hold their ready and valid outputs low until it releases, so a transfer can be offered in the first cycle after dec_rst_n rises and waits.
+- dec_rst_n is released inside the block through a reset synchronizer. The streaming ports hold their ready and valid outputs low until the block has left reset (``interface.rst`` gives the edge), so a transfer can be offered in the first cycle after dec_rst_n rises and waits.
 - hresetn must be released synchronously to hclk, as the AHB specification requires of HRESETn, within the AHB input budget of 10 ns. It resets the AHB slave directly, and the block's timing checks recovery and removal on it, so the slave takes an address phase in the first hclk cycle after the release.
 - dec_rst_n has no budget. The block bounds its paths to the reset synchronizers by one dec_clk period, and it is left out of the port tables below.
 
@@ -73,7 +80,7 @@ The margins are what is left. They differ from the block's sign-off slack by the
 Firmware
 --------
 
-The firmware keeps the base matrices and the pass schedule in its own tables. For each codeword it issues START, one EDGE per block edge and sub-row group in the order of the schedule, and FINISH, whose result it reads from the result port. CONFIG's lifting factor is taken by the loader with each codeword's first LLR beat, so the firmware writes it for the next codeword while the previous one still decodes, and lets the demapper start that codeword only once the AHB write has completed. The offset is changed only while no codeword is open. The schedule for Z = 81, rate 1/2 is the one found by the model's search (``schedule.rst``); another order is correct but slower.
+The firmware keeps the base matrices and the pass schedule in its own tables. For each codeword it issues START, one EDGE per block edge and sub-row group in the order of the schedule, and FINISH, whose result it reads from the result port. The loader takes CONFIG, lifting factor and offset, with each codeword's first LLR beat, so the firmware writes it for the next codeword while the previous one still decodes, and lets the demapper start that codeword only once the AHB write has completed. The schedule for Z = 81, rate 1/2 is the one found by the model's search (``schedule.rst``); another order is correct but slower.
 
 Floorplan and power
 -------------------

@@ -44,6 +44,8 @@ scan_in             in     40     shift     south  chain inputs, 0 to 38 on dec_
 scan_out            out    40     shift     south  chain outputs
 ==================  =====  =====  ========  =====  ==================================================
 
+iss_ready is not a register output. It is formed in the same cycle from the offered funct3 (iss_instr[14:12]) and registers of the issue stage. The path from iss_instr[14:12] to iss_ready must therefore fit in what the two 5.8 ns issue budgets leave of the dec_clk period: 12.82 - 5.8 - 5.8 - 0.4 ns setup uncertainty = 0.82 ns. The other outputs of the streaming ports come from registers.
+
 The instruction set, the result word and the early-stop rule are in ``specification.rst``.
 
 Registers
@@ -56,7 +58,7 @@ offset   name         type  reset       fields
 =======  ===========  ====  ==========  ==========================================================
 0x000    ID           RO    0x4C445043  block identification
 0x004    CONFIG       RW    0x00000002  [1:0] lifting factor (0: 27, 1: 54, 2: 81, 3: as 2), [6:4] offset
-0x008    STATUS       RO    0x00000000  [2:0] buffer 0 state, [6:4] buffer 1 state, [8] codeword open, [9] res_valid
+0x008    STATUS       RO    0x00000000  [2:0] buffer 0 state, [6:4] buffer 1 state, [8] codeword open in the issue stage, [9] res_valid
 0x00C    DECODED      RO    0x00000000  results with bit 31 set, wrapping
 0x010    FAILED       RO    0x00000000  results with bits 31 and 30 clear, wrapping
 0x014    LAST_RESULT  RO    0x00000000  the last result word produced
@@ -65,7 +67,7 @@ offset   name         type  reset       fields
 
 ID, BRIDGE and unused offsets answer with no wait state. Unused offsets read 0 and ignore writes, and so do writes to read-only registers. CONFIG, STATUS, DECODED, FAILED and LAST_RESULT live in the dec_clk domain. An access to one of them holds ``ahb_hreadyout`` low while a four-phase handshake crosses to dec_clk and back, typically 6 to 10 hclk cycles. BRIDGE resets to 1 and reads 0 once the dec_clk domain has left reset and the bridge has completed its reset handshake.
 
-hresetn is asserted asynchronously and released synchronously to hclk, as the AHB specification defines HRESETn, with the AHB input budget of 10 ns. The AHB-Lite slave is reset by it directly, so it captures an address phase in the first hclk cycle after hresetn rises. A dec_clk register accessed then completes once the handshake has crossed, like any other access. dec_rst_n is released inside the block through a two-flop reset synchronizer, and the streaming ports show the release through their ready and valid outputs, which rise no earlier than the third rising edge of dec_clk after dec_rst_n rises. A streaming port refuses transfers until then, so nothing offered early is lost. After a dec_clk reset, software reads BRIDGE until bit 0 is 0 before it accesses a dec_clk register.
+hresetn is asserted asynchronously and released synchronously to hclk, as the AHB specification defines HRESETn, with the AHB input budget of 10 ns. The AHB-Lite slave is reset by it directly, so it captures an address phase in the first hclk cycle after hresetn rises. A dec_clk register accessed then completes once the handshake has crossed, like any other access. dec_rst_n is released inside the block through a two-flop reset synchronizer. iss_ready and llr_ready rise at the third rising edge of dec_clk after dec_rst_n rises (iss_ready only for an offered instruction that may be taken, llr_ready only for a beat offered with a free buffer), so the first transfer is at the fourth. res_valid and hd_valid rise only once there is a result or a word to send. Nothing offered before then is lost. After a dec_clk reset, software reads BRIDGE until bit 0 is 0 before it accesses a dec_clk register.
 
 The bridge tells each side of a dec_clk reset through a handshake of its own. The dec_clk side raises an offline flag at the assertion of dec_rst_n. The AHB side sees the flag through a two-flop synchronizer within three hclk cycles, abandons an access in flight, and acknowledges. The dec_clk side serves requests again only after the acknowledgement has been high, with no request raised, for eight dec_clk cycles, which is longer than the AHB side takes to drop an acknowledgement left from an earlier reset. A request raised before the AHB side saw the reset is therefore never served after it. At 78 and 50 MHz, BRIDGE reads 0 between 200 and 280 ns after dec_rst_n rises. hresetn sets the acknowledgement, because it also clears the request, so BRIDGE reads 1 for the first three hclk cycles after hresetn rises. An access to a dec_clk register in those three cycles is taken and waits until the slave has seen the state of the dec_clk domain. It is then served like any other access, or completes with reads of 0 and writes dropped if the domain is offline. Nothing on the AHB side is reached by dec_rst_n except through a synchronizer.
 
@@ -79,14 +81,13 @@ write-back and loader, posterior port 0       write-back writes, the loader wait
 issue and unloader, posterior port 1          the issue stage reads, the unloader waits
 read and write of one posterior row           never at one edge: the read is held until the edge after the write is captured
 message row written and read again            the read comes at least three passes later, after the write (M >= 3 and issue rule 3)
-FINISH and an untaken result                  FINISH waits (iss_ready low) until res_valid has been taken
+FINISH and an untaken result                  FINISH waits at the port (iss_ready low) until every earlier result has been taken
 CONFIG write and a later read                 the write completes only after the dec_clk side has applied it, so the read returns it
-CONFIG write and the loader                   the loader takes the lifting factor with a codeword's first LLR beat, and its buffer keeps it for decoding and unloading
-CONFIG offset write while a codeword is open  the new offset applies to later write-backs and the result of the open codeword is not defined
+CONFIG write and the loader                   the loader takes CONFIG whole (lifting factor and offset) when it takes a free buffer for a codeword's first LLR beat, and the buffer keeps it to the end of that codeword. A write completed before the first beat is taken applies to the codeword, and a write started after it never does, whatever STATUS shows
 STATUS or counter read and an update          the value is sampled at one dec_clk edge, an update at that edge is not included
 counter update                                DECODED or FAILED counts up at the edge at which the result is produced
 AHB access while BRIDGE reads 1               completes at once, reads return 0, writes are dropped (from the fourth hclk cycle after hresetn rises)
-dec_rst_n during an AHB access                the access completes within four hclk cycles of the assertion, whatever phase the handshake was in. A read returns 0, or the value from before the reset if the dec_clk side answered before it. A write is dropped, or applied before the reset and then cleared by it
+dec_rst_n during an AHB access                the access completes by the fifth hclk edge after the assertion, whatever phase the handshake was in, or by the sixth when the synchronizer takes the offline flag a cycle late. An access whose address phase is at the third edge is still taken and waits one cycle. A read returns 0, or the value from before the reset if the dec_clk side answered before it. A write is dropped, or applied before the reset and then cleared by it
 hresetn during an AHB access                  the access is abandoned, a CONFIG write is applied whole or not at all
 dec_rst_n and hresetn together                both sides return to idle, and BRIDGE reads 0 after both releases, in either order
 dec_rst_n during streaming                    the ports drop ready and valid at once, and the dec_clk state restarts from reset

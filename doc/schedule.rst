@@ -27,7 +27,7 @@ Z=27 rate 1/2   1,285      1,197                 1,179            704
 Z=81 rate 5/6   2,077      1,999                 1,906            1,896
 ==============  =========  ====================  ===============  =================
 
-Cycles per codeword include one START and one FINISH. "Naive" issues the edges of a block row in column order from sub-row 0. "Shared columns first" puts the edges whose posterior rows the next pass reads ahead of the others.
+Cycles per codeword include one START and one FINISH. In steady state, with the issue port never idle and every START finding its buffer full, a codeword takes at most 8 dec_clk cycles more than the model's issue-cycle count for its schedule. "Naive" issues the edges of a block row in column order from sub-row 0. "Shared columns first" puts the edges whose posterior rows the next pass reads ahead of the others.
 
 At Z = 81 and rate 1/2 the searched order takes 2,474 cycles a codeword, 309 an iteration in steady state. This meets the 3,000-cycle target with 17.5% margin and the 2,850-cycle limit that includes 5% margin. The naive order misses that limit by 116 cycles. With RF_DEPTH = 22 the two block rows of degree 8 (24 row-cycles) do not fit the register file, so each is split by sub-row into passes of 16 and 8 row-cycles, and an iteration has 14 passes. At RF_DEPTH = 24, before the register file was sized (see ``runs/``), the same search gave 2,408 cycles. The adversarial order of the ``scoreboard`` case runs 2 iterations only.
 

@@ -81,7 +81,7 @@ opb[8]         last edge of the pass
 opb[9]         zero: read every check message of this edge as 0 (first iteration)
 =============  ======================================================================
 
-START operands: opa[4:0] is the number of information columns (12, 16, 18 or 20), which the unloader sends, and opa[13:8] is M, the number of passes in one iteration (3 to 63). START waits (iss_ready low) until its buffer is full.
+START operands: opa[4:0] is the number of information columns (12, 16, 18 or 20), which the unloader sends, and opa[13:8] is M, the number of passes in one iteration (3 to 63).
 
 FINISH returns one result word once every write-back of the codeword has ended:
 
@@ -94,7 +94,12 @@ bits        meaning
 15:0        passes written back for the codeword, up to and including the stop
 ==========  ===================================================================
 
-An EDGE outside an open codeword, or after its early stop, is accepted and dropped. A START while a codeword is open is accepted and dropped. A FINISH waits while an earlier result has not been taken. The core must use the block's own order: START, the EDGEs, FINISH.
+An EDGE outside an open codeword, or after its early stop, is taken and dropped. Only START and FINISH can wait at the port (iss_ready low), and no other instruction is slowed by their waits:
+
+- A START that opens a codeword waits until its buffer is full and no earlier START is still queued.
+- A FINISH waits while an earlier result is owed, that is pending or produced and not yet taken.
+
+A START offered while the instructions already taken leave a codeword open (a START taken, its FINISH not yet) is taken at once and dropped. The core must use the block's own order: START, the EDGEs, FINISH.
 
 Each pass must hold at most RF_DEPTH row-cycles and M must be at least 3. A message row has no pending bit: it is read again one iteration later, at least three passes on, and issue rule 3 holds that pass until the write-back of the pass that wrote the row has ended.
 
@@ -119,7 +124,9 @@ A pass's first updated row is written 5 cycles after its last read. Write-back n
 Issue rules
 -----------
 
-A row-cycle is held in the issue stage (iss_ready low) while any of these holds:
+Instructions wait in a queue of two entries and two decode registers ahead of the issue stage, which holds the row-cycle to issue and the one behind it. iss_ready is low while the queue is full, while a START waits for its buffer and while a FINISH waits for an earlier result. The port does not wait for any particular row-cycle of an EDGE. While a rule below holds a row-cycle of instruction n, the port still takes instructions up to n+5, or fewer when EDGEs in the issue stage expand into two or three row-cycles.
+
+A row-cycle is held in the issue stage while any of these holds:
 
 1. Its posterior row is pending. A pending bit per posterior row (256) is set when the row's read is issued and cleared at the edge at which the SRAM captures the row's write, never earlier.
 2. It is the last row-cycle of pass B and fewer than L_A cycles have passed since the last row-cycle of the previous pass A (L = row-cycles of a pass). Write-backs then never overlap.
@@ -150,10 +157,10 @@ code   state       left when
 =====  ==========  =========================================================
 0      free        the loader takes the buffer (its next buffer is this one)
 1      loading     the last row of the codeword is written
-2      full        START of the codeword is accepted
+2      full        START of the codeword executes in the issue stage
 3      decoding    the FINISH result is produced
 4      decoded     the unloader takes the buffer
-5      unloading   the last hard-decision word is accepted
+5      unloading   two edges after the last hard-decision word is accepted
 =====  ==========  =========================================================
 
 Loader and unloader use the SRAM ports only in cycles that the decoder leaves free: the loader writes in cycles without a write-back write, and the unloader reads in cycles without an issued read.
@@ -168,12 +175,12 @@ The unloader reads the information columns (0 to info columns - 1) of the decode
 Configuration, status and resets
 --------------------------------
 
-CONFIG (lifting factor and offset) lives in the dec_clk domain. The loader takes the lifting factor with the first LLR beat offered for a codeword, and the buffer keeps it for the codeword's decoding and unloading. Codewords of different lifting factors can therefore follow each other without a pause: while the previous codeword is still decoding, firmware writes CONFIG for the next one, waits until the AHB write has completed, and only then lets the first beat of that codeword be offered. An instruction after a START is decoded with the lifting factor of the buffer that the START opens. The offset applies to every write-back after the write, so a new offset is written only while no codeword is open. A write that keeps the offset, such as one that changes only the lifting factor, leaves an open codeword unaffected. The AHB-Lite slave on hclk reaches CONFIG, the status and the counters through a four-phase handshake with held data. The held data carries no reset.
+CONFIG (lifting factor and offset) lives in the dec_clk domain. The loader takes CONFIG whole, lifting factor and offset, when it takes a free buffer for the first LLR beat offered for a codeword. The buffer keeps both for that codeword's decoding, and the lifting factor also for its unloading. A CONFIG write is therefore used by every codeword whose first beat is taken after the write has completed, and by none whose first beat was taken before the write started. It never changes a codeword that is loading, loaded, decoding or closed by FINISH, whatever STATUS shows. Codewords of different lifting factors or offsets can follow each other without a pause: while the previous codeword is still decoding, firmware writes CONFIG for the next one, waits until the AHB write has completed, and only then lets the first beat of that codeword be offered. An instruction after a START is decoded with the lifting factor of the buffer that the START opens. The AHB-Lite slave on hclk reaches CONFIG, the status and the counters through a four-phase handshake with held data. The held data carries no reset.
 
 =============================  ===========================================================================
 event                          effect
 =============================  ===========================================================================
-dec_rst_n alone                every dec_clk register returns to reset: buffers free, pending bits clear, pipeline empty, CONFIG to its reset value, counters zero. SRAM contents are kept but unused. iss_ready, llr_ready, res_valid and hd_valid are low from the assertion until two dec_clk edges after release. An AHB access to a dec_clk register completes within four hclk cycles of the assertion, and at once while BRIDGE reads 1 (reads return 0, writes are dropped). The bridge's reset handshake in the interface description keeps the dec_clk side from serving a request raised before the AHB side saw the reset.
+dec_rst_n alone                every dec_clk register returns to reset: buffers free, pending bits clear, pipeline empty, CONFIG to its reset value, counters zero. SRAM contents are kept but unused. iss_ready, llr_ready, res_valid and hd_valid go low at the assertion, and the interface description gives when the ports come up. An AHB access to a dec_clk register that is in flight at the assertion, or whose address phase is at one of the first three hclk edges after it, completes by the fifth hclk edge after the assertion. From the fourth edge on, BRIDGE reads 1 and an access completes with no wait state (reads return 0, writes are dropped). When the bridge's synchronizer takes the offline flag a cycle late, both edges move one later. The bridge's reset handshake in the interface description keeps the dec_clk side from serving a request raised before the AHB side saw the reset.
 hresetn alone                  the AHB slave returns to idle. A CONFIG write in flight is applied whole or not at all. Nothing in the dec_clk domain changes. hresetn is released synchronously to hclk and resets the slave directly, so the slave takes an address phase in the first hclk cycle after the release.
 scan_mode = 1                  the synchronized resets follow their raw ports
 =============================  ===========================================================================
