@@ -119,14 +119,14 @@ module ldpc_issue (
   assign incoming_finish = incoming.funct == FUNCT_FINISH;
 
   // PORT WAITS
-  // iss_ready follows the offered funct3 so that only a START that will open a codeword and a
-  // FINISH wait at the port. Everything else in it comes from flip-flops, which keeps the path
-  // from iss_instr to iss_ready to two gates inside the port budgets. open_taken is the open
-  // state that the instructions taken so far leave behind, so a START taken while it is set will
-  // be dropped and need not wait.
+  // iss_ready passes from iss_instr to the port inside the 0.82 ns that the two issue budgets
+  // leave, so it decodes one funct3 bit for each wait and takes the rest from flip-flops: bit 0
+  // (START) waits for the buffer, bit 1 (FINISH) for an owed result, and EDGE never waits.
+  // open_taken is the open state that the instructions taken so far leave behind, so a START
+  // taken while it is set will be dropped and need not wait.
   assign start_queued = (queue_count != 2'd0 && queue[0].funct == FUNCT_START) || (queue_count == 2'd2 && queue[1].funct == FUNCT_START) || start_ahead;
   assign start_waits = !open_taken && (!decode_full || start_queued);
-  assign iss_ready = room && !(incoming_start && start_waits) && !(incoming_finish && result_owed);
+  assign iss_ready = room && !(iss_instr[12] && start_waits) && !(iss_instr[13] && result_owed);
 
   always_comb begin
     if (result_owed) begin
