@@ -44,7 +44,7 @@ scan_in             in     40     shift     south  chain inputs, 0 to 38 on dec_
 scan_out            out    40     shift     south  chain outputs
 ==================  =====  =====  ========  =====  ==================================================
 
-iss_ready is not a register output. It is formed in the same cycle from the offered funct3 (iss_instr[14:12]) and registers of the issue stage. The path from iss_instr[14:12] to iss_ready must therefore fit in what the two 5.8 ns issue budgets leave of the dec_clk period: 12.82 - 5.8 - 5.8 - 0.4 ns setup uncertainty = 0.82 ns. The other outputs of the streaming ports come from registers.
+iss_ready is not a register output. It is formed in the same cycle from iss_instr[12] (the START wait), iss_instr[13] (the FINISH wait) and registers of the issue stage. The path from those two bits to iss_ready must therefore fit in what the two 5.8 ns issue budgets leave of the dec_clk period: 12.82 - 5.8 - 5.8 - 0.4 ns setup uncertainty = 0.82 ns. The other outputs of the streaming ports come from registers.
 
 The instruction set, the result word and the early-stop rule are in ``specification.rst``.
 

@@ -64,7 +64,7 @@ funct3   name    operation
 0        EDGE    one block edge, expanded into one row-cycle per selected sub-row
 1        START   opens a codeword in the next buffer in decode order
 2        FINISH  closes the codeword and returns its result on the result port
-others           accepted and ignored
+others           accepted and ignored, after the port waits of their bits 0 and 1
 =======  ======  ============================================================
 
 EDGE operands:
@@ -98,6 +98,8 @@ An EDGE outside an open codeword, or after its early stop, is taken and dropped.
 
 - A START that opens a codeword waits until its buffer is full and no earlier START is still queued.
 - A FINISH waits while an earlier result is owed, that is pending or produced and not yet taken.
+
+The port decodes one funct3 bit for each wait, to keep iss_ready's path from the instruction short (see the interface description). An unused code with bit 0 set therefore waits as a START that opens a codeword would, and one with bit 1 set as a FINISH would, before it is taken and ignored.
 
 A START offered while the instructions already taken leave a codeword open (a START taken, its FINISH not yet) is taken at once and dropped. The core must use the block's own order: START, the EDGEs, FINISH.
 
