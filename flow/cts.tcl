@@ -498,22 +498,6 @@ repair_timing -hold -hold_margin 0.1 -setup_margin 0.05
 
 # DETAILED PLACEMENT
 
-# Every cell with a pin on a trunk net gets two free sites on either side. Clock cells packed side
-# by side leave no room for the stacked vias of their trunk pins at double spacing: run 021's first
-# route stage found a gcell of the register file with seven delay cells and clock gates in it at 206
-# tracks of demand against 15, and the global route took the trunk rule off a net there (GRT-0273).
-set trunk_cells {}
-dict for {name class} [clock_net_classes] {
-    if {$class ne "trunk"} continue
-    foreach iterm [[$block findNet $name] getITerms] {
-        set inst [$iterm getInst]
-        if {[antenna_diode [[$inst getMaster] getName]]} continue
-        lappend trunk_cells [$inst getName]
-    }
-}
-set trunk_cells [lsort -unique $trunk_cells]
-set_placement_padding -instances [lmap name $trunk_cells {sta::find_instance $name}] -left 2 -right 2
-puts "cells with a trunk pin, padded by two sites: [llength $trunk_cells]"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
