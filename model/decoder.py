@@ -58,7 +58,8 @@ class Decoder:
         self.offset = offset
         self.messages = {}
 
-    def decode(self, llrs):
+    def decode(self, llrs, late_offset=None):
+        """late_offset is (pass, entry, offset): write-backs from that entry of that pass on use offset."""
         code = self.code
         offset = self.offset
         rows = load(code, llrs)
@@ -108,6 +109,8 @@ class Decoder:
                 # WRITE-BACK
                 any_change = False
                 for entry, (cycle, q, sign, hard) in enumerate(entries):
+                    if late_offset is not None and (number, entry) >= late_offset[:2]:
+                        offset = late_offset[2]
                     min1, min2, index, sign_total, _ = minima[cycle.sub_row]
                     message = [0] * LANES
                     updated = [0] * LANES

@@ -20,12 +20,13 @@ DEFAULT_OFFSET = 1
 class Codeword:
     """How one codeword of a case is drawn, and what its outcome must be."""
 
-    def __init__(self, ebn0_db=None, want=None, port_minus_64=False, seed=0, wrong=()):
+    def __init__(self, ebn0_db=None, want=None, port_minus_64=False, seed=0, wrong=(), shows=None):
         self.ebn0_db = ebn0_db          # None gives clean LLRs of full magnitude
         self.want = want
         self.port_minus_64 = port_minus_64
         self.seed = seed
         self.wrong = wrong              # (value, magnitude) pairs sent with the wrong sign
+        self.shows = shows              # further test on (decoder, llrs, outcome), with a note for the report
 
 
 def any_outcome(outcome):
@@ -50,6 +51,18 @@ def stops_at_first_window(outcome):
 
 def never(outcome):
     return not outcome.decoded
+
+
+def late_offset_visible(entries, offset=0):
+    """The last write-backs of the last pass, given another offset, change the hard decisions."""
+    def shows(decoder, llrs, outcome):
+        length = len(decoder.passes[(outcome.passes - 1) % outcome.per_iteration])
+        other = decoder.decode(llrs, late_offset=(outcome.passes, length - entries, offset))
+        changed = [index for index, (a, b) in enumerate(zip(outcome.words, other.words)) if a != b]
+        note = "offset %d on the last %d write-backs changes hard-decision words %s" % (
+            offset, entries, ", ".join(str(index) for index in changed))
+        return bool(changed), note
+    return shows
 
 
 CASES = {
@@ -102,6 +115,14 @@ CASES = {
         Codeword(None, never, wrong=[(14 * 81 + 79, 13)], seed=920),
         Codeword(None, never, wrong=[(16 * 81 + 16, 13)], seed=930),
     ]),
+    # Offset 0 on only the last four write-backs of the last pass must change the hard decisions,
+    # so that a CONFIG write landing as the codeword ends is seen.
+    "offset_hold": dict(lifting=27, rate="5/6", iterations=2, order="searched", codewords=[
+        Codeword(2.0, full_length, seed=1100, shows=late_offset_visible(4)),
+    ]),
+    "throughput": dict(lifting=81, rate="5/6", iterations=8, order="naive", codewords=[
+        Codeword(1.0, full_length, seed=1200 + 10 * index) for index in range(4)
+    ]),
 }
 
 
@@ -125,8 +146,14 @@ def draw(code, decoder, spec):
         for value, magnitude in spec.wrong:
             llrs[value] = magnitude if word[value] else -magnitude
         outcome = decoder.decode(llrs)
-        if spec.want(outcome):
-            return seed, word, llrs, outcome
+        if not spec.want(outcome):
+            continue
+        note = ""
+        if spec.shows is not None:
+            seen, note = spec.shows(decoder, llrs, outcome)
+            if not seen:
+                continue
+        return seed, word, llrs, outcome, note
     raise RuntimeError("no seed in %d tries gives the wanted outcome" % SEARCH_LIMIT)
 
 
@@ -162,7 +189,7 @@ def build(name, spec, directory, verbose=True):
     summary_lines = []
     report = []
     for number, codeword_spec in enumerate(spec["codewords"]):
-        seed, word, llrs, outcome = draw(code, decoder, codeword_spec)
+        seed, word, llrs, outcome, note = draw(code, decoder, codeword_spec)
         buffer = number % 2
         llr_lines += beats(llrs, codeword_spec.port_minus_64)
         for instr, opa, opb in program.codeword_program(code, passes, iterations):
@@ -179,6 +206,8 @@ def build(name, spec, directory, verbose=True):
                          "clean" if codeword_spec.ebn0_db is None else "Eb/N0 %.2f dB" % codeword_spec.ebn0_db,
                          "decoded" if outcome.decoded else "not decoded",
                          outcome.passes, outcome.iteration, errors))
+        if note:
+            report.append("    " + note)
 
     timing = issue.simulate(code, passes, iterations)
     config = [

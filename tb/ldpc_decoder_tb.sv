@@ -45,6 +45,9 @@ module ldpc_decoder_tb;
   localparam int AHB_WAIT_LIMIT = 200;
   localparam int STEP_LIMIT = 20000;    // dec_clk cycles for one step of a run
   localparam int STALL_LIMIT = 20000;   // dec_clk cycles without a transfer while one is owed
+  localparam int START_HOLD_CYCLES = 400;
+  localparam int UNLOAD_HOLD_CYCLES = 300;
+  localparam int RATE_MARGIN = 8;       // dec_clk cycles a codeword over the model's issue count
   localparam real HCLK_PERIOD = 20.0;
   localparam real SLOW_DEC_PERIOD = 25.0;
   localparam real SHORT_RESET = 2.0;
@@ -338,7 +341,11 @@ module ldpc_decoder_tb;
   int result_stall_longest = 0;
   int result_stall_left = 0;
   longint codeword_first_beat [MAX_CODEWORDS];
+  longint codeword_last_beat [MAX_CODEWORDS];
   longint last_transfer_cycle = 0;
+  longint last_start_cycle = 0;
+  longint last_finish_cycle = 0;
+  longint last_beat_cycle = 0;
 
   function automatic bit streams_owed();
     return issue_taken < issue_limit || beat_taken < beat_limit
@@ -540,6 +547,10 @@ module ldpc_decoder_tb;
       issue_flush = 1'b0;
     end else begin
       if (iss_valid && iss_ready === 1'b1) begin
+        if (iss_instr[14:12] == 3'd1)
+          last_start_cycle = dec_cycle;
+        if (iss_instr[14:12] == 3'd2)
+          last_finish_cycle = dec_cycle;
         issue_taken++;
         last_transfer_cycle = dec_cycle;
       end
@@ -564,6 +575,9 @@ module ldpc_decoder_tb;
       if (llr_valid && llr_ready === 1'b1) begin
         if (beat_taken % beats_per_codeword == 0 && beat_taken / beats_per_codeword < MAX_CODEWORDS)
           codeword_first_beat[beat_taken / beats_per_codeword] = dec_cycle;
+        if (beat_taken % beats_per_codeword == beats_per_codeword - 1 && beat_taken / beats_per_codeword < MAX_CODEWORDS)
+          codeword_last_beat[beat_taken / beats_per_codeword] = dec_cycle;
+        last_beat_cycle = dec_cycle;
         beat_taken++;
         last_transfer_cycle = dec_cycle;
       end
@@ -1230,6 +1244,279 @@ module ldpc_decoder_tb;
     wait_streams_done(500);
     expect_counters(result_queue.size(), "after mixed lifting factors");
     ahb_expect(STATUS_ADDRESS, 32'd0, ALL_BITS, "STATUS after mixed lifting factors");
+  endtask
+
+  // START BEFORE ITS BUFFER IS FULL
+  // START and the EDGEs behind it are offered from reset with no LLR beat, so START must wait
+  // at the port until the codeword is loaded. STATUS is polled while it waits.
+  task automatic run_start_before_load();
+    logic [31:0] data;
+    longint start_cycle;
+    int reads;
+    int full_reads;
+
+    reset_all();
+    load_case("z27");
+    set_config(case_config[0]);
+    clear_streams();
+    queue_codeword(0, 0);
+    issue_limit = issue_queue.size();
+    last_transfer_cycle = dec_cycle;
+    repeat (START_HOLD_CYCLES)
+      @(posedge dec_clk);
+    if (issue_taken != 0) begin
+      ahb_read(STATUS_ADDRESS, data);
+      fail($sformatf("START taken with buffer 0 free: %0d instructions taken in %0d cycles with no LLR beat offered, STATUS %08h",
+                     issue_taken, START_HOLD_CYCLES, data));
+
+      // The streams are cleared under reset, because an instruction may still wait at the port.
+      dec_rst_n = 1'b0;
+      clear_streams();
+      return;
+    end
+    ahb_expect(STATUS_ADDRESS, 32'd0, ALL_BITS, "STATUS with START waiting for its buffer");
+
+    // loading under the waiting START
+    beat_limit = beat_queue.size();
+    reads = 0;
+    full_reads = 0;
+    while (issue_taken == 0) begin
+      ahb_read(STATUS_ADDRESS, data);
+      if (issue_taken == 0) begin
+        if (data[8] !== 1'b0 || !(int'(data[2:0]) inside {FREE, LOADING, FULL}))
+          fail($sformatf("STATUS %08h while START waits, expected buffer 0 free, loading or full and no codeword open", data));
+        if (int'(data[2:0]) == FULL)
+          full_reads++;
+      end
+      if (++reads > 2000)
+        give_up($sformatf("START still waiting after %0d STATUS reads, %0d of %0d beats taken", reads, beat_taken,
+                          beat_queue.size()));
+    end
+    start_cycle = last_start_cycle;
+    if (beat_taken != beat_queue.size() || start_cycle <= last_beat_cycle)
+      fail($sformatf("START taken at dec_clk cycle %0d with %0d of %0d beats taken, the last at cycle %0d",
+                     start_cycle, beat_taken, beat_queue.size(), last_beat_cycle));
+    $display("START taken %0d cycles after the last LLR beat, %0d STATUS reads while it waited, %0d of them full",
+             start_cycle - last_beat_cycle, reads, full_reads);
+
+    wait_streams_done(500);
+    expect_counters(result_queue.size(), "after START waited for its buffer");
+    ahb_expect(STATUS_ADDRESS, 32'd0, ALL_BITS, "STATUS after START waited for its buffer");
+  endtask
+
+  // START behind an unload held by hd_ready. Codewords 0 and 1 (Z = 27) are decoded, then CONFIG
+  // is written for codeword 2 (Z = 81), whose first beat waits for a free buffer. Once START of
+  // codeword 2 is taken the codeword counts as decoding, and CONFIG is written for codeword 3
+  // (Z = 27). The sink takes words only from a while after START of codeword 2 is offered.
+  task automatic run_start_after_unload();
+    string names [4];
+    int source [4];
+    logic [31:0] configs [4];
+    logic [31:0] stops [4];
+    int start_line [4];
+    int finish_line [4];
+    int beat_end [4];
+    logic [31:0] data;
+
+    names = '{"z27", "z27", "workload", "z27"};
+    source = '{0, 1, 0, 2};
+    reset_all();
+    clear_streams();
+    foreach (names[n]) begin
+      load_case(names[n]);
+      if (case_codewords <= source[n])
+        give_up($sformatf("case %s has no codeword %0d", case_name, source[n]));
+      configs[n] = case_config[0];
+      stops[n] = case_stops[source[n]];
+      start_line[n] = issue_queue.size();
+      queue_codeword(source[n], n);
+      finish_line[n] = issue_queue.size() - 1;
+      beat_end[n] = beat_queue.size();
+    end
+    if ((configs[2] & ~32'h3) !== (configs[0] & ~32'h3) || configs[2][1:0] === configs[0][1:0]
+        || configs[3] !== configs[0])
+      give_up($sformatf("CONFIG %08h, %08h and %08h: the offset must match and the lifting factor change", configs[0],
+                        configs[2], configs[3]));
+    foreach (stops[n])
+      case_stops[n] = stops[n];
+    case_name = {names[0], " and ", names[2]};
+
+    // codewords 0 and 1 decoded, FINISH of codeword 1 held, no word taken
+    set_config(configs[0]);
+    word_budget = 0;
+    beat_limit = beat_end[1];
+    issue_limit = finish_line[1];
+    wait_beats(beat_end[1], "codeword 1 loaded");
+    wait_issued(start_line[1] + 1, "START of codeword 1");
+
+    // CONFIG for codeword 2 while codeword 1 decodes
+    set_config(configs[2]);
+    beat_limit = beat_end[2];
+    issue_limit = finish_line[2] + 1;
+    wait_issued(finish_line[1] + 1, "FINISH of codeword 1");
+    fork
+      begin
+        repeat (UNLOAD_HOLD_CYCLES)
+          @(posedge dec_clk);
+        word_budget = UNLIMITED;
+      end
+    join_none
+
+    // CONFIG for codeword 3 once START of codeword 2 is taken
+    wait_issued(start_line[2] + 1, "START of codeword 2");
+    if (beat_taken != beat_end[2] || last_start_cycle <= last_beat_cycle)
+      fail($sformatf("START of codeword 2 taken at dec_clk cycle %0d with %0d of its %0d LLR beats taken",
+                     last_start_cycle, beat_taken - beat_end[1], beat_end[2] - beat_end[1]));
+    set_config(configs[3]);
+    ahb_read(STATUS_ADDRESS, data);
+    if (data[2:0] != 3'(DECODING) || data[8] !== 1'b1)
+      fail($sformatf("STATUS %08h after CONFIG for codeword 3, expected codeword 2 decoding in buffer 0", data));
+    beat_limit = beat_queue.size();
+    issue_limit = issue_queue.size();
+    wait_streams_done(500);
+    expect_counters(result_queue.size(), "after START waited for an unload");
+    ahb_expect(STATUS_ADDRESS, 32'd0, ALL_BITS, "STATUS after START waited for an unload");
+  endtask
+
+  // OFFSET HELD BY THE CODEWORD
+  // Rule checked: CONFIG is taken whole with the first LLR beat offered for a codeword, and the
+  // codeword decodes with that offset to its end.
+  task automatic run_offset_hold();
+    logic [31:0] data;
+    logic [31:0] configs [2];
+    logic [31:0] stops [2];
+    longint finish_cycle;
+    realtime finish_time;
+    realtime result_time;
+    realtime write_time;
+
+    // offset written between FINISH and its result
+    reset_all();
+    load_case("offset_hold");
+    set_config(case_config[0]);
+    clear_streams();
+    queue_codeword(0, 0);
+    open_streams();
+    result_time = 0.0;
+    fork
+      begin
+        @(posedge res_valid);
+        result_time = $realtime;
+      end
+    join_none
+    wait_issued(codeword_finish_line[0] + 1, "FINISH");
+    finish_cycle = last_finish_cycle;
+    finish_time = $realtime;
+    ahb_read(STATUS_ADDRESS, data);
+    ahb_write(CONFIG_ADDRESS, {case_config[0][31:7], 3'd0, case_config[0][3:0]});
+    write_time = ahb_done_time;
+    wait_streams_done(500);
+    $display("FINISH taken at dec_clk cycle %0d, CONFIG write complete %0.1f cycles after it, result produced %0.1f cycles after it",
+             finish_cycle, (write_time - finish_time) / dec_period, (result_time - finish_time) / dec_period);
+    if (!(result_time > write_time))
+      fail($sformatf("test did not reach its condition: CONFIG write complete at %0.2f ns, result produced at %0.2f ns",
+                     write_time, result_time));
+    expect_counters(result_queue.size(), "after an offset written behind FINISH");
+
+    // Offset written after the first beat of codeword 0 and before its START. Codeword 1 is
+    // offered after the write and decodes with the new offset.
+    reset_all();
+    clear_streams();
+    load_case("z27");
+    configs[0] = case_config[0];
+    stops[0] = case_stops[1];
+    queue_codeword(1, 0);
+    load_case("offset0");
+    configs[1] = case_config[0];
+    stops[1] = case_stops[0];
+    queue_codeword(0, 1);
+    if (configs[0][1:0] !== configs[1][1:0] || configs[0][6:4] === configs[1][6:4])
+      give_up($sformatf("CONFIG %08h and %08h: the lifting factor must match and the offset differ", configs[0], configs[1]));
+    foreach (stops[n])
+      case_stops[n] = stops[n];
+    case_name = "z27 and offset0";
+    set_config(configs[0]);
+    beat_limit = beats_per_codeword / 2;
+    wait_beats(beat_limit, "half of codeword 0");
+    set_config(configs[1]);
+    open_streams();
+    wait_streams_done(500);
+    expect_counters(result_queue.size(), "after an offset written while codeword 0 loads");
+  endtask
+
+  // ISSUE RATE
+  // EDGEs refused at the port are counted apart while a result is owed (a FINISH taken and its
+  // result not yet taken). From the ports a full queue cannot be told from a refusal with room,
+  // so these counts are reported and not judged.
+  bit rate_watch = 1'b0;
+  int starts_taken = 0;
+  int finishes_taken = 0;
+  longint start_cycles [MAX_CODEWORDS];
+  longint finish_cycles [MAX_CODEWORDS];
+  int edges_offered [2];
+  int edges_refused [2];
+
+  always @(posedge dec_clk) begin
+    if (rate_watch && dec_rst_n === 1'b1) begin
+      if (iss_valid && iss_instr[14:12] == 3'd0) begin
+        edges_offered[finishes_taken > result_seen]++;
+        if (iss_ready !== 1'b1)
+          edges_refused[finishes_taken > result_seen]++;
+      end
+      if (iss_valid && iss_ready === 1'b1 && iss_instr[14:12] == 3'd1 && starts_taken < MAX_CODEWORDS)
+        start_cycles[starts_taken++] = dec_cycle;
+      if (iss_valid && iss_ready === 1'b1 && iss_instr[14:12] == 3'd2 && finishes_taken < MAX_CODEWORDS)
+        finish_cycles[finishes_taken++] = dec_cycle;
+    end
+  end
+
+  // Unloading a buffer and loading it again run only in cycles that the decode leaves free, so
+  // at this rate every other START waits for its buffer. A codeword is therefore timed from the
+  // FINISH before it to its own FINISH, and only when its START was taken right after that FINISH
+  // with all of its LLR beats taken before it.
+  task automatic run_issue_rate();
+    longint interval;
+    longint largest;
+    int limit;
+    int timed;
+
+    reset_all();
+    starts_taken = 0;
+    finishes_taken = 0;
+    edges_offered = '{0, 0};
+    edges_refused = '{0, 0};
+    rate_watch = 1'b1;
+    play_case("throughput");
+    rate_watch = 1'b0;
+    if (case_codewords < 4 || starts_taken != case_codewords || finishes_taken != case_codewords)
+      give_up($sformatf("case %s: %0d codewords, %0d START and %0d FINISH taken, at least 4 codewords are needed",
+                        case_name, case_codewords, starts_taken, finishes_taken));
+
+    limit = int'(case_config[10]) + RATE_MARGIN;
+    largest = 0;
+    timed = 0;
+    for (int k = 1; k < case_codewords; k++) begin
+      interval = finish_cycles[k] - finish_cycles[k - 1];
+      if (k >= 2 && start_cycles[k] <= finish_cycles[k - 1] + 2 && codeword_last_beat[k] < finish_cycles[k - 1]) begin
+        timed++;
+        if (interval > largest)
+          largest = interval;
+        $display("codeword %0d: %0d dec_clk cycles from the FINISH before it to its own", k, interval);
+      end else begin
+        $display("codeword %0d: %0d dec_clk cycles from the FINISH before it, START %0d cycles after that FINISH, last beat %0d cycles before it, not timed",
+                 k, interval, start_cycles[k] - finish_cycles[k - 1], finish_cycles[k - 1] - codeword_last_beat[k]);
+      end
+    end
+    $display("EDGE offers refused: %0d of %0d with a result owed, %0d of %0d without", edges_refused[1],
+             edges_offered[1], edges_refused[0], edges_offered[0]);
+    if (timed == 0) begin
+      fail("test did not reach its condition: no codeword from the third on found its buffer full at START");
+      return;
+    end
+    $display("steady state %0d dec_clk cycles a codeword, model %0d, limit %0d", largest, case_config[10], limit);
+    if (largest > limit)
+      fail($sformatf("steady state %0d dec_clk cycles a codeword, %0d over the model's %0d issue cycles (at most %0d)",
+                     largest, largest - case_config[10], case_config[10], RATE_MARGIN));
   endtask
 
   // REGISTERS
@@ -2262,41 +2549,115 @@ module ldpc_decoder_tb;
   endtask
 
   // RUN SELECTION
+  // Each run task is called from one place only, and the runs are shared out between three
+  // processes, because the simulator inlines a task into its process at every call and one large
+  // process takes the C++ compiler far longer to build than three smaller ones. The plusarg picks
+  // a list of steps, and the process that owns them plays them.
+  string test;
+  string steps [$];
+  int    group;
+
   initial begin
-    string test;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     $display("test %s, dec_clk period %0.3f ns, hclk period %0.3f ns", test, dec_period, HCLK_PERIOD);
-    #1;
+    group = 1;
     case (test)
-      "workload":
-        run_workload();
-      "z27", "z54", "scoreboard", "offset0":
-        run_case(test);
-      "split": begin
-        run_case(test);
-        run_case("full_pass", 1'b1);
+      "workload", "z27", "z54", "scoreboard", "backpressure", "offset_hold", "issue_rate":
+        steps = '{test};
+      "offset0":
+        steps = '{"offset0", "offset_hold"};
+      "split":
+        steps = '{"split", "full_pass", "issue_rate"};
+      "early":
+        steps = '{"early", "one_error"};
+      "mixed_z": begin
+        group = 2;
+        steps = '{"mixed_z", "start_before_load", "start_after_unload"};
       end
-      "early": begin
-        run_case(test);
-        run_case("one_error", 1'b1);
+      "start_wait": begin
+        group = 2;
+        steps = '{"start_before_load", "start_after_unload"};
       end
-      "backpressure":
-        run_backpressure();
-      "mixed_z":
-        run_mixed_z();
-      "ahb":
-        run_ahb();
-      "dec_reset":
-        run_dec_reset();
+      "ahb": begin
+        group = 2;
+        steps = '{test};
+      end
+      "dec_reset": begin
+        group = 3;
+        steps = '{test};
+      end
       "h_reset": begin
-        run_h_reset();
-        run_h_reset_window();
-        run_both_resets();
+        group = 3;
+        steps = '{"h_reset", "h_reset_window", "both_resets"};
       end
       default:
-        fail({"unknown test ", test});
+        give_up({"unknown test ", test});
     endcase
+  end
+
+  initial begin : streams
+    #1;
+    if (group != 1)
+      disable streams;
+    foreach (steps[i]) begin
+      case (steps[i])
+        "workload":
+          run_workload();
+        "z27", "z54", "scoreboard", "offset0", "split", "early", "full_pass", "one_error":
+          run_case(steps[i], steps[i] == "full_pass" || steps[i] == "one_error");
+        "offset_hold":
+          run_offset_hold();
+        "issue_rate":
+          run_issue_rate();
+        "backpressure":
+          run_backpressure();
+        default:
+          give_up({"unknown step ", steps[i]});
+      endcase
+    end
+    finish_bench();
+  end
+
+  initial begin : port_rules
+    #1;
+    if (group != 2)
+      disable port_rules;
+    foreach (steps[i]) begin
+      case (steps[i])
+        "mixed_z":
+          run_mixed_z();
+        "start_before_load":
+          run_start_before_load();
+        "start_after_unload":
+          run_start_after_unload();
+        "ahb":
+          run_ahb();
+        default:
+          give_up({"unknown step ", steps[i]});
+      endcase
+    end
+    finish_bench();
+  end
+
+  initial begin : resets
+    #1;
+    if (group != 3)
+      disable resets;
+    foreach (steps[i]) begin
+      case (steps[i])
+        "dec_reset":
+          run_dec_reset();
+        "h_reset":
+          run_h_reset();
+        "h_reset_window":
+          run_h_reset_window();
+        "both_resets":
+          run_both_resets();
+        default:
+          give_up({"unknown step ", steps[i]});
+      endcase
+    end
     finish_bench();
   end
 
