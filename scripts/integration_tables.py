@@ -493,6 +493,9 @@ def read_model(path, cell_name):
             elif kind == "rising_edge":
                 if not {"cell_rise", "cell_fall"} <= set(tables) or "related_pin" not in timing.attributes:
                     raise InputError("%s line %d: clock-to-output arc of %s without cell_rise, cell_fall or related pin" % (path, timing.line, name))
+            elif kind == "combinational":
+                if not {"cell_rise", "cell_fall"} <= set(tables) or "related_pin" not in timing.attributes:
+                    raise InputError("%s line %d: combinational arc of %s without cell_rise, cell_fall or related pin" % (path, timing.line, name))
             elif kind in ("min_clock_tree_path", "max_clock_tree_path"):
                 if not {"cell_rise", "cell_fall"} <= set(tables):
                     raise InputError("%s line %d: %s of %s without cell_rise and cell_fall" % (path, timing.line, kind, name))
@@ -686,6 +689,7 @@ def port_timing_section(model, clocks, uncertainty, budgets, load, driver, refer
     outputs = collections.defaultdict(lambda: {"rise": [], "fall": [], "ports": set()})
     totals = collections.defaultdict(set)
     untimed = collections.defaultdict(list)
+    through = []
     tree_paths = collections.defaultdict(dict)
     first_index = set()
 
@@ -718,6 +722,11 @@ def port_timing_section(model, clocks, uncertainty, budgets, load, driver, refer
                     raise InputError("%s line %d: input %s has %s but not both setup and hold arcs to %s"
                                      % (path, pin["line"], port, " and ".join(sorted(found)), related))
         for related, kind, tables in pin["arcs"]:
+            if kind == "combinational" and pin["direction"] == "output":
+                if related not in model or model[related]["direction"] != "input":
+                    raise InputError("%s line %d: combinational arc of %s from %s, which is no input of the model" % (path, pin["line"], port, related))
+                through.append((port, related, max(tables["cell_rise"].value(load), tables["cell_fall"].value(load))))
+                continue
             if related not in clocks:
                 raise InputError("%s line %d: arc of %s is related to %s, no clock of the constraints" % (path, pin["line"], port, related))
             if any(table.at_first_index() for table in tables.values()):
@@ -781,6 +790,17 @@ def port_timing_section(model, clocks, uncertainty, budgets, load, driver, refer
         output_rows.append([interface, timed, related, "%.2f" % budget, "%.3f (%s)" % (rise, rise_port),
                             "%.3f (%s)" % (fall, fall_port), "%+.3f" % margin])
 
+    # PORT TO PORT
+    # The core launches the input and captures the output on the same clock, so the outside arrivals cancel.
+    through_rows = []
+    for port, related, delay in sorted(through):
+        (in_clock, in_budget), _ = budget_of(related, "input", budgets)
+        (out_clock, out_budget), _ = budget_of(port, "output", budgets)
+        if in_clock != out_clock:
+            raise InputError("%s to %s: the input is budgeted on %s and the output on %s" % (related, port, in_clock, out_clock))
+        margin = clocks[out_clock] - (in_budget + delay + out_budget + uncertainty[(out_clock, "setup")])
+        through_rows.append([related, port, "%.2f + %.2f" % (in_budget, out_budget), "%.3f" % delay, "%+.3f" % margin])
+
     untimed_rows = [[interface, direction, bus_ranges(ports)] for (interface, direction), ports
                     in sorted(untimed.items(), key=lambda item: order_key(item[0]))]
 
@@ -797,6 +817,10 @@ def port_timing_section(model, clocks, uncertainty, budgets, load, driver, refer
     lines += ["", "Outputs, worst clock-to-output from the edge at the block's clock pin and the margin left by the budget:", ""]
     lines += rst_table(["interface", "timed ports", "clock", "budget (ns)", "worst rise (ns)", "worst fall (ns)", "margin (ns)"],
                        output_rows)
+    if through_rows:
+        lines += ["", "Combinational arcs from an input to an output, worst of rise and fall at the output load, and the margin left by "
+                  "the two budgets and the setup uncertainty:", ""]
+        lines += rst_table(["input", "output", "budgets in + out (ns)", "arc (ns)", "margin (ns)"], through_rows)
     if untimed_rows:
         lines += ["", "Ports of these interfaces without any arc in the model:", ""]
         lines += rst_table(["interface", "direction", "ports"], untimed_rows)
