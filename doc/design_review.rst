@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Findings R1 to R11 came from that round, each with a failing case, and the plan was fixed before the RTL was written. R12 came from the first detailed route. R13 to R18 came from a second review of the plan by the same method during layout work, and each was checked against the design as it then stood. The last column names the testbench run, assertion or flow run that covers the finding. Bench runs are the ``+test=`` entries of ``design.json``, and assertions sit in the RTL module named.
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Findings R1 to R11 came from that round, each with a failing case, and the plan was fixed before the RTL was written. R12 came from the first detailed route. R13 to R18 came from a second review of the plan by the same method during layout work, and each was checked against the design as it then stood. R19 onward came from a third review of the plan by the same method after the issue port and CONFIG rules changed, and each was checked against the design as it then stood. The last column names the testbench run, assertion or flow run that covers the finding. Bench runs are the ``+test=`` entries of ``design.json``, and assertions sit in the RTL module named.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,53 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - serious
      - At the aged and fast corners the SRAM views are the typical view scaled by the kit's median cell delay ratio to typical (2.60 aged, 0.70 fast), with 10% OCV on top. The figures are marked as estimates.
      - Every timing run from run 009 on, and sign-off's timing check.
+   * - R19
+     - Third review. At Z = 81 the LLR source stops after beat 100 of the next codeword, for example on a packet abort. FINISH k is taken and START k+1 is offered, its buffer never fills and iss_ready stays low. The core cannot withdraw iss_valid, so it is held and cannot take the interrupt for the abort. After a dec_rst_n pulse the START waits again. A first START issued before the demapper starts, or an unused code with bit 0 set, waits the same way.
+     - serious
+     - The port stays as it is, because START waits for a full buffer by the specification. The specification now says that only a completed load ends the wait and that the core is held meanwhile. The firmware in the integration notes starts the demapper first, issues START only once STATUS shows its buffer full, and issues no unused code.
+     - Run ``backpressure`` (START waits at the port while the LLR source pauses). The firmware rule has no test yet.
+   * - R20
+     - Third review. dec_rst_n alone, three cycles after FINISH k is taken while its write-backs run: no result ever comes. dec_rst_n after beat 100 of 243 with the source still streaming: the loader takes beat 101 as value 0 of a new codeword and stays misaligned.
+     - serious
+     - The specification now states that instructions taken before the assertion have no further effect, so a FINISH taken then returns no result, and that the loader takes the first beat after the release as value 0 of a codeword. The integration notes ask for dec_rst_n together with the reset of the core's coprocessor interface and of the LLR source, or for a source that restarts at a codeword boundary.
+     - Run ``dec_reset`` (assertion with a codeword half loaded, every stream restarted at a codeword boundary). A FINISH cut by the reset has no test yet.
+   * - R21
+     - Third review. The integration notes say the AHB side trusts its acknowledge synchronizer from the third hclk edge after hresetn's release, but an acknowledge sampled at that edge reaches the slave's logic only after the fourth, so the upper end of the hclk range may rest on the wrong edge.
+     - none
+     - No change to the bound. In ``ldpc_ahb_regs`` a request is raised at the fourth edge at the earliest (``settle[2]``) and completed at the fifth on the acknowledge sampled at the third, so that sample must find the stale acknowledge gone, as derived. The notes now name these edges. A simulation of the block with hresetn pulsed for 1 ns and released 10 ns after an hclk edge gave no stale read in 130 trials at 62.5 MHz and one at 63.5 MHz, against 63.2 MHz from this edge without cell and wire delays.
+     - No test yet.
+   * - R22
+     - Third review. The hclk range gives each crossing 1 ns for wire and setup and leaves out the launching flip-flops' clock-to-output, the request's reset-to-output and the hresetn tree. With them the upper end is about 57 MHz.
+     - minor
+     - The derivation takes 0.88, 0.64 and 0.84 ns from the aged Liberty and 2.6 ns for hresetn to the hclk registers from run 019's timing model. The upper end falls to 54.4 MHz and the lower end rises to 41.3 MHz, so the range is 42 to 54 MHz, with 50 MHz 1.6 ns and 4.2 ns inside it. The count leaves three dec_clk cycles of margin at the lower end, not four.
+     - No test yet.
+   * - R23
+     - Third review. At Z = 81 and rate 5/6 the decoder leaves about 10 cycles a codeword free on each posterior port for 72 loader writes and 60 unloader reads, so START waits for its buffer and the model's 1,906 cycles are not reached.
+     - minor
+     - ``schedule.rst`` lists the free cycles of each code against the loader's and unloader's rows. At rate 5/6 the sustained figure is set by loading and unloading, at least 1,968 cycles a codeword from the load on port 0. The figure is derived.
+     - No test yet. No bench case runs a sustained stream at rate 5/6.
+   * - R24
+     - Third review. The specification says only START and FINISH can wait at the port and also that iss_ready is low while the queue is full, when an EDGE waits too.
+     - minor
+     - Every instruction waits while the queue is full, and only START and FINISH add waits of their own.
+     - No test yet.
+   * - R25
+     - Third review. The first transfer after dec_rst_n is given as a fixed edge, but dec_rst_n is asynchronous to dec_clk and a release near an edge can be taken an edge late.
+     - minor
+     - The interface gives the third edge for iss_ready and llr_ready, or the fourth when the synchronizer takes the release late. A simulation over 200 release phases gave the third edge every time. RTL simulation has no recovery window, so the late case is not simulated.
+     - No test yet.
+   * - R26
+     - Third review. The port checks of the integration notes cover registered arcs only and leave out the path from iss_instr[12] and [13] to iss_ready. The interface does not forbid a core that forms iss_valid or iss_instr from iss_ready, which would close a loop.
+     - minor
+     - The interface forbids it, and the integration notes give the arc's check, 5.8 + arc + 5.8 + 0.4 ns within 12.82 ns. The generated tables come from run 019, whose iss_ready was a register. ``scripts/integration_tables.py`` lists each combinational arc of the timing model with the margin that the two budgets leave, but has not yet been run on a model with the arc.
+     - No test yet. ``constraints/func.sdc`` budgets the path for sign-off, and no run has timed it since the change.
+   * - R27
+     - Third review. A CONFIG write cut by dec_rst_n or hresetn completes with OKAY and may not take effect. Firmware that waits only for completion then lets the demapper start with CONFIG at its reset value.
+     - minor
+     - The firmware reads CONFIG back and compares it before the demapper starts. The order table states that a write in flight when the first beat is taken gives the codeword the old or the new CONFIG whole, because ``ldpc_loader`` takes both fields at one edge.
+     - Run ``dec_reset`` (a CONFIG write cut by dec_rst_n is dropped and CONFIG reads its reset value after the release). The read-back has no test yet.
+   * - R28
+     - Third review. "BRIDGE reads 0 between 200 and 280 ns after dec_rst_n rises" does not follow from the stages of the bridge, which give about 183 to 229 ns.
+     - minor
+     - The interface derives the window from ``ldpc_reset_sync``, ``ldpc_dec_regs`` and ``ldpc_ahb_regs``. The offline flag falls at the twelfth dec_clk edge after the release and BRIDGE clears at the third hclk edge after that, 11 T_d + 2 T_h to 12 T_d + 3 T_h plus about 3 ns of crossings, or 181 to 217 ns at 78 and 50 MHz. A simulation over 200 release phases gave 181.9 to 213.6 ns without cell delays.
+     - No test yet.

@@ -10,7 +10,7 @@ Clocks
 clock       frequency  period    uncertainty setup/hold  requirement
 ==========  =========  ========  ======================  ===================================================
 dec_clk     78 MHz     12.82 ns  0.4 / 0.05 ns           mean insertion delay 3.5 ns at the aged corner, within 0.175 ns
-hclk        50 MHz     20 ns     0.6 / 0.05 ns           asynchronous to dec_clk, 41 to 58 MHz with dec_clk at 78 MHz
+hclk        50 MHz     20 ns     0.6 / 0.05 ns           asynchronous to dec_clk, 42 to 54 MHz with dec_clk at 78 MHz
 shift mode  25 MHz     40 ns     as above                both clocks, scan_en and scan_mode high
 ==========  =========  ========  ======================  ===================================================
 
@@ -18,12 +18,25 @@ shift mode  25 MHz     40 ns     as above                both clocks, scan_en an
 - hclk has no insertion target, and its budgets count from the block's own mean arrival. Every crossing between hclk and dec_clk inside the block is a two-flop synchronizer or a handshake with held data.
 - The register bridge bounds hclk at both ends, and the derivation is below. While hclk is stopped, BRIDGE stays 1 after a dec_clk reset, but the streaming ports work.
 
-We derive the hclk range at dec_clk 78 MHz (period T_d = 12.82 ns, hclk period T_h) from the bridge's two reset handshakes. Each crossing into a two-flop synchronizer is given 1 ns for its wire and the first flip-flop's setup, and the flip-flops of one side may see dec_clk up to 0.55 ns apart (the aged corner's skew of 0.547 ns). hclk's own skew is 0.035 ns and is left out. A synchronizer that resolves a cycle late does so only because its input changed at the sampling edge, so in time it costs no more than that window, which the 1 ns covers.
+We derive the hclk range at dec_clk 78 MHz (period T_d = 12.82 ns, hclk period T_h) from the bridge's two reset handshakes. Each crossing into a two-flop synchronizer is given the launching flip-flop's clock-to-output, and 1 ns for its wire and the first flip-flop's setup. The flip-flops of one side may see dec_clk up to 0.55 ns apart (the aged corner's skew of 0.547 ns). hclk's own skew is 0.035 ns and is left out. A synchronizer that resolves a cycle late does so only because its input changed at the sampling edge, so in time it costs no more than that window, which the 1 ns covers.
 
-- Lower end. After dec_rst_n the dec_clk side serves again only after the acknowledgement has been high for eight dec_clk cycles (102.6 ns). The count must outlast an acknowledgement left from an earlier reset, which the AHB side drops within three hclk cycles of the offline flag falling and which then takes two dec_clk cycles through the synchronizer. With both crossings and the skew, 3 T_h + 2 T_d + 2.55 ns must stay below 8 T_d, so T_h is at most 24.8 ns and hclk at least 40.3 MHz. The dec_clk reset synchronizer and the acknowledgement's synchronizer add four dec_clk edges ahead of the count, which the bound leaves as margin.
-- Upper end. After hresetn the AHB side trusts its acknowledge synchronizer from the third hclk edge after the release. The dec_clk side can still raise an acknowledge for the request that hresetn cut, and drops it at the third dec_clk edge after the assertion reaches its peer synchronizer. The assertion comes at the latest 10 ns after an hclk edge, because the release follows it within hresetn's input budget. The acknowledge must therefore be gone before that edge's third successor, so 3 T_h must be at least 10 ns + 3 T_d + 2.55 ns. T_h is then at least 17.0 ns and hclk at most 58.8 MHz. Above that, a read taken at the second hclk edge after the release can complete with OKAY and the data of the cut request, and a write can complete without being applied.
+The delays of the aged Liberty (``make build/lib/sky130_fd_sc_hd__ss_100C_1v60_aged.lib``) are read at a 0.3 ns edge into 10 fF:
 
-We state the range as 41 to 58 MHz. At 50 MHz the period of 20 ns is 3.0 ns above the upper-end limit and 4.8 ns below the lower-end limit.
+=========================================================  =============================  ========
+delay                                                      cell and arc                   value
+=========================================================  =============================  ========
+acknowledge falls after its dec_clk edge                   sdfrtp_1, CLK to Q falling     0.88 ns
+request falls after hresetn reaches its flip-flop          sdfrtp_1, RESET_B to Q         0.64 ns
+offline flag and its acknowledgement fall after the edge   sdfstp_1, CLK to Q falling     0.84 ns
+hresetn from its pin to the hclk registers' reset pins     run 019 timing model           2.6 ns
+=========================================================  =============================  ========
+
+The last figure is the model's recovery value for hresetn on hclk (1.331 ns) with the hclk insertion delay of 0.94 ns added and the cell's recovery time of about -0.37 ns taken off. It comes from run 019's layout, which predates the current RTL, so it is an estimate.
+
+- Lower end. After dec_rst_n the dec_clk side serves again only after the acknowledgement has been high for eight dec_clk cycles (102.6 ns). The count must outlast an acknowledgement left from an earlier reset, which the AHB side drops within three hclk cycles of the offline flag falling and which then takes two dec_clk cycles through the synchronizer. With both crossings and the skew, 3 T_h + 2 T_d + 0.84 + 1 + 0.84 + 1 + 0.55 ns must stay below 8 T_d, so T_h is at most 24.2 ns and hclk at least 41.3 MHz. The dec_clk reset synchronizer and the acknowledgement's synchronizer delay the count by four dec_clk edges, and the count's eighth edge takes no sample, so three dec_clk cycles of this bound are margin.
+- Upper end. After hresetn the AHB side raises a request at the fourth hclk edge after the release at the earliest, and completes it on the acknowledge that its synchronizer sampled at the third edge. That sample is the first that can complete an access. The dec_clk side can still raise an acknowledge for the request that hresetn cut, and drops it at the third dec_clk edge after the fall of the request reaches its synchronizer. The assertion comes at the latest 10 ns after an hclk edge, because the release follows it within hresetn's input budget. The acknowledge must therefore be gone before that edge's third successor, so 3 T_h must be at least 10 + 2.6 + 0.64 + 1 + 3 T_d + 0.55 + 0.88 + 1 ns (hresetn to the request, its fall and crossing, three dec_clk edges with the skew, the acknowledge's fall and crossing). T_h is then at least 18.4 ns and hclk at most 54.4 MHz. Above that, a read taken at one of the first three hclk edges after the release can complete with OKAY and the data of the cut request, and a write can complete without being applied.
+
+We state the range as 42 to 54 MHz. At 50 MHz the period of 20 ns is 1.6 ns above the upper-end limit and 4.2 ns below the lower-end limit.
 
 ``make check-clock-tree`` measures the insertion delay and skew of both clocks on the final database at each corner. Its reports give this table:
 
@@ -36,6 +49,7 @@ Resets
 - dec_rst_n and hresetn may be asserted at any time, independently.
 - dec_rst_n is released inside the block through a reset synchronizer. The streaming ports hold their ready and valid outputs low until the block has left reset (``interface.rst`` gives the edge), so a transfer can be offered in the first cycle after dec_rst_n rises and waits.
 - hresetn must be released synchronously to hclk, as the AHB specification requires of HRESETn, within the AHB input budget of 10 ns. It resets the AHB slave directly, and the block's timing checks recovery and removal on it, so the slave takes an address phase in the first hclk cycle after the release.
+- dec_rst_n must be asserted together with the reset of the core's coprocessor interface and of the LLR source, or the source must restart at a codeword boundary. The block keeps no instruction, result or partly loaded codeword across the reset (``specification.rst``), and the hard-decision sink can see a codeword end without hd_last.
 - dec_rst_n has no budget. The block bounds its paths to the reset synchronizers by one dec_clk period, and it is left out of the port tables below.
 
 Port timing
@@ -71,6 +85,8 @@ We check each interface against its budget with the clock at the registers outsi
 - For an input's hold, the outside arrival plus the minimum budget must be at least the hold value plus the hold uncertainty.
 - For an output, the clock-to-output, the budget and the setup uncertainty together must not exceed the period plus the outside arrival.
 
+iss_ready is also formed in the same cycle from iss_instr[12] and iss_instr[13] (``interface.rst``), so the block has a combinational arc from each of them to iss_ready. The core launches the bit and captures iss_ready, so the outside arrivals cancel, and the input budget, the arc, the output budget and the setup uncertainty together must not exceed the period. With 5.8 + arc + 5.8 + 0.4 ns within 12.82 ns, the arc may take 0.82 ns. ``constraints/func.sdc`` gives the path the same budgets, so the block's sign-off times it, but no layout has been completed since the change (run 021 stopped at the route stage). The tables below come from run 019, whose iss_ready came from a register, so they list no such arc. The generator lists each combinational arc of the model in a table of its own, with the margin that the two budgets leave.
+
 The margins are what is left. They differ from the block's sign-off slack by the OCV that the model leaves out, and on dec_clk also by the offset of the block's mean insertion delay from 3.5 ns. hresetn also has arcs on dec_clk, for its path into the dec_clk side's reset synchronizer. That is a crossing, which the block bounds by one dec_clk period and the chip leaves untimed, so those arcs have no margin. An input without any arc has no load in the block, such as the instruction bits other than funct3. An output without an arc is driven by a tie cell, such as ahb_hresp.
 
 .. include:: integration_tables.rst
@@ -80,7 +96,9 @@ The margins are what is left. They differ from the block's sign-off slack by the
 Firmware
 --------
 
-The firmware keeps the base matrices and the pass schedule in its own tables. For each codeword it issues START, one EDGE per block edge and sub-row group in the order of the schedule, and FINISH, whose result it reads from the result port. The loader takes CONFIG, lifting factor and offset, with each codeword's first LLR beat, so the firmware writes it for the next codeword while the previous one still decodes, and lets the demapper start that codeword only once the AHB write has completed. The schedule for Z = 81, rate 1/2 is the one found by the model's search (``schedule.rst``); another order is correct but slower.
+The firmware keeps the base matrices and the pass schedule in its own tables. For each codeword it issues START, one EDGE per block edge and sub-row group in the order of the schedule, and FINISH, whose result it reads from the result port. The loader takes CONFIG, lifting factor and offset, with each codeword's first LLR beat, so the firmware writes it for the next codeword while the previous one still decodes, reads it back, and lets the demapper start that codeword only once the value read matches. A write cut by dec_rst_n or hresetn can still complete with OKAY, and after dec_rst_n CONFIG holds its reset value, which the read-back catches.
+
+A START that opens a codeword holds the core at the issue port until its buffer is full (``specification.rst``). The firmware therefore starts the demapper on a codeword first, and issues its START only once STATUS shows that codeword's buffer full (state 2). Buffers are opened in the order 0, 1, 0, 1 from reset. At Z = 81 and rate 1/2 the next buffer fills long before the previous codeword ends, so the read finds it full at once. The firmware issues no unused funct3 code, because one with bit 0 set waits as a START does. The schedule for Z = 81, rate 1/2 is the one found by the model's search (``schedule.rst``); another order is correct but slower.
 
 Floorplan and power
 -------------------

@@ -44,7 +44,7 @@ scan_in             in     40     shift     south  chain inputs, 0 to 38 on dec_
 scan_out            out    40     shift     south  chain outputs
 ==================  =====  =====  ========  =====  ==================================================
 
-iss_ready is not a register output. It is formed in the same cycle from iss_instr[12] (the START wait), iss_instr[13] (the FINISH wait) and registers of the issue stage. The path from those two bits to iss_ready must therefore fit in what the two 5.8 ns issue budgets leave of the dec_clk period: 12.82 - 5.8 - 5.8 - 0.4 ns setup uncertainty = 0.82 ns. The other outputs of the streaming ports come from registers.
+iss_ready is not a register output. It is formed in the same cycle from iss_instr[12] (the START wait), iss_instr[13] (the FINISH wait) and registers of the issue stage. The path from those two bits to iss_ready must therefore fit in what the two 5.8 ns issue budgets leave of the dec_clk period: 12.82 - 5.8 - 5.8 - 0.4 ns setup uncertainty = 0.82 ns. The core must not form iss_valid or iss_instr from iss_ready in the same cycle, because that path and the block's would close a combinational loop. The other outputs of the streaming ports come from registers.
 
 The instruction set, the result word and the early-stop rule are in ``specification.rst``.
 
@@ -67,9 +67,13 @@ offset   name         type  reset       fields
 
 ID, BRIDGE and unused offsets answer with no wait state. Unused offsets read 0 and ignore writes, and so do writes to read-only registers. CONFIG, STATUS, DECODED, FAILED and LAST_RESULT live in the dec_clk domain. An access to one of them holds ``ahb_hreadyout`` low while a four-phase handshake crosses to dec_clk and back, typically 6 to 10 hclk cycles. BRIDGE resets to 1 and reads 0 once the dec_clk domain has left reset and the bridge has completed its reset handshake.
 
-hresetn is asserted asynchronously and released synchronously to hclk, as the AHB specification defines HRESETn, with the AHB input budget of 10 ns. The AHB-Lite slave is reset by it directly, so it captures an address phase in the first hclk cycle after hresetn rises. A dec_clk register accessed then completes once the handshake has crossed, like any other access. dec_rst_n is released inside the block through a two-flop reset synchronizer. iss_ready and llr_ready rise at the third rising edge of dec_clk after dec_rst_n rises (iss_ready only for an offered instruction that may be taken, llr_ready only for a beat offered with a free buffer), so the first transfer is at the fourth. res_valid and hd_valid rise only once there is a result or a word to send. Nothing offered before then is lost. After a dec_clk reset, software reads BRIDGE until bit 0 is 0 before it accesses a dec_clk register.
+hresetn is asserted asynchronously and released synchronously to hclk, as the AHB specification defines HRESETn, with the AHB input budget of 10 ns. The AHB-Lite slave is reset by it directly, so it captures an address phase in the first hclk cycle after hresetn rises. A dec_clk register accessed then completes once the handshake has crossed, like any other access. dec_rst_n is released inside the block through a two-flop reset synchronizer. iss_ready and llr_ready rise at the third rising edge of dec_clk after dec_rst_n rises (iss_ready only for an offered instruction that may be taken, llr_ready only for a beat offered with a free buffer), so the first transfer is at the fourth. dec_rst_n is asynchronous to dec_clk, so when it rises close enough to an edge for the synchronizer to take it an edge late, both move one edge later. res_valid and hd_valid rise only once there is a result or a word to send. Nothing offered before then is lost. After a dec_clk reset, software reads BRIDGE until bit 0 is 0 before it accesses a dec_clk register.
 
-The bridge tells each side of a dec_clk reset through a handshake of its own. The dec_clk side raises an offline flag at the assertion of dec_rst_n. The AHB side sees the flag through a two-flop synchronizer within three hclk cycles, abandons an access in flight, and acknowledges. The dec_clk side serves requests again only after the acknowledgement has been high, with no request raised, for eight dec_clk cycles, which is longer than the AHB side takes to drop an acknowledgement left from an earlier reset. A request raised before the AHB side saw the reset is therefore never served after it. At 78 and 50 MHz, BRIDGE reads 0 between 200 and 280 ns after dec_rst_n rises. hresetn sets the acknowledgement, because it also clears the request, so BRIDGE reads 1 for the first three hclk cycles after hresetn rises. An access to a dec_clk register in those three cycles is taken and waits until the slave has seen the state of the dec_clk domain. It is then served like any other access, or completes with reads of 0 and writes dropped if the domain is offline. Nothing on the AHB side is reached by dec_rst_n except through a synchronizer.
+The bridge tells each side of a dec_clk reset through a handshake of its own. The dec_clk side raises an offline flag at the assertion of dec_rst_n. The AHB side sees the flag through a two-flop synchronizer within three hclk cycles, abandons an access in flight, and acknowledges. The dec_clk side serves requests again only after the acknowledgement has been high, with no request raised, for eight dec_clk cycles, which is longer than the AHB side takes to drop an acknowledgement left from an earlier reset. A request raised before the AHB side saw the reset is therefore never served after it.
+
+After a dec_rst_n held low for at least three hclk cycles, the dec_clk side serves again from the twelfth dec_clk edge after the release. Two edges go to the reset synchronizer, two to the acknowledgement's synchronizer, and eight to the count. The AHB side clears BRIDGE at the third hclk edge after that. With T_d and T_h the two periods, BRIDGE therefore reads 0 from between 11 T_d + 2 T_h and 12 T_d + 3 T_h after dec_rst_n rises, plus about 3 ns for the flip-flops and wires of the two crossings. At 78 and 50 MHz that is 181 to 217 ns.
+
+hresetn sets the acknowledgement, because it also clears the request, so BRIDGE reads 1 for the first three hclk cycles after hresetn rises. An access to a dec_clk register in those three cycles is taken and waits until the slave has seen the state of the dec_clk domain. It is then served like any other access, or completes with reads of 0 and writes dropped if the domain is offline. Nothing on the AHB side is reached by dec_rst_n except through a synchronizer.
 
 Order at shared resources
 -------------------------
@@ -83,7 +87,7 @@ read and write of one posterior row           never at one edge: the read is hel
 message row written and read again            the read comes at least three passes later, after the write (M >= 3 and issue rule 3)
 FINISH and an untaken result                  FINISH waits at the port (iss_ready low) until every earlier result has been taken
 CONFIG write and a later read                 the write completes only after the dec_clk side has applied it, so the read returns it
-CONFIG write and the loader                   the loader takes CONFIG whole (lifting factor and offset) when it takes a free buffer for a codeword's first LLR beat, and the buffer keeps it to the end of that codeword. A write completed before the first beat is taken applies to the codeword, and a write started after it never does, whatever STATUS shows
+CONFIG write and the loader                   the loader takes CONFIG whole (lifting factor and offset) when it takes a free buffer for a codeword's first LLR beat, and the buffer keeps it to the end of that codeword. A write completed before the first beat is taken applies to the codeword, and a write started after it never does, whatever STATUS shows. A write still in flight when the first beat is taken gives the codeword the old or the new CONFIG whole, because the loader takes both fields at one dec_clk edge
 STATUS or counter read and an update          the value is sampled at one dec_clk edge, an update at that edge is not included
 counter update                                DECODED or FAILED counts up at the edge at which the result is produced
 AHB access while BRIDGE reads 1               completes at once, reads return 0, writes are dropped (from the fourth hclk cycle after hresetn rises)

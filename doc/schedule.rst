@@ -31,6 +31,19 @@ Cycles per codeword include one START and one FINISH. In steady state, with the 
 
 At Z = 81 and rate 1/2 the searched order takes 2,474 cycles a codeword, 309 an iteration in steady state. This meets the 3,000-cycle target with 17.5% margin and the 2,850-cycle limit that includes 5% margin. The naive order misses that limit by 116 cycles. With RF_DEPTH = 22 the two block rows of degree 8 (24 row-cycles) do not fit the register file, so each is split by sub-row into passes of 16 and 8 row-cycles, and an iteration has 14 passes. At RF_DEPTH = 24, before the register file was sized (see ``runs/``), the same search gave 2,408 cycles. The adversarial order of the ``scoreboard`` case runs 2 iterations only.
 
+Every START finds its buffer full only if the cycles that the decoder leaves free on the posterior ports cover the loader's row writes and the unloader's row reads. Each row-cycle takes one read and one write, so a codeword leaves the searched figure less its row-cycles free on each port:
+
+==============  ==========================  ==================  ====================
+code            free cycles on each port    loader row writes   unloader row reads
+==============  ==========================  ==================  ====================
+Z=81 rate 1/2   410                         72                  36
+Z=54 rate 1/2   357                         48                  24
+Z=27 rate 1/2   475                         24                  12
+Z=81 rate 5/6   10                          72                  60
+==============  ==========================  ==================  ====================
+
+At rate 1/2 the condition holds for every lifting factor. At Z = 81 and rate 5/6 it does not, and START waits for its buffer. The sustained figure there is set by loading and unloading, not by the schedule. Port 0 alone must carry 1,896 write-back writes and 72 loader writes, so a codeword takes at least 1,968 cycles against the model's 1,906. These figures are derived from the table above, and no bench case measures a sustained run at rate 5/6.
+
 The figures were produced by::
 
     python3 model/schedule.py --lifting 81 --rate 1/2

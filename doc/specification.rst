@@ -94,9 +94,9 @@ bits        meaning
 15:0        passes written back for the codeword, up to and including the stop
 ==========  ===================================================================
 
-An EDGE outside an open codeword, or after its early stop, is taken and dropped. Only START and FINISH can wait at the port (iss_ready low), and no other instruction is slowed by their waits:
+An EDGE outside an open codeword, or after its early stop, is taken and dropped. Every instruction waits at the port (iss_ready low) while the queue ahead of the issue stage is full. Only START and FINISH add waits of their own, and no other instruction is slowed by them:
 
-- A START that opens a codeword waits until its buffer is full and no earlier START is still queued.
+- A START that opens a codeword waits until its buffer is full and no earlier START is still queued. Only the loader completing that buffer ends the wait. After dec_rst_n the START waits for a codeword loaded anew, and because an offered instruction stays offered until it is taken (interface description), the core is held for as long as the buffer stays incomplete.
 - A FINISH waits while an earlier result is owed, that is pending or produced and not yet taken.
 
 The port decodes one funct3 bit for each wait, to keep iss_ready's path from the instruction short (see the interface description). An unused code with bit 0 set therefore waits as a START that opens a codeword would, and one with bit 1 set as a FINISH would, before it is taken and ignored.
@@ -182,7 +182,7 @@ CONFIG (lifting factor and offset) lives in the dec_clk domain. The loader takes
 =============================  ===========================================================================
 event                          effect
 =============================  ===========================================================================
-dec_rst_n alone                every dec_clk register returns to reset: buffers free, pending bits clear, pipeline empty, CONFIG to its reset value, counters zero. SRAM contents are kept but unused. iss_ready, llr_ready, res_valid and hd_valid go low at the assertion, and the interface description gives when the ports come up. An AHB access to a dec_clk register that is in flight at the assertion, or whose address phase is at one of the first three hclk edges after it, completes by the fifth hclk edge after the assertion. From the fourth edge on, BRIDGE reads 1 and an access completes with no wait state (reads return 0, writes are dropped). When the bridge's synchronizer takes the offline flag a cycle late, both edges move one later. The bridge's reset handshake in the interface description keeps the dec_clk side from serving a request raised before the AHB side saw the reset.
+dec_rst_n alone                every dec_clk register returns to reset: buffers free, pending bits clear, pipeline empty, CONFIG to its reset value, counters zero. SRAM contents are kept but unused. Instructions taken before the assertion have no further effect, so a FINISH taken then returns no result, and a codeword partly loaded is lost. After the release the loader takes the first beat offered as value 0 of a new codeword. iss_ready, llr_ready, res_valid and hd_valid go low at the assertion, and the interface description gives when the ports come up. An AHB access to a dec_clk register that is in flight at the assertion, or whose address phase is at one of the first three hclk edges after it, completes by the fifth hclk edge after the assertion. From the fourth edge on, BRIDGE reads 1 and an access completes with no wait state (reads return 0, writes are dropped). When the bridge's synchronizer takes the offline flag a cycle late, both edges move one later. The bridge's reset handshake in the interface description keeps the dec_clk side from serving a request raised before the AHB side saw the reset.
 hresetn alone                  the AHB slave returns to idle. A CONFIG write in flight is applied whole or not at all. Nothing in the dec_clk domain changes. hresetn is released synchronously to hclk and resets the slave directly, so the slave takes an address phase in the first hclk cycle after the release.
 scan_mode = 1                  the synchronized resets follow their raw ports
 =============================  ===========================================================================
