@@ -8,11 +8,13 @@ Release 1.0 (tag `v1.0`) is built by run 019 (`runs/019_release.rst`): `make sig
 
 After the release, run 020 (`runs/020_trunk_retry.rst`, the flow of the present commit) routes the trunk nets that the trunk-only route leaves with a marker once more, alone and with met2 for pin access, and mends the ECO's last markers in a stage of its own. It also gives SIGNOFF PASS with 29 checks and takes the trunk report to 546 exceptions on 214 nets. It ran from copies of run 019's first stages, not from an empty build folder, so the release stays with run 019.
 
-RTL freeze: the RTL (`rtl/`) was frozen at `b7a9c1e`. It changed once since, at `fa7ced4`, for findings R13, R15 and R16 of a second review (`doc/design_review.rst`): the lifting factor is kept with each codeword buffer, hresetn resets the AHB slave directly, and an assertion checks that no pending bit outlives a codeword. It changed for the slack reports of runs 011 and 012 (`runs/012_write_back_select.rst`), with the cycle behaviour kept: the register file is read through a one-hot select register, and the lanes' changed flags are registered before their OR (both in `c066996`). It changed last at `1873086` for review finding R14: the register bridge has a reset handshake, and the decoder reset reaches the hclk side only through a synchronizer (`doc/interface.rst`). Run 015 is the first layout with it. Later RTL changes need a reason from a report, a review finding or a failing test.
+The RTL has changed since both runs, for three faults that directed tests found at the ports: a START could be taken before its buffer was full, an offset written after FINISH reached the codeword that FINISH had closed, and the issue port ran at half rate while a result was owed. **No layout of the present RTL exists yet.** Run 021 (`runs/021_port_repair.rst`) built it from an empty build folder and stopped at the route stage: the global route with the trunk rule took the rule off a register-file trunk net (GRT-0273), and neither padded clock cells nor other routing adjustments helped. The figures in the table below are of the RTL of `1873086`, except where marked.
+
+RTL freeze: the RTL (`rtl/`) was frozen at `b7a9c1e`. It changed once since, at `fa7ced4`, for findings R13, R15 and R16 of a second review (`doc/design_review.rst`): the lifting factor is kept with each codeword buffer, hresetn resets the AHB slave directly, and an assertion checks that no pending bit outlives a codeword. It changed for the slack reports of runs 011 and 012 (`runs/012_write_back_select.rst`), with the cycle behaviour kept: the register file is read through a one-hot select register, and the lanes' changed flags are registered before their OR (both in `c066996`). It changed last at `1873086` for review finding R14: the register bridge has a reset handshake, and the decoder reset reaches the hclk side only through a synchronizer (`doc/interface.rst`). Run 015 is the first layout with it. It changed at `c2546e1` and `05d54c4` for three faults found by directed tests at the ports, each now a bench test that fails on the earlier RTL: a START that opens a codeword waits at the port until its buffer is full, a FINISH waits only while a result is owed, iss_ready is formed in the same cycle from funct3 bits 0 and 1, and each buffer keeps the offset taken with its codeword's first beat (`doc/specification.rst`, `doc/interface.rst`). Review findings R19 to R28 of a third review followed, with changes to the documents only. Later RTL changes need a reason from a report, a review finding or a failing test.
 
 ## Targets
 
-Figures of run 019, the release run (commit `8e21247`, RTL `1873086`; run 018 on the same flow gave the same figures), and of run 020 after the release (flow of `63accfb`, RTL `1873086`).
+Figures of run 019, the release run (commit `8e21247`, RTL `1873086`; run 018 on the same flow gave the same figures), and of run 020 after the release (flow of `63accfb`, RTL `1873086`). Neither is of the present RTL, whose only figures are its bench's (`make function` on `0bcf044`: throughput 2,478 cycles a codeword, as before; coverage and mutants pass) and run 021's up to the tree stage.
 
 | target | specification | run 019 | run 020 | from |
 |---|---|---|---|---|
@@ -38,7 +40,7 @@ Figures of run 019, the release run (commit `8e21247`, RTL `1873086`; run 018 on
 
 Closed:
 - Specification, interface, review table, reference model and the searched firmware schedule (2,474 cycles a codeword in the model).
-- Full RTL and the self-checking testbench, 12 runs; mutants and coverage in CI. RTL at `1873086`.
+- Full RTL and the self-checking testbench, 12 runs; mutants and coverage in CI. RTL at `05d54c4`. The bench's runs `mixed_z`, `offset0` and `split` also play the tests of the repaired issue port and offset (`start_before_load`, `start_after_unload`, `offset_hold`, `issue_rate`), each of which fails on the RTL of `1873086`.
 - Register-file entry 21: the case `full_pass` uses the IEEE 802.11 rate 5/6 code at Z = 27, whose four block rows have degree 22, so every pass holds RF_DEPTH row-cycles. The bench plays it in its `split` run.
 - Hold repair no longer puts delay cells on paths from the scan controls (four sat between scan_mode and the reset muxes in run 015): no mode times a path from them, so the flow gives them no minimum input delay (`runs/016_trunks_first.rst`). Run 016 is the first layout with it.
 - Mutant survivors 92 (`u_loader.drain` stuck at 1 in the stage write) and 90 of earlier draws (`u_issue.issue_next` stuck at 1 in the message read enable) are proved equivalent by induction with SymbiYosys and Yosys's equivalence passes (`make mutant-proofs`). Each proof rejects a port-visible change in the same logic (`make mutant-proofs-fault`).
@@ -49,6 +51,7 @@ Closed:
 - The project's own checks on run 019's final database: floorplan and scan targets (8 of 8), insertion delay (offset -0.030 ns) and skew at each corner, drawn wire stubs, the scan shift through all 40 chains of the routed netlist, the four-state reset simulation, the peer-reset check and the hand-off abstract. Each own check fails on its damaged input (`make own-faults` on the final databases of runs 018 and 019).
 
 Open (each miss of sign-off or of an own check is a row in `signoff/pending`):
+- Layout, sign-off, own checks and hand-off of the present RTL. Run 021 stopped at the route stage three times on GRT-0273, the trunk rule dropped from one to three register-file trunk nets whose gcells show a usage of about 205 against a capacity of 13 to 17 (`runs/021_port_repair.rst`). Until a run passes, the path from iss_instr[12] and [13] to iss_ready has been timed only at placement and after the tree (+0.039 ns aged), and the integration tables are those of run 019.
 - The trunk rule: every clock net is in one piece, but the trunk report lists 938 exceptions on 226 of 3,756 trunk nets in the release (runs 018 and 019) and 546 on 214 of 3,757 in run 020 (run 017: 1,416 on 315, run 015: 3,249 on 1,172). They are met1 and met2 hops beyond the 5 um pin-access reach, on trunk nets whose stacked vias at clock cells placed side by side can't keep the double spacing in the trunk-only route. Five attempts are recorded (`runs/017_tree_and_kept_trunks.rst`, `runs/018_trunk_patches.rst`, `runs/020_trunk_retry.rst`): trunks routed first and fixed, a tree with a quarter fewer delay cells (no gain in a probe), the short trunk nets left to the detailed route (run 018), tree cells padded (a probe, not taken) and the marker nets routed again alone with met2 for pin access (run 020, in the present flow).
 - The double spacing of the trunk rule: sign-off holds nets with a non-default rule to the LEF's spacing only, so `make check-trunk-spacing` measures it. On run 019's final database, after the release, it lists 120 places on 107 trunk nets (run 020: 122 on 111) where another net's met3 or met4 shape comes closer than 0.6 um to a trunk wire away from its pins, 29 of them side by side (0.40 to 0.58 um) and 91 corner to corner.
 - Release 1.0 is made with the block not signed off, and without `signoff run --release`, which needs every check to pass.
