@@ -71,3 +71,5 @@ The same on commit 54384d3 (after the floorplan change of run 007) took 26 minut
 ``make ci`` on commit 05b7f45 (the full_pass case and the mutant proofs) from a fresh worktree with an empty build folder and an empty HOME, run at low priority beside run 016's detailed route, passed in 37 minutes.
 
 ``make ci`` on commit e293176 (run 017's records) through ``.ci/run``, from a fresh worktree with an empty build folder and an empty HOME at 12 threads, passed in 22 minutes.
+
+``.ci/run`` on commit 39dd25d (the repaired RTL, its bench and run 021's records), from a fresh worktree with an empty build folder and an empty HOME at 12 threads, passed in 16 minutes.
