@@ -67,9 +67,13 @@ adjustment (met1 / met2 / met3 / met4)  result
 
 Their reports at iteration 40 show the same kind of gcell in several places: three to five trunk nets, a usage of 204 to 208 against a capacity of 13 to 17. A usage so far above the count of nets suggests that the router charges each trunk net in those gcells far more than its double width and spacing, which was not checked. Neither probe was taken further.
 
+A third probe on the same database gave the rule in the global route single spacing and kept its double width on met3 and met4 (20 congestion iterations, congestion reports every five). The register-file gcells with usages near 205 did not appear: at iteration 10 eight gcells were over their capacity by one, and the route ended without overflow and without GRT-0273 after 1 minute 33 seconds, against 11 to 24 minutes for the routes with the flow's rule. The double spacing of the rule, as the global router accounts for it, is therefore what it cannot fit there. The drawn trunks must keep the double spacing, so this probe is a diagnosis, not a fix. A fix to try next: guides from a global route whose rule has single spacing, with the trunk-only detailed route and the own spacing check still holding the trunks to double spacing, checked against the trunk and spacing reports.
+
+The tree of this placement is larger than run 019's: 4,440 trunk nets against 3,756. Before balancing, branch latencies have a mean of 3.169 ns and a spread of 1.051 ns, the latest branch sets a common latency of 3.604 ns, and the balance adds 3,409 delay cells (3,235 and 174 in two rounds), each with a trunk net of its own, many of them among the register file's clock gates. Which late branches set that latency was not looked at.
+
 What stands
 -----------
 
 - ``make function`` on ``0bcf044`` (the present RTL and bench) passes lock, design, bench (16 of 16 runs, workload 2,478 cycles a codeword), coverage and mutants. The bench's build took over 30 minutes at -O1 with the new tests until its runs were split over three processes (162 s).
-- No layout of the present RTL exists. The route stage's global route with the trunk rule does not converge on its placement, and three different changes (none, padding, routing adjustments) did not help. The cause of the large usage figures in the register-file gcells is the next thing to find, starting from how the global router counts a trunk net's usage at a gcell edge, and from run 019's database for comparison.
+- No layout of the present RTL exists. The route stage's global route with the trunk rule does not converge on its placement, and three different changes (none, padding, routing adjustments) did not help. The probe with single spacing in the global route's rule points at the rule's double spacing, as the global router accounts for it, together with a tree of 4,440 trunk nets.
 - Not run on the present RTL: gate-level simulation, equivalence, every layout check of the sign-off command, the own checks and their fault tests, and the hand-off.

@@ -51,7 +51,7 @@ Closed:
 - The project's own checks on run 019's final database: floorplan and scan targets (8 of 8), insertion delay (offset -0.030 ns) and skew at each corner, drawn wire stubs, the scan shift through all 40 chains of the routed netlist, the four-state reset simulation, the peer-reset check and the hand-off abstract. Each own check fails on its damaged input (`make own-faults` on the final databases of runs 018 and 019).
 
 Open (each miss of sign-off or of an own check is a row in `signoff/pending`):
-- Layout, sign-off, own checks and hand-off of the present RTL. Run 021 stopped at the route stage three times on GRT-0273, the trunk rule dropped from one to three register-file trunk nets whose gcells show a usage of about 205 against a capacity of 13 to 17 (`runs/021_port_repair.rst`). Until a run passes, the path from iss_instr[12] and [13] to iss_ready has been timed only at placement and after the tree (+0.039 ns aged), and the integration tables are those of run 019.
+- Layout, sign-off, own checks and hand-off of the present RTL. Run 021 stopped at the route stage three times on GRT-0273, the trunk rule dropped from one to three register-file trunk nets whose gcells show a usage of about 205 against a capacity of 13 to 17; a probe whose global-route rule had single spacing routed without overflow in 93 s, which points at the double spacing as the router accounts for it, with a tree of 4,440 trunk nets against run 019's 3,756 (`runs/021_port_repair.rst`). Until a run passes, the path from iss_instr[12] and [13] to iss_ready has been timed only at placement and after the tree (+0.039 ns aged), and the integration tables are those of run 019.
 - The trunk rule: every clock net is in one piece, but the trunk report lists 938 exceptions on 226 of 3,756 trunk nets in the release (runs 018 and 019) and 546 on 214 of 3,757 in run 020 (run 017: 1,416 on 315, run 015: 3,249 on 1,172). They are met1 and met2 hops beyond the 5 um pin-access reach, on trunk nets whose stacked vias at clock cells placed side by side can't keep the double spacing in the trunk-only route. Five attempts are recorded (`runs/017_tree_and_kept_trunks.rst`, `runs/018_trunk_patches.rst`, `runs/020_trunk_retry.rst`): trunks routed first and fixed, a tree with a quarter fewer delay cells (no gain in a probe), the short trunk nets left to the detailed route (run 018), tree cells padded (a probe, not taken) and the marker nets routed again alone with met2 for pin access (run 020, in the present flow).
 - The double spacing of the trunk rule: sign-off holds nets with a non-default rule to the LEF's spacing only, so `make check-trunk-spacing` measures it. On run 019's final database, after the release, it lists 120 places on 107 trunk nets (run 020: 122 on 111) where another net's met3 or met4 shape comes closer than 0.6 um to a trunk wire away from its pins, 29 of them side by side (0.40 to 0.58 um) and 91 corner to corner.
 - Release 1.0 is made with the block not signed off, and without `signoff run --release`, which needs every check to pass.
