@@ -67,7 +67,7 @@ adjustment (met1 / met2 / met3 / met4)  result
 
 Their reports at iteration 40 show the same kind of gcell in several places: three to five trunk nets, a usage of 204 to 208 against a capacity of 13 to 17. A usage so far above the count of nets suggests that the router charges each trunk net in those gcells far more than its double width and spacing, which was not checked. Neither probe was taken further.
 
-A third probe on the same database gave the rule in the global route single spacing and kept its double width on met3 and met4 (20 congestion iterations, congestion reports every five). The register-file gcells with usages near 205 did not appear: at iteration 10 eight gcells were over their capacity by one, and the route ended without overflow and without GRT-0273 after 1 minute 33 seconds, against 11 to 24 minutes for the routes with the flow's rule. The double spacing of the rule, as the global router accounts for it, is therefore what it cannot fit there. The drawn trunks must keep the double spacing, so this probe is a diagnosis, not a fix. A fourth probe took the idea one step further in a copy of the route stage: the global route with single spacing in the rule, and the full rule put back on the trunk nets before their detailed route. The global route again ended without overflow (1 minute 21 seconds), but the first incremental route of the repair stopped on ``[ERROR GRT-0183] Net dec_clk_pad_1_2456_1_net: heap underflow during 3D maze routing``, the error that ended earlier global routes with the rule after the antenna repair (``runs/016_trunks_first.rst``). Guides from a single-spacing route, with repair on a route that holds, are the next thing to try.
+A third probe on the same database gave the rule in the global route single spacing and kept its double width on met3 and met4 (20 congestion iterations, congestion reports every five). The register-file gcells with usages near 205 did not appear: at iteration 10 eight gcells were over their capacity by one, and the route ended without overflow and without GRT-0273 after 1 minute 33 seconds, against 11 to 24 minutes for the routes with the flow's rule. The double spacing of the rule, as the global router accounts for it, is therefore what it cannot fit there. The drawn trunks must keep the double spacing, so this probe is a diagnosis, not a fix. A fourth probe took the idea one step further in a copy of the route stage: the global route with single spacing in the rule, and the full rule put back on the trunk nets before their detailed route. The global route again ended without overflow (1 minute 21 seconds), but the first incremental route of the repair stopped on ``[ERROR GRT-0183] Net dec_clk_pad_1_2456_1_net: heap underflow during 3D maze routing``, the error that stopped run 008 on a trunk net (``runs/008_tree_and_route.rst``). Guides from a single-spacing route, with repair on a route that holds, are the next thing to try.
 
 The tree of this placement is larger than run 019's: 4,440 trunk nets against 3,756. Before balancing, branch latencies have a mean of 3.169 ns and a spread of 1.051 ns, the latest branch sets a common latency of 3.604 ns, and the balance adds 3,409 delay cells (3,235 and 174 in two rounds), each with a trunk net of its own, many of them among the register file's clock gates. Which late branches set that latency was not looked at.
 
