@@ -38,10 +38,18 @@ proc repair_line {label} {
 
 # GLOBAL ROUTE
 
-# One global route with the trunk rule serves the repair and the detailed route. Run 015 repaired
+# One global route serves the repair and the detailed route. Run 015 repaired
 # on a route without the rule and took its guides from a second one with it, which detoured long
 # nets: 11 slew misses on the first, 222 on the second.
-puts "clock trunk nets with the double-width rule: [apply_trunk_rule]"
+#
+# The global route plans the trunks without the rule, on one track of met3 or met4 each. With the
+# rule, the router's vertical usage in register-file gcells ran away (run 021: 206 against a
+# capacity of 15, from four trunk nets) and it dropped the rule from a net. With single spacing
+# on met4 that route converged, but the repair's incremental route stopped on a trunk net in the
+# same gcells (GRT-0183, heap underflow in its 3D maze route). The full rule goes on before the
+# trunks are drawn, and they are drawn alone.
+puts "clock trunk nets planned without the rule: [llength [dict keys [dict filter [clock_net_classes] value trunk]]]"
+remove_trunk_rule
 route_keeping_rule -congestion_report_file $report_dir/6_congestion.rpt -verbose
 
 # REPAIR ON ROUTE ESTIMATES
@@ -51,7 +59,7 @@ route_keeping_rule -congestion_report_file $report_dir/6_congestion.rpt -verbose
 # parasitics, gave the new nets none, so its weak buffers reached 6 ns once routed. Repair here
 # sees each net's global route, with the diodes in.
 set report [open $report_dir/6_route_repair.txt a]
-puts $report [repair_line "before repair, on the route with the trunk rule"]
+puts $report [repair_line "before repair, on the global route"]
 global_route -start_incremental
 repair_design -max_wire_length $max_wire_um -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
@@ -97,6 +105,7 @@ foreach net [$block getNets] {
     }
 }
 puts "trunk nets left to the detailed route for pins within the access reach: $short_trunks"
+puts "clock trunk nets with the double-width, double-spacing rule: [apply_trunk_rule]"
 set_routing_layers -signal met3-met4 -clock met3-met4
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $report_dir/6_0_trunks_drc.rpt -verbose 1 -droute_end_iter 10
