@@ -386,6 +386,11 @@ foreach inst $unlocked {
     $inst setPlacementStatus PLACED
 }
 
+# The padding only steers new and resized cells away from the tie cells. A cell that keeps its
+# place may already abut one (run 022: an antenna diode of the antenna stage), and the final
+# placement check would stop on the padding, not on an illegal place, so it is taken off here.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
