@@ -1,0 +1,77 @@
+Run 022: the present RTL routed, with trunks planned without the rule
+=====================================================================
+
+Run 022 takes run 021's second start (RTL of ``05d54c4``, flow of ``8069790``) on from its tree stage with the route stage of ``1c07d5b``, at 12 threads. The build folder is run 021's, whose stages up to the tree are unchanged by content (the stamps of every earlier stage compared equal), so they were not run again. Everything from the diode stage on ran again.
+
+Route-stage probes
+------------------
+
+Run 021's route stage stopped because the global route with the trunk rule dropped the rule from a register-file trunk net (GRT-0273). Its probe with single spacing in the rule routed without overflow, and its repair then stopped on GRT-0183. Three probes at 4 and 3 threads on run 021's diode-stage database tried the repair once more:
+
+=========================================================  ==========================================================
+global route plan for the trunks                            result
+=========================================================  ==========================================================
+double width, single spacing on met4 (double on met3)      route converged in 1:21, 0 overflow; repair stopped after 20 minutes on GRT-0183 at ``dec_clk_pad_1_2456_1_net``
+the same, every clock net and cell marked do-not-touch     the same GRT-0183 on the same net
+no rule (one track each)                                   route converged in 0:48, 0 overflow; repair ended at +0.007 ns, no slew miss, 3 minutes
+=========================================================  ==========================================================
+
+The net of the GRT-0183 runs 12 um from a delay cell at (1585.6, 924.8) to a clock gate at (1597.6, 922.1), in the same register-file gcells where run 021's route had its usage of 206 against a capacity of 15. A stack trace of the stopped repair showed the incremental route re-routing nets in its 3D maze after each new repeater (``updateDirtyRoutes`` under ``resizeToTargetSlew``). The do-not-touch marks did not stop it, so the trunk net was re-routed for the congestion of the new repeaters, not for a change of its own.
+
+Either rule makes the router count a trunk as two met3 tracks, and double spacing on met4 also as two met4 tracks (1.05 um against a pitch of 0.92 um). Without the rule each trunk counts as one track. The trunks are then drawn alone with the full rule, before any signal net, so the under-count is taken by the signal route that follows, not by the trunks.
+
+``1c07d5b`` takes the trunk rule off for the global route and puts it back before the trunk route.
+
+Route stage
+-----------
+
+::
+
+    before repair, on the global route: setup -0.662 ns, slew violations 833
+    after repair, on the route that gives the guides: setup 0.007 ns, slew violations 0
+    clock trunk nets planned without the rule: 4440
+    trunk nets left to the detailed route for pins within the access reach: 1160
+    [INFO DRT-0199]   Number of violations = 9093.  3120.  2711.  1502.  1188.  952.  793.  685.  647.  624.  546.   (trunk route)
+    trunk nets with FIXED wire: 2941, left as they were for their markers: 339, fixed before: 0
+    trunk nets routed again for their markers: 339
+    [INFO DRT-0199]   Number of violations = 579.  10.  1.  0.                                                   (trunk_retry.tcl)
+    4440 trunk nets, 3083 leaf nets, 1490 exceptions                  (1,160 short nets not yet routed)
+
+The detailed route of every other net then went from 54,853 markers after its first pass to 67 after its tenth (run 020: 49,315 to 7), and the trunk report on its database reads ``4440 trunk nets, 3083 leaf nets, 330 exceptions``, on 135 nets (run 020 at the same point: 419 on 198).
+
+Antenna stage
+-------------
+
+The antenna stage took the nets over the ratio from 257 to 11 and then to 0, put 10 fixed trunk wires back after the repair, and ended with 2 markers. Extracted, it reads -0.286 ns setup at the aged corner (TNS -0.309 ns) and +0.072 ns hold at ff. The worst path runs from ``u_lanes.u_regfile.read_select[4]_reg`` through seven placement buffers to ``u_lanes.changed_lanes[6]_reg``, launched 0.38 ns later than it is captured.
+
+ECO
+---
+
+The first start of the ECO stage stopped at its last placement check, after its detailed route had ended at 0 markers::
+
+    [WARNING DPL-0011] Padding check failed (2).
+     _83504_
+     _83569_
+    [ERROR DPL-0033] detailed placement checks failed.
+
+Both are tie cells (``conb_1``), which the flow pads by one site on each side so that new cells leave room for their pins. The antenna stage had placed a diode right against ``_83504_``, and the ECO keeps every existing cell where it is. On the antenna stage's database the placement check fails with the padding set and passes without it, so ``079d69f`` takes the padding off after the ECO's legalization. The stage started again from the antenna stage's database.
+
+The first pass then added 60 port buffers, split one clock gate and trimmed 18 leaf drivers for skew, and ended its route and antenna rounds at 0 markers::
+
+    before | ss_100C_1v60_aged setup -0.286 hold 0.446 | ff_n40C_1v95 setup 0.584 hold 0.072
+    after  | ss_100C_1v60_aged setup -0.367 hold 0.524 | ff_n40C_1v95 setup 0.446 hold 0.100
+
+The issue port's combinational path
+-----------------------------------
+
+The worst path after the first pass is the one that the repaired issue port made, from iss_instr[12] or [13] through the block to iss_ready. The two issue budgets of 5.8 ns leave it 0.82 ns of the 12.82 ns period after the 0.4 ns uncertainty. Up to the tree stage it had no port buffers and met with +0.039 ns. The ECO gives every switching port a buffer, as the sign-off command's electrical check asks, and those two buffers alone take 0.62 ns of the 0.82 ns::
+
+    iss_instr[12] (in)                                   9.595
+    port_in_buf23147/X (sky130_fd_sc_hd__buf_2)   0.323  9.918
+    _46679_/Y (sky130_fd_sc_hd__nand3_4)          0.230 10.149
+    _46681_/Y (sky130_fd_sc_hd__nand3_4)          0.197 10.346
+    _46682_/Y (sky130_fd_sc_hd__inv_4)            0.089 10.434
+    port_out_buf23149/X (sky130_fd_sc_hd__buf_4)  0.301 10.735
+    iss_ready (out)                                     10.736   required 10.380   slack -0.357
+
+The pins are 30 um apart on the south edge (iss_ready at x = 1880.6 um, iss_instr[12] and [13] at 1907.7 and 1910.0 um), so the wire adds little. A probe on the first pass's database (3 threads, routed parasitics, cells swapped in place) tried every size of the five cells on the path one after the other: the best is -0.310 ns (input buffer buf_4, inverter inv_2, output buffer buf_6). Sizing can't close it. A buffer, one gate and a buffer at the aged corner take about 0.75 to 0.85 ns, so even the three logic stages merged into one complex gate would leave the path at about zero. The repaired port's rule, that iss_ready depends in the same cycle on the offered instruction, does not fit the two 5.8 ns budgets with port buffers at the aged corner. It stands as a miss of the slack check in ``signoff/pending``.
