@@ -140,8 +140,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R26
      - Third review. The port checks of the integration notes cover registered arcs only and leave out the path from iss_instr[12] and [13] to iss_ready. The interface does not forbid a core that forms iss_valid or iss_instr from iss_ready, which would close a loop.
      - minor
-     - The interface forbids it, and the integration notes give the arc's check, 5.8 + arc + 5.8 + 0.4 ns within 12.82 ns. The generated tables come from run 019, whose iss_ready was a register. ``scripts/integration_tables.py`` lists each combinational arc of the timing model with the margin that the two budgets leave, but has not yet been run on a model with the arc.
-     - No test yet. ``constraints/func.sdc`` budgets the path for sign-off, and no run has timed it since the change.
+     - The interface forbids it, and the integration notes give the arc's check, 5.8 + arc + 5.8 + 0.4 ns within 12.82 ns. ``scripts/integration_tables.py`` lists each combinational arc of the timing model with the margin that the two budgets leave.
+     - Run 022: the generated tables list the arc at 0.920 ns, margin -0.100 ns, and sign-off's slack check fails on the path by 0.190 ns (a pending row). The check is in place, and the path does not meet it.
    * - R27
      - Third review. A CONFIG write cut by dec_rst_n or hresetn completes with OKAY and may not take effect. Firmware that waits only for completion then lets the demapper start with CONFIG at its reset value.
      - minor

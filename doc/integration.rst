@@ -31,7 +31,7 @@ offline flag and its acknowledgement fall after the edge   sdfstp_1, CLK to Q fa
 hresetn from its pin to the hclk registers' reset pins     run 019 timing model           2.6 ns
 =========================================================  =============================  ========
 
-The last figure is the model's recovery value for hresetn on hclk (1.331 ns) with the hclk insertion delay of 0.94 ns added and the cell's recovery time of about -0.37 ns taken off. It comes from run 019's layout, which predates the current RTL, so it is an estimate.
+The last figure is the model's recovery value for hresetn on hclk (1.331 ns) with the hclk insertion delay of 0.94 ns added and the cell's recovery time of about -0.37 ns taken off. It comes from run 019's layout, which predates the current RTL, so it is an estimate. Run 022's model gives 1.734 ns and 0.931 ns, about 3.0 ns in all. The bounds below were derived with 2.6 ns and have not been derived again.
 
 - Lower end. After dec_rst_n the dec_clk side serves again only after the acknowledgement has been high for eight dec_clk cycles (102.6 ns). The count must outlast an acknowledgement left from an earlier reset, which the AHB side drops within three hclk cycles of the offline flag falling and which then takes two dec_clk cycles through the synchronizer. With both crossings and the skew, 3 T_h + 2 T_d + 0.84 + 1 + 0.84 + 1 + 0.55 ns must stay below 8 T_d, so T_h is at most 24.2 ns and hclk at least 41.3 MHz. The dec_clk reset synchronizer and the acknowledgement's synchronizer delay the count by four dec_clk edges, and the count's eighth edge takes no sample, so three dec_clk cycles of this bound are margin.
 - Upper end. After hresetn the AHB side raises a request at the fourth hclk edge after the release at the earliest, and completes it on the acknowledge that its synchronizer sampled at the third edge. That sample is the first that can complete an access. The dec_clk side can still raise an acknowledge for the request that hresetn cut, and drops it at the third dec_clk edge after the fall of the request reaches its synchronizer. The assertion comes at the latest 10 ns after an hclk edge, because the release follows it within hresetn's input budget. The acknowledge must therefore be gone before that edge's third successor, so 3 T_h must be at least 10 + 2.6 + 0.64 + 1 + 3 T_d + 0.55 + 0.88 + 1 ns (hresetn to the request, its fall and crossing, three dec_clk edges with the skew, the acknowledge's fall and crossing). T_h is then at least 18.4 ns and hclk at most 54.4 MHz. Above that, a read taken at one of the first three hclk edges after the release can complete with OKAY and the data of the cut request, and a write can complete without being applied.
@@ -85,7 +85,7 @@ We check each interface against its budget with the clock at the registers outsi
 - For an input's hold, the outside arrival plus the minimum budget must be at least the hold value plus the hold uncertainty.
 - For an output, the clock-to-output, the budget and the setup uncertainty together must not exceed the period plus the outside arrival.
 
-iss_ready is also formed in the same cycle from iss_instr[12] and iss_instr[13] (``interface.rst``), so the block has a combinational arc from each of them to iss_ready. The core launches the bit and captures iss_ready, so the outside arrivals cancel, and the input budget, the arc, the output budget and the setup uncertainty together must not exceed the period. With 5.8 + arc + 5.8 + 0.4 ns within 12.82 ns, the arc may take 0.82 ns. ``constraints/func.sdc`` gives the path the same budgets, so the block's sign-off times it, but no layout has been completed since the change (run 021 stopped at the route stage). The tables below come from run 019, whose iss_ready came from a register, so they list no such arc. The generator lists each combinational arc of the model in a table of its own, with the margin that the two budgets leave.
+iss_ready is also formed in the same cycle from iss_instr[12] and iss_instr[13] (``interface.rst``), so the block has a combinational arc from each of them to iss_ready. The core launches the bit and captures iss_ready, so the outside arrivals cancel, and the input budget, the arc, the output budget and the setup uncertainty together must not exceed the period. With 5.8 + arc + 5.8 + 0.4 ns within 12.82 ns, the arc may take 0.82 ns. ``constraints/func.sdc`` gives the path the same budgets, so the block's sign-off times it. In run 022 it does not fit: with the port buffers in, the arc takes about 0.9 ns at the aged corner, and the tables below list it with a negative margin. Until that is resolved, the core must not count on the two 5.8 ns budgets for this arc.
 
 The margins are what is left. They differ from the block's sign-off slack by the OCV that the model leaves out, and on dec_clk also by the offset of the block's mean insertion delay from 3.5 ns. hresetn also has arcs on dec_clk, for its path into the dec_clk side's reset synchronizer. That is a crossing, which the block bounds by one dec_clk period and the chip leaves untimed, so those arcs have no margin. An input without any arc has no load in the block, such as the instruction bits other than funct3. An output without an arc is driven by a tie cell, such as ahb_hresp.
 
@@ -109,7 +109,7 @@ The LLR pins are on the west edge, the hard-decision pins on the east edge, and 
    :start-after: .. PIN MAP
    :end-before: .. PORT TIMING
 
-The power grid is built by ``flow/pdn.tcl``. Rails of 0.48 um on met1 follow the rows. Vertical met4 straps, 1.6 um wide at a pitch of 27.14 um, are joined to the rails, and horizontal met5 straps, 1.6 um wide at a pitch of 27.2 um, are joined to the met4 straps where they cross. The met5 straps alternate between VGND and VPWR every 13.6 um and cross the whole core. They are the block's power pins VPWR and VGND, and the chip's supply reaches the block through them alone. The SRAMs' met4 rings are joined to the met5 straps where these cross them. Static IR drop is limited to 2% of the supply per rail with each SRAM at 5 mW, and run 019 passed sign-off at 0.047% (0.84 mV) on each rail.
+The power grid is built by ``flow/pdn.tcl``. Rails of 0.48 um on met1 follow the rows. Vertical met4 straps, 1.6 um wide at a pitch of 27.14 um, are joined to the rails, and horizontal met5 straps, 1.6 um wide at a pitch of 27.2 um, are joined to the met4 straps where they cross. The met5 straps alternate between VGND and VPWR every 13.6 um and cross the whole core. They are the block's power pins VPWR and VGND, and the chip's supply reaches the block through them alone. The SRAMs' met4 rings are joined to the met5 straps where these cross them. Static IR drop is limited to 2% of the supply per rail with each SRAM at 5 mW, and run 022 passes sign-off at 0.047% (0.84 mV) on each rail.
 
 We keep the north-east corner for the chip's aging monitor:
 
@@ -137,12 +137,12 @@ Every clock net above the leaf level is a trunk net. Trunk nets are routed on me
 
 The per-net report is one of the block's own checks, ``make check-clock-trunks``, run on the final database. It writes ``build/flow/reports/clock_trunks.txt`` and fails on any exception. The sign-off command does not judge it.
 
-In run 019, the run of this hand-off, every clock net is in one piece, but the report lists 938 exceptions on 226 of the 3,756 trunk nets. They are short met1 and met2 hops at the tree's lowest levels, between the last inverters, the delay cells and the leaf drivers. The rule is therefore not met, and ``runs/017_tree_and_kept_trunks.rst`` and ``runs/018_trunk_patches.rst`` record the attempts at it. Sign-off's routing check holds nets with a non-default rule to the LEF's spacing only, so the double spacing has an own check, ``make check-trunk-spacing``. It takes every met3 and met4 shape of a trunk net more than 5 um from the net's pins and lists each shape of another net, pin or obstruction on the same layer closer than the rule's 0.6 um, corner to corner by the Euclidean distance. On run 019's final database, checked after the release, it lists 120 such places on 107 trunk nets: 29 side by side at 0.40 to 0.58 um and 91 corner to corner.
+In run 022, the run of this hand-off, every clock net is in one piece, but the report lists 521 exceptions on 154 of the 4,458 trunk nets. They are short met1 and met2 hops at the tree's lowest levels, between the last inverters, the delay cells and the leaf drivers. The rule is therefore not met, and ``runs/017_tree_and_kept_trunks.rst``, ``runs/018_trunk_patches.rst`` and ``runs/020_trunk_retry.rst`` record the attempts at it. Sign-off's routing check holds nets with a non-default rule to the LEF's spacing only, so the double spacing has an own check, ``make check-trunk-spacing``. It takes every met3 and met4 shape of a trunk net more than 5 um from the net's pins and lists each shape of another net, pin or obstruction on the same layer closer than the rule's 0.6 um, corner to corner by the Euclidean distance. On run 022's final database it lists 202 such places on 170 trunk nets: 62 side by side at 0.40 to 0.58 um and 140 corner to corner.
 
 Hand-off views
 --------------
 
-``make handoff RUN=019`` fills ``build/handoff/`` for run 019 (the run name is ``unnamed`` when RUN is not given). It takes the final database, its GDS and the timing model, and reruns no earlier stage. ``flow/handoff.tcl`` writes the abstract and the LVS netlist from the final database, and the other files are copies of the finishing stage's views.
+``make handoff RUN=022`` fills ``build/handoff/`` for run 022 (the run name is ``unnamed`` when RUN is not given). It takes the final database, its GDS and the timing model, and reruns no earlier stage. ``flow/handoff.tcl`` writes the abstract and the LVS netlist from the final database, and the other files are copies of the finishing stage's views.
 
 =========================================  =============================================================================
 file                                       view
@@ -171,13 +171,14 @@ Notes on the views:
 Figures of the hand-off
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-From run 019's final database the abstract is 247 kB with obstructions on li1 (22 shapes), met1 (101), met2 (3,302), met3 (531), met4 (222) and met5 (2). ``make check-abstract`` passes on it (outline, a pin for each terminal, VPWR and VGND on met5, nothing below met5 in the keep-out). The manifest names the run and the commit it was built from.
+From run 022's final database the abstract is 257,944 bytes with obstructions on li1 (22 shapes), met1 (96), met2 (3,741), met3 (346), met4 (220) and met5 (1). ``make check-abstract`` passes on it (outline, a pin for each terminal, VPWR and VGND on met5, nothing below met5 in the keep-out). The manifest names the run and the commit it was built from.
 
 Open items
 ----------
 
-The views come from run 019, the run of release 1.0 (``runs/019_release.rst``), which repeated run 018 (``runs/018_trunk_patches.rst``) figure for figure. Its sign-off run gave SIGNOFF PASS with 29 checks passed: setup +0.051 ns at the aged corner, hold +0.097 ns, no pin over the slew, load or fanout limits, no net over the antenna ratio, and routing, DRC and LVS clean. The block is still not signed off, because one exit criterion of the specification is not met:
+The views come from run 022 (``runs/022_route_plan.rst``), the first layout of the present RTL. Its sign-off run gave SIGNOFF OPEN with 28 checks passed: hold +0.098 ns, setup +0.054 ns at every register endpoint at the aged corner, no pin over the slew, load or fanout limits, no net over the antenna ratio, and routing, DRC and LVS clean. The block is not signed off:
 
-- Trunk rule: 938 exceptions on 226 of the 3,756 trunk nets, as above. Run 020, after the release, routes the trunk nets that the trunk-only route leaves with a marker once more and takes the figure to 546 on 214 nets (``runs/020_trunk_retry.rst``), with SIGNOFF PASS. Its views are not handed off. The chip sees no figure of this, but the electromigration margin of those short met1 and met2 hops is that of single-width wire.
-- Trunk double spacing: 120 places on 107 trunk nets closer than 0.6 um to another net, as above.
+- Issue port: the combinational path from iss_instr[12] and [13] to iss_ready misses setup by 0.190 ns at the aged corner against the two 5.8 ns budgets, as above. The timing model carries the arc, so the chip's timing sees it.
+- Trunk rule: 521 exceptions on 154 of the 4,458 trunk nets, as above. The chip sees no figure of this, but the electromigration margin of those short met1 and met2 hops is that of single-width wire.
+- Trunk double spacing: 202 places on 170 trunk nets closer than 0.6 um to another net, as above.
 - Every timing figure through an SRAM rests on the flow's scaled views and stays an estimate while the SRAMs have a typical view only.

@@ -75,3 +75,57 @@ The worst path after the first pass is the one that the repaired issue port made
     iss_ready (out)                                     10.736   required 10.380   slack -0.357
 
 The pins are 30 um apart on the south edge (iss_ready at x = 1880.6 um, iss_instr[12] and [13] at 1907.7 and 1910.0 um), so the wire adds little. A probe on the first pass's database (3 threads, routed parasitics, cells swapped in place) tried every size of the five cells on the path one after the other: the best is -0.310 ns (input buffer buf_4, inverter inv_2, output buffer buf_6). Sizing can't close it. A buffer, one gate and a buffer at the aged corner take about 0.75 to 0.85 ns, so even the three logic stages merged into one complex gate would leave the path at about zero. The repaired port's rule, that iss_ready depends in the same cycle on the offered instruction, does not fit the two 5.8 ns budgets with port buffers at the aged corner. It stands as a miss of the slack check in ``signoff/pending``.
+
+Second pass, marker stage and finishing
+---------------------------------------
+
+The second pass resized both port buffers on the path to buf_6 and added 9 cells, and its route ended at 0 markers, so the marker stage had no net to route again::
+
+    after | ss_100C_1v60_aged setup -0.190 hold 0.524 | ff_n40C_1v95 setup 0.488 hold 0.100
+    wires removed for the markers of the ECO: 0 ()
+
+The port path is then the only failing endpoint (-0.190 ns, input buffer 0.231 ns, three gates 0.478 ns, output buffer 0.242 ns); the next path has +0.054 ns. The finishing stage wrote the final database, GDS, netlist, parasitics at three corners and the aged timing model.
+
+Sign-off, own checks and hand-off
+---------------------------------
+
+``make signoff SIGNOFF_ARGS="--record -j 12" RUN=022`` on ``af8f2dd`` (the flow of ``079d69f`` with this record's first part and the pending row for the port path) and ``make handoff RUN=022``, both on the final database above::
+
+    OPEN  slack        41 of 42 items passed, 642 s
+            fail output_setup/func/ss_100C_1v60_aged: -0.18974 ns (at least 0), iss_instr[12] to iss_ready; 1 of 129 endpoints miss
+    PASS  drc          3 of 3 items passed, 2020 s
+    SIGNOFF OPEN ldpc_decoder (not signed off): 28 passed; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+    4458 trunk nets, 3084 leaf nets, 521 exceptions
+    4458 trunk nets, 12554 segments away from pins, 240288 shapes read, 202 exceptions on 170 nets, 140 of them corner to corner
+    own checks failed: check-clock-trunks check-trunk-spacing
+
+Every other own check passes: the floorplan and scan targets (8 of 8, utilization 45.0%, 40 chains of 56 to 283 flip-flops), the insertion delay (+0.043 ns from 3.5 ns) and skew at each corner, the wire stubs, the scan shift through all 40 chains of the routed netlist, the four-state reset simulation, the peer-reset check and the abstract (4 of 4). ``make own-faults`` passes: each own check fails on its damaged input. The peer-reset check, the four-state simulation and their fault tests also passed on their own before the sign-off run.
+
+======================================  =====================  ============================
+figure                                  run 020 (RTL 1873086)  run 022 (RTL 05d54c4)
+======================================  =====================  ============================
+synthesized cells                       53,065                 53,498
+trunk nets after the tree               3,756                  4,440
+global route with the trunk rule        converges              drops the rule (run 021)
+trunk route markers, nets routed again  572, 418               546, 339
+first detailed route, markers           49,315 to 7            54,853 to 67
+trunk report after it                   419 on 198 nets        330 on 135 nets
+antenna stage setup, aged (TNS)         -0.044 ns (-0.077)     -0.286 ns (-0.309)
+ECO second pass, setup aged / hold ff   +0.053 / +0.100 ns     -0.190 / +0.100 ns
+setup at registers only, sign-off       +0.052 ns              +0.054 ns
+trunk report, final                     546 on 214 nets        521 on 154 nets
+trunk spacing, final                    122 on 111 nets        202 on 170 nets
+routed cell area                        749,591 um2            761,440 um2
+power, sustained workload               186.0 mW               192.0 mW
+sign-off verdict                        PASS (29 checks)       OPEN (28 passed, slack open)
+======================================  =====================  ============================
+
+The hand-off views (``build/handoff/``, manifest of ``af8f2dd``, tree clean) were made with the block not signed off. ``doc/integration_tables.rst`` was generated again from them; its new table of combinational arcs gives iss_instr[12] to iss_ready 0.920 ns in the timing model, a margin of -0.100 ns against the two budgets, where sign-off's path gives -0.190 ns; the difference was not examined.
+
+Not done or not checked
+-----------------------
+
+- The port path: no fix is in the design. The documents' rule for iss_ready and the two 5.8 ns budgets can't both hold with port buffers at the aged corner.
+- Whether planning the trunks at one track in the global route adds to the spacing check's figure (202 against 122) was not examined.
+- ``signoff run --release`` was not run, and no release was made.
+- The run did not start from an empty build folder: synthesis to the tree stage were run 021's, with the same inputs by content.

@@ -27,13 +27,13 @@ run  change                      stage reached   WNS     TNS      hold         o
 011  gate clusters, word arrays  antenna stage   -1.256  -8.94    +0.063 (ff)  0         0       n/a
 011  ECO, finishing              final           -2.042  n/a      +0.100 (ff)  0         0       n/a
 012  one-hot write-back select   clock tree      +0.097  0        +0.090 (ff)  n/a       n/a     n/a
-013  changed flags, route repair antenna stage   +0.108  0        +0.068 (ff)  0         0       n/a
+013  changed flags, repair       antenna stage   +0.108  0        +0.068 (ff)  0         0       n/a
 013  ECO, DRT-1231 retry         final           +0.113  0        +0.086 (ff)  0         0 *     725,902
 014  rebuild, GRT-0228 stop      route stage     n/a     n/a      n/a          0         n/a     n/a
 014  trunk cells held            route stage     n/a     n/a      n/a          0         n/a     n/a
 014  repair without trunk rule   antenna stage   -0.237  -1.024   +0.083 (ff)  0         0       n/a
-014  ECO, sign-off              final           +0.025  0        +0.090 (ff)  0         0 *     730,260
-015  R14 handshake RTL          antenna stage   -0.237  -1.433   +0.086 (ff)  0         0       n/a
+014  ECO, sign-off               final           +0.025  0        +0.090 (ff)  0         0 *     730,260
+015  R14 handshake RTL           antenna stage   -0.237  -1.433   +0.086 (ff)  0         0       n/a
 015  ECO: gate split, wire bufs  final           +0.028  0        +0.098 (ff)  0         0 *     731,810
 016  trunks first, 600 um wire   detailed route  n/a     n/a      n/a          0         9       n/a
 016  3 trunk nets lost           antenna stage   -0.133  -1.598   +0.066 (ff)  0         0       n/a
@@ -51,14 +51,17 @@ run  change                      stage reached   WNS     TNS      hold         o
 020  antenna stage               antenna stage   -0.044  -0.077   +0.067 (ff)  0         2       n/a
 020  ECO, second pass            ECO             +0.053  0        +0.100 (ff)  0         2       n/a
 020  marker stage                final           +0.052  0        +0.098 (ff)  0         0 *     749,591
-021  port repair, full decode     clock tree      -0.495  -0.495   n/a          n/a       n/a     n/a
+021  port repair, full decode    clock tree      -0.495  -0.495   n/a          n/a       n/a     n/a
 021  one funct3 bit a wait       route stage     +0.037  0        +0.090 (ff)  0 *       n/a     n/a
 021  trunk cells padded          route stage     +0.035  0        +0.064 (ff)  0 *       n/a     n/a
+022  trunks planned, no rule     antenna stage   -0.286  -0.309   +0.072 (ff)  0         2       n/a
+022  ECO, first pass             ECO             -0.367  n/a      +0.100 (ff)  0         0       n/a
+022  ECO, second pass            final           -0.190  -0.190   +0.100 (ff)  0         0       761,440
 ===  ==========================  ==============  ======  =======  ===========  ========  ======  =======
 
 ``*`` run 009: a probe with three congestion iterations; the full global route had not converged after 74 extra iterations. Runs 013, 014 and 015: DRC of the GDS by sign-off; the router's own count after the ECO was 817, 643 and 0, and sign-off's routing and LVS checks find no open or short. Run 017: the router's count after each ECO pass was 0, and sign-off found 41 (first pass) and 44 (second pass) met3 spacing violations in the GDS between fixed trunk wires and signal nets. Runs 018 and 019: the router's count after the first detailed route was 23 and 0 after every later route; sign-off's DRC of the GDS found none. Run 020: the router's count was 7 after the first detailed route and 2 (one met2 short) after the antenna stage and each ECO pass, and 0 after the marker stage; its first three rows give the flow's figures, hold at ff. Its first-pass row gives the flow's extraction, hold at ff. Run 021: the timing columns are the tree stage's; the global route reached no overflow only by taking the trunk rule off one net (second row) and three nets (third row), on which the stage stops.
 
-Records: ``001_register_file_depth.rst``, ``002_mutants.rst`` (testbench), ``003_placement.rst``, ``004_congestion_probe.rst``, ``005_clock_tree.rst``, ``006_sram_edge_overflow.rst``, ``007_south_row_fix.rst``, ``008_tree_and_route.rst``, ``009_upright_srams.rst``, ``010_trunk_reroute.rst``, ``011_gate_clusters.rst``, ``012_write_back_select.rst``, ``013_write_back_retimed.rst``, ``014_route_without_trunk_rule.rst``, ``015_bridge_handshake_layout.rst``, ``016_trunks_first.rst``, ``017_tree_and_kept_trunks.rst``, ``018_trunk_patches.rst``, ``019_release.rst``, ``020_trunk_retry.rst``, ``021_port_repair.rst``. ``signoff.csv`` holds the figures of each recorded ``signoff run``.
+Records: ``001_register_file_depth.rst``, ``002_mutants.rst`` (testbench), ``003_placement.rst``, ``004_congestion_probe.rst``, ``005_clock_tree.rst``, ``006_sram_edge_overflow.rst``, ``007_south_row_fix.rst``, ``008_tree_and_route.rst``, ``009_upright_srams.rst``, ``010_trunk_reroute.rst``, ``011_gate_clusters.rst``, ``012_write_back_select.rst``, ``013_write_back_retimed.rst``, ``014_route_without_trunk_rule.rst``, ``015_bridge_handshake_layout.rst``, ``016_trunks_first.rst``, ``017_tree_and_kept_trunks.rst``, ``018_trunk_patches.rst``, ``019_release.rst``, ``020_trunk_retry.rst``, ``021_port_repair.rst``, ``022_route_plan.rst``. ``signoff.csv`` holds the figures of each recorded ``signoff run``.
 
 ``make ci`` from a clean clone (empty ``build/``, empty HOME) took 22 minutes with the function checks beside the flow, and repeated the placed figures of run 003 exactly (WNS +0.000 ns at the aged corner, +1.915 ns at ff), because every tool runs with a pinned thread count and seed.
 
