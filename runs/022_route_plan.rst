@@ -120,6 +120,8 @@ power, sustained workload               186.0 mW               192.0 mW
 sign-off verdict                        PASS (29 checks)       OPEN (28 passed, slack open)
 ======================================  =====================  ============================
 
+The worst paths of the final database, written by ``make path-excerpts``, are in ``runs/022_paths.txt`` (setup -0.190 ns at the aged corner on the port path, hold +0.100 ns at ff, on the flow's extraction). The layout picture ``runs/layout.png`` is drawn from the antenna stage's DEF.
+
 The hand-off views (``build/handoff/``, manifest of ``af8f2dd``, tree clean) were made with the block not signed off. ``doc/integration_tables.rst`` was generated again from them; its new table of combinational arcs gives iss_instr[12] to iss_ready 0.920 ns in the timing model, a margin of -0.100 ns against the two budgets, where sign-off's path gives -0.190 ns; the difference was not examined.
 
 Not done or not checked
