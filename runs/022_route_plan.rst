@@ -128,6 +128,6 @@ Not done or not checked
 -----------------------
 
 - The port path: no fix is in the design. The documents' rule for iss_ready and the two 5.8 ns budgets can't both hold with port buffers at the aged corner.
-- Whether planning the trunks at one track in the global route adds to the spacing check's figure (202 against 122) was not examined.
+- Whether planning the trunks at one track in the global route adds to the spacing check's figure (202 against 122) was not examined. Of the 202 places, 138 are on met4 (37 side by side) and 64 on met3 (25 side by side); run 020's split by layer was not recorded.
 - ``signoff run --release`` was not run, and no release was made.
 - The run did not start from an empty build folder: synthesis to the tree stage were run 021's, with the same inputs by content.

@@ -76,3 +76,5 @@ The same on commit 54384d3 (after the floorplan change of run 007) took 26 minut
 ``make ci`` on commit e293176 (run 017's records) through ``.ci/run``, from a fresh worktree with an empty build folder and an empty HOME at 12 threads, passed in 22 minutes.
 
 ``.ci/run`` on commit 39dd25d (the repaired RTL, its bench and run 021's records), from a fresh worktree with an empty build folder and an empty HOME at 12 threads, passed in 16 minutes.
+
+``.ci/run`` on commit 8489b9d (run 022's records), from a fresh worktree with an empty build folder and an empty HOME at 12 threads, passed in 16 minutes.
