@@ -120,7 +120,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R22
      - Third review. The hclk range gives each crossing 1 ns for wire and setup and leaves out the launching flip-flops' clock-to-output, the request's reset-to-output and the hresetn tree. With them the upper end is about 57 MHz.
      - minor
-     - The derivation takes 0.88, 0.64 and 0.84 ns from the aged Liberty and 2.6 ns for hresetn to the hclk registers from run 019's timing model. The upper end falls to 54.4 MHz and the lower end rises to 41.3 MHz, so the range is 42 to 54 MHz, with 50 MHz 1.6 ns and 4.2 ns inside it. The count leaves three dec_clk cycles of margin at the lower end, not four.
+     - The derivation takes 0.88, 0.64 and 0.84 ns from the aged Liberty and 3.0 ns for hresetn to the hclk registers from run 022's timing model. The upper end falls to 54.0 MHz and the lower end rises to 41.3 MHz, so the range is 42 to 54 MHz, with 50 MHz 1.5 ns and 4.2 ns inside it. The count leaves three dec_clk cycles of margin at the lower end, not four.
      - No test yet.
    * - R23
      - Third review. At Z = 81 and rate 5/6 the decoder leaves about 10 cycles a codeword free on each posterior port for 72 loader writes and 60 unloader reads, so START waits for its buffer and the model's 1,906 cycles are not reached.

@@ -18,7 +18,7 @@ shift mode  25 MHz     40 ns     as above                both clocks, scan_en an
 - hclk has no insertion target, and its budgets count from the block's own mean arrival. Every crossing between hclk and dec_clk inside the block is a two-flop synchronizer or a handshake with held data.
 - The register bridge bounds hclk at both ends, and the derivation is below. While hclk is stopped, BRIDGE stays 1 after a dec_clk reset, but the streaming ports work.
 
-We derive the hclk range at dec_clk 78 MHz (period T_d = 12.82 ns, hclk period T_h) from the bridge's two reset handshakes. Each crossing into a two-flop synchronizer is given the launching flip-flop's clock-to-output, and 1 ns for its wire and the first flip-flop's setup. The flip-flops of one side may see dec_clk up to 0.55 ns apart (the aged corner's skew of 0.547 ns). hclk's own skew is 0.035 ns and is left out. A synchronizer that resolves a cycle late does so only because its input changed at the sampling edge, so in time it costs no more than that window, which the 1 ns covers.
+We derive the hclk range at dec_clk 78 MHz (period T_d = 12.82 ns, hclk period T_h) from the bridge's two reset handshakes. Each crossing into a two-flop synchronizer is given the launching flip-flop's clock-to-output, and 1 ns for its wire and the first flip-flop's setup. The flip-flops of one side may see dec_clk up to 0.55 ns apart (the aged corner's skew of 0.549 ns). hclk's own skew is 0.039 ns and is left out. A synchronizer that resolves a cycle late does so only because its input changed at the sampling edge, so in time it costs no more than that window, which the 1 ns covers.
 
 The delays of the aged Liberty (``make build/lib/sky130_fd_sc_hd__ss_100C_1v60_aged.lib``) are read at a 0.3 ns edge into 10 fF:
 
@@ -28,15 +28,15 @@ delay                                                      cell and arc         
 acknowledge falls after its dec_clk edge                   sdfrtp_1, CLK to Q falling     0.88 ns
 request falls after hresetn reaches its flip-flop          sdfrtp_1, RESET_B to Q         0.64 ns
 offline flag and its acknowledgement fall after the edge   sdfstp_1, CLK to Q falling     0.84 ns
-hresetn from its pin to the hclk registers' reset pins     run 019 timing model           2.6 ns
+hresetn from its pin to the hclk registers' reset pins     run 022 timing model           3.0 ns
 =========================================================  =============================  ========
 
-The last figure is the model's recovery value for hresetn on hclk (1.331 ns) with the hclk insertion delay of 0.94 ns added and the cell's recovery time of about -0.37 ns taken off. It comes from run 019's layout, which predates the current RTL, so it is an estimate. Run 022's model gives 1.734 ns and 0.931 ns, about 3.0 ns in all. The bounds below were derived with 2.6 ns and have not been derived again.
+The last figure is the model's recovery value for hresetn on hclk (1.734 ns) with the hclk insertion delay of 0.931 ns added and the cell's recovery time of about -0.37 ns taken off, from run 022's layout.
 
 - Lower end. After dec_rst_n the dec_clk side serves again only after the acknowledgement has been high for eight dec_clk cycles (102.6 ns). The count must outlast an acknowledgement left from an earlier reset, which the AHB side drops within three hclk cycles of the offline flag falling and which then takes two dec_clk cycles through the synchronizer. With both crossings and the skew, 3 T_h + 2 T_d + 0.84 + 1 + 0.84 + 1 + 0.55 ns must stay below 8 T_d, so T_h is at most 24.2 ns and hclk at least 41.3 MHz. The dec_clk reset synchronizer and the acknowledgement's synchronizer delay the count by four dec_clk edges, and the count's eighth edge takes no sample, so three dec_clk cycles of this bound are margin.
-- Upper end. After hresetn the AHB side raises a request at the fourth hclk edge after the release at the earliest, and completes it on the acknowledge that its synchronizer sampled at the third edge. That sample is the first that can complete an access. The dec_clk side can still raise an acknowledge for the request that hresetn cut, and drops it at the third dec_clk edge after the fall of the request reaches its synchronizer. The assertion comes at the latest 10 ns after an hclk edge, because the release follows it within hresetn's input budget. The acknowledge must therefore be gone before that edge's third successor, so 3 T_h must be at least 10 + 2.6 + 0.64 + 1 + 3 T_d + 0.55 + 0.88 + 1 ns (hresetn to the request, its fall and crossing, three dec_clk edges with the skew, the acknowledge's fall and crossing). T_h is then at least 18.4 ns and hclk at most 54.4 MHz. Above that, a read taken at one of the first three hclk edges after the release can complete with OKAY and the data of the cut request, and a write can complete without being applied.
+- Upper end. After hresetn the AHB side raises a request at the fourth hclk edge after the release at the earliest, and completes it on the acknowledge that its synchronizer sampled at the third edge. That sample is the first that can complete an access. The dec_clk side can still raise an acknowledge for the request that hresetn cut, and drops it at the third dec_clk edge after the fall of the request reaches its synchronizer. The assertion comes at the latest 10 ns after an hclk edge, because the release follows it within hresetn's input budget. The acknowledge must therefore be gone before that edge's third successor, so 3 T_h must be at least 10 + 3.0 + 0.64 + 1 + 3 T_d + 0.55 + 0.88 + 1 ns (hresetn to the request, its fall and crossing, three dec_clk edges with the skew, the acknowledge's fall and crossing). T_h is then at least 18.5 ns and hclk at most 54.0 MHz. Above that, a read taken at one of the first three hclk edges after the release can complete with OKAY and the data of the cut request, and a write can complete without being applied.
 
-We state the range as 42 to 54 MHz. At 50 MHz the period of 20 ns is 1.6 ns above the upper-end limit and 4.2 ns below the lower-end limit.
+We state the range as 42 to 54 MHz. At 50 MHz the period of 20 ns is 1.5 ns above the upper-end limit and 4.2 ns below the lower-end limit.
 
 ``make check-clock-tree`` measures the insertion delay and skew of both clocks on the final database at each corner. Its reports give this table:
 
