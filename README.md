@@ -43,7 +43,7 @@ Closed:
 - Hold repair puts no delay cells on paths from the scan controls: no mode times a path from them, so the flow gives them no minimum input delay (`runs/016_trunks_first.rst`).
 - Mutant survivors 92 (`u_loader.drain` stuck at 1 in the stage write) and 90 of earlier draws (`u_issue.issue_next` stuck at 1 in the message read enable) are proved equivalent by induction with SymbiYosys and Yosys's equivalence passes (`make mutant-proofs`). Each proof rejects a port-visible change in the same logic (`make mutant-proofs-fault`).
 - Review finding R14: `make peer-reset-paths` finds every path from each domain's reset into the other domain ending at a synchronizer's first stage, and fails on a netlist with one synchronizer stage left out (`make peer-reset-paths-fault`); both pass on the synthesized netlist of `05d54c4`. The bench checks the bridge's reset handshake.
-- The flow from synthesis to a final database, GDS, netlist, parasitics and timing view of the full design (`make layout`, about 3.5 hours at 12 threads): all ten SRAMs upright, a global route that plans the trunks without their rule and gives the repair and the guides (`runs/022_route_plan.rst`), every net cut at 600 um, the trunk nets drawn first and alone on met3 and met4 with the full rule and fixed, the trunk nets left with a marker routed once more with met2 for pin access, every clock net in one piece after each stage that routes again, an ECO in two passes with skew and insertion trims, clock gate copies, port buffers and repair on the routed parasitics, and a last route of the nets that the ECO leaves with a marker.
+- The flow from synthesis to a final database, GDS, netlist, parasitics and timing view of the full design (`make layout`; in run 022 the stages from the diodes to the final database took 3.6 hours at 12 threads, one ECO restart included): all ten SRAMs upright, a global route that plans the trunks without their rule and gives the repair and the guides (`runs/022_route_plan.rst`), every net cut at 600 um, the trunk nets drawn first and alone on met3 and met4 with the full rule and fixed, the trunk nets left with a marker routed once more with met2 for pin access, every clock net in one piece after each stage that routes again, an ECO in two passes with skew and insertion trims, clock gate copies, port buffers and repair on the routed parasitics, and a last route of the nets that the ECO leaves with a marker.
 - Run 022 (present RTL): every check of the sign-off command but slack passes (28 checks: slack at every other endpoint in both modes and corners, electrical, antenna, routing, DRC and LVS of the GDS, IR drop, power, equivalence, gate-level simulation, mutants, coverage, crossings and the rest).
 - Hand-off of run 022: `make handoff RUN=022` builds GDS, an abstract with the keep-out open below met5, the aged timing model, both netlists, SPEF at three corners and the SDC of each mode with a manifest; `doc/integration_tables.rst` is generated from those views (`make integration-tables`, which now also tables combinational arcs) and `make integration-tables-fault` passes.
 - The project's own checks on run 022's final database, apart from the two trunk checks: floorplan and scan targets, insertion delay (offset +0.043 ns) and skew at each corner, drawn wire stubs, the scan shift through all 40 chains of the routed netlist, the four-state reset simulation, the peer-reset check and the hand-off abstract. Each own check fails on its damaged input (`make own-faults`).
