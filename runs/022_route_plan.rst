@@ -74,7 +74,7 @@ The worst path after the first pass is the one that the repaired issue port made
     port_out_buf23149/X (sky130_fd_sc_hd__buf_4)  0.301 10.735
     iss_ready (out)                                     10.736   required 10.380   slack -0.357
 
-The pins are 30 um apart on the south edge (iss_ready at x = 1880.6 um, iss_instr[12] and [13] at 1907.7 and 1910.0 um), so the wire adds little. A probe on the first pass's database (3 threads, routed parasitics, cells swapped in place) tried every size of the five cells on the path one after the other: the best is -0.310 ns (input buffer buf_4, inverter inv_2, output buffer buf_6). Sizing can't close it. A buffer, one gate and a buffer at the aged corner take about 0.75 to 0.85 ns, so even the three logic stages merged into one complex gate would leave the path at about zero. The repaired port's rule, that iss_ready depends in the same cycle on the offered instruction, does not fit the two 5.8 ns budgets with port buffers at the aged corner. It stands as a miss of the slack check in ``signoff/pending``.
+The pins are 30 um apart on the south edge (iss_ready at x = 1880.6 um, iss_instr[12] and [13] at 1907.7 and 1910.0 um), so the wire adds little. A probe on the first pass's database (3 threads, routed parasitics, cells swapped in place) tried every size of the five cells on the path one after the other: the best is -0.310 ns (input buffer buf_4, inverter inv_2, output buffer buf_6). Sizing can't close it. A second probe on the final database merged the three gates into one a221oi (iss_ready = !((iss_instr[12] & s) | (iss_instr[13] & result_owed) | !room), with s and !room from gates off the path) and timed it on placement estimates: -0.722, -0.460 and -0.398 ns for a221oi_1, _2 and _4, against -0.224 ns for the three gates as routed on the same estimates. The complex gate's rising output through three series PMOS is slower than the three small stages, so no change of the netlist between the two port buffers closes the path. The repaired port's rule, that iss_ready depends in the same cycle on the offered instruction, does not fit the two 5.8 ns budgets with port buffers at the aged corner. It stands as a miss of the slack check in ``signoff/pending``.
 
 Second pass, marker stage and finishing
 ---------------------------------------
