@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Findings R1 to R11 came from that round, each with a failing case, and the plan was fixed before the RTL was written. R12 came from the first detailed route. R13 to R18 came from a second review of the plan by the same method during layout work, and each was checked against the design as it then stood. R19 onward came from a third review of the plan by the same method after the issue port and CONFIG rules changed, and each was checked against the design as it then stood. The last column names the testbench run, assertion or flow run that covers the finding. Bench runs are the ``+test=`` entries of ``design.json``, and assertions sit in the RTL module named.
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Findings R1 to R11 came from that round, each with a failing case, and the plan was fixed before the RTL was written. R12 came from the first detailed route. R13 to R18 came from a second review of the plan by the same method during layout work, and each was checked against the design as it then stood. R19 to R28 came from a third review of the plan by the same method after the issue port and CONFIG rules changed, and each was checked against the design as it then stood. R29 came from the sign-off of run 022, the first layout after that change. The last column names the testbench run, assertion or flow run that covers the finding. Bench runs are the ``+test=`` entries of ``design.json``, and assertions sit in the RTL module named.
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +152,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - minor
      - The interface derives the window from ``ldpc_reset_sync``, ``ldpc_dec_regs`` and ``ldpc_ahb_regs``. The offline flag falls at the twelfth dec_clk edge after the release and BRIDGE clears at the third hclk edge after that, 11 T_d + 2 T_h to 12 T_d + 3 T_h plus about 3 ns of crossings, or 181 to 217 ns at 78 and 50 MHz. A simulation over 200 release phases gave 181.9 to 213.6 ns without cell delays.
      - No test yet.
+   * - R29
+     - Run 022 after the ECO: the path from iss_instr[12] through the input port buffer, three gates and the output port buffer to iss_ready takes about 1.0 ns at the aged corner, against the 0.82 ns that the two 5.8 ns issue budgets and the 0.4 ns setup uncertainty leave. Setup misses by 0.190 ns.
+     - serious
+     - None yet. Every cell size on the path (-0.310 ns at best) and one a221oi in place of the three gates (-0.398 ns at best) leave it short. It needs either a budget for this arc at the core or a port rule under which iss_ready comes from a register, which changes the documented waits.
+     - Sign-off's slack check (open, with its row in ``signoff/pending``) and the arc table of ``integration_tables.rst``.
