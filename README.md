@@ -49,7 +49,7 @@ Closed:
 - The project's own checks on run 022's final database, apart from the two trunk checks: floorplan and scan targets, insertion delay (offset +0.043 ns) and skew at each corner, drawn wire stubs, the scan shift through all 40 chains of the routed netlist, the four-state reset simulation, the peer-reset check and the hand-off abstract. Each own check fails on its damaged input (`make own-faults`).
 
 Open (each miss of sign-off or of an own check is a row in `signoff/pending`):
-- The issue port's combinational path. The repaired port forms iss_ready in the same cycle from iss_instr[12] and [13], which leaves the path 0.82 ns between the two 5.8 ns issue budgets. With the port buffers that every switching port needs, it misses by 0.190 ns at the aged corner after the ECO (input buffer 0.23 ns, three gates 0.48 ns, output buffer 0.24 ns); a probe of every cell size on the path reached -0.310 ns on the first ECO pass's database, and one with the three gates merged into a single a221oi was slower still (-0.398 ns at best against -0.224 ns on the same placement estimates). The rule does not fit the budgets (`runs/022_route_plan.rst`). Meeting it needs a change to the interface (a budget for this arc) or to the port's rule, which the documents do not yet make.
+- The issue port's combinational path. The repaired port forms iss_ready in the same cycle from iss_instr[12] and [13], which leaves the path 0.82 ns between the two 5.8 ns issue budgets. With the port buffers that every switching port needs, it misses by 0.190 ns at the aged corner after the ECO (input buffer 0.23 ns, three gates 0.48 ns, output buffer 0.24 ns); a probe of every cell size on the path reached -0.310 ns on the first ECO pass's database, and one with the three gates merged into a single a221oi was slower still (-0.398 ns at best against -0.224 ns for the three gates on the same placement estimates). The rule does not fit the budgets (`runs/022_route_plan.rst`, review row R29 in `doc/design_review.rst`). Meeting it needs a change to the interface (a budget for this arc) or to the port's rule, which the documents do not yet make.
 - The trunk rule: every clock net is in one piece, but the trunk report lists 521 exceptions on 154 of 4,458 trunk nets in run 022 (run 020: 546 on 214; release: 938 on 226). They are met1 and met2 hops beyond the 5 um pin-access reach, on trunk nets whose stacked vias at clock cells placed side by side can't keep the double spacing in the trunk-only route. Five attempts are recorded (`runs/017_tree_and_kept_trunks.rst`, `runs/018_trunk_patches.rst`, `runs/020_trunk_retry.rst`).
 - The double spacing of the trunk rule: sign-off holds nets with a non-default rule to the LEF's spacing only, so `make check-trunk-spacing` measures it. On run 022's final database it lists 202 places on 170 trunk nets (run 020: 122 on 111) where another net's met3 or met4 shape comes closer than 0.6 um to a trunk wire away from its pins, 62 side by side (0.40 to 0.58 um) and 140 corner to corner. Run 022's global route plans the trunks at one track, which may account for part of the rise; that was not checked.
 - Release 1.0 (run 019) is of the RTL of `1873086` and was made with the block not signed off, without `signoff run --release`. No release has been made of the present RTL.
