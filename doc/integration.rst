@@ -85,8 +85,6 @@ We check each interface against its budget with the clock at the registers outsi
 - For an input's hold, the outside arrival plus the minimum budget must be at least the hold value plus the hold uncertainty.
 - For an output, the clock-to-output, the budget and the setup uncertainty together must not exceed the period plus the outside arrival.
 
-iss_ready is also formed in the same cycle from iss_instr[12] and iss_instr[13] (``interface.rst``), so the block has a combinational arc from each of them to iss_ready. The core launches the bit and captures iss_ready, so the outside arrivals cancel, and the input budget, the arc, the output budget and the setup uncertainty together must not exceed the period. With 5.8 + arc + 5.8 + 0.4 ns within 12.82 ns, the arc may take 0.82 ns. ``constraints/func.sdc`` gives the path the same budgets, so the block's sign-off times it. In run 022 it does not fit: with the port buffers in, the arc takes about 0.9 ns at the aged corner, and the tables below list it with a negative margin. Until that is resolved, the core must not count on the two 5.8 ns budgets for this arc.
-
 The margins are what is left. They differ from the block's sign-off slack by the OCV that the model leaves out, and on dec_clk also by the offset of the block's mean insertion delay from 3.5 ns. hresetn also has arcs on dec_clk, for its path into the dec_clk side's reset synchronizer. That is a crossing, which the block bounds by one dec_clk period and the chip leaves untimed, so those arcs have no margin. An input without any arc has no load in the block, such as the instruction bits other than funct3. An output without an arc is driven by a tie cell, such as ahb_hresp.
 
 .. include:: integration_tables.rst
@@ -96,9 +94,9 @@ The margins are what is left. They differ from the block's sign-off slack by the
 Firmware
 --------
 
-The firmware keeps the base matrices and the pass schedule in its own tables. For each codeword it issues START, one EDGE per block edge and sub-row group in the order of the schedule, and FINISH, whose result it reads from the result port. The loader takes CONFIG, lifting factor and offset, with each codeword's first LLR beat, so the firmware writes it for the next codeword while the previous one still decodes, reads it back, and lets the demapper start that codeword only once the value read matches. A write cut by dec_rst_n or hresetn can still complete with OKAY, and after dec_rst_n CONFIG holds its reset value, which the read-back catches.
+The firmware keeps the base matrices and the pass schedule in its own tables. For each codeword it issues START, one EDGE per block edge and sub-row group in the order of the schedule, and FINISH, whose result it reads from the result port. A codeword takes CONFIG, lifting factor and offset, as it stands when its first LLR beat is first offered. The firmware therefore writes CONFIG for a codeword once the demapper has offered the previous codeword's first beat, reads it back, and lets the demapper start the codeword only once the value read matches. A write cut by dec_rst_n or hresetn can still complete with OKAY, and after dec_rst_n CONFIG holds its reset value, which the read-back catches.
 
-A START that opens a codeword holds the core at the issue port until its buffer is full (``specification.rst``). The firmware therefore starts the demapper on a codeword first, and issues its START only once STATUS shows that codeword's buffer full (state 2). Buffers are opened in the order 0, 1, 0, 1 from reset. At Z = 81 and rate 1/2 the next buffer fills long before the previous codeword ends, so the read finds it full at once. The firmware issues no unused funct3 code, because one with bit 0 set waits as a START does. The schedule for Z = 81, rate 1/2 is the one found by the model's search (``schedule.rst``); another order is correct but slower.
+A START that opens a codeword waits in the issue stage until its buffer is full, and the port stops taking instructions two after it (``specification.rst``). To keep the core from being held at the port, the firmware starts the demapper on a codeword first, and issues its START only once STATUS shows that codeword's buffer full (state 2). Buffers are opened in the order 0, 1, 0, 1 from reset. At Z = 81 and rate 1/2 the next buffer fills long before the previous codeword ends, so the read finds it full at once. The schedule for Z = 81, rate 1/2 is the one found by the model's search (``schedule.rst``); another order is correct but slower.
 
 Floorplan and power
 -------------------

@@ -44,7 +44,7 @@ scan_in             in     40     shift     south  chain inputs, 0 to 38 on dec_
 scan_out            out    40     shift     south  chain outputs
 ==================  =====  =====  ========  =====  ==================================================
 
-iss_ready is not a register output. It is formed in the same cycle from iss_instr[12] (the START wait), iss_instr[13] (the FINISH wait) and registers of the issue stage. The path from those two bits to iss_ready must therefore fit in what the two 5.8 ns issue budgets leave of the dec_clk period: 12.82 - 5.8 - 5.8 - 0.4 ns setup uncertainty = 0.82 ns. The core must not form iss_valid or iss_instr from iss_ready in the same cycle, because that path and the block's would close a combinational loop. The other outputs of the streaming ports come from registers.
+Every output of the streaming ports, iss_ready included, comes from a register, and no input reaches an output in the same cycle. iss_ready is low only while the instruction queue is full, whatever the instruction offered. The core may therefore form iss_valid and iss_instr from iss_ready in the same cycle.
 
 The instruction set, the result word and the early-stop rule are in ``specification.rst``.
 
@@ -58,7 +58,7 @@ offset   name         type  reset       fields
 =======  ===========  ====  ==========  ==========================================================
 0x000    ID           RO    0x4C445043  block identification
 0x004    CONFIG       RW    0x00000002  [1:0] lifting factor (0: 27, 1: 54, 2: 81, 3: as 2), [6:4] offset
-0x008    STATUS       RO    0x00000000  [2:0] buffer 0 state, [6:4] buffer 1 state, [8] codeword open in the issue stage, [9] res_valid
+0x008    STATUS       RO    0x00000000  [2:0] buffer 0 state, [6:4] buffer 1 state, [8] codeword open (rises as the buffer turns decoding, falls after FINISH is taken and before its result is produced), [9] res_valid
 0x00C    DECODED      RO    0x00000000  results with bit 31 set, wrapping
 0x010    FAILED       RO    0x00000000  results with bits 31 and 30 clear, wrapping
 0x014    LAST_RESULT  RO    0x00000000  the last result word produced
@@ -85,9 +85,9 @@ write-back and loader, posterior port 0       write-back writes, the loader wait
 issue and unloader, posterior port 1          the issue stage reads, the unloader waits
 read and write of one posterior row           never at one edge: the read is held until the edge after the write is captured
 message row written and read again            the read comes at least three passes later, after the write (M >= 3 and issue rule 3)
-FINISH and an untaken result                  FINISH waits at the port (iss_ready low) until every earlier result has been taken
+FINISH and an untaken result                  the FINISH is taken and closes its codeword, and its result waits in the issue stage until the result register is empty or being taken. A further FINISH waits in the issue stage behind it, and the port takes instructions until the queue is full
 CONFIG write and a later read                 the write completes only after the dec_clk side has applied it, so the read returns it
-CONFIG write and the loader                   the loader takes CONFIG whole (lifting factor and offset) when it takes a free buffer for a codeword's first LLR beat, and the buffer keeps it to the end of that codeword. A write completed before the first beat is taken applies to the codeword, and a write started after it never does, whatever STATUS shows. A write still in flight when the first beat is taken gives the codeword the old or the new CONFIG whole, because the loader takes both fields at one dec_clk edge
+CONFIG write and the loader                   a codeword takes CONFIG whole (lifting factor and offset) as it stands in the first cycle in which its first LLR beat is offered, and its buffer keeps it to the end of that codeword. A write completed before that cycle applies to the codeword, and a write started after it never does, whatever STATUS shows or the issue port has taken. A write still in flight in that cycle gives the codeword the old or the new CONFIG whole, because both fields are taken at one dec_clk edge
 STATUS or counter read and an update          the value is sampled at one dec_clk edge, an update at that edge is not included
 counter update                                DECODED or FAILED counts up at the edge at which the result is produced
 AHB access while BRIDGE reads 1               completes at once, reads return 0, writes are dropped (from the fourth hclk cycle after hresetn rises)

@@ -64,7 +64,7 @@ funct3   name    operation
 0        EDGE    one block edge, expanded into one row-cycle per selected sub-row
 1        START   opens a codeword in the next buffer in decode order
 2        FINISH  closes the codeword and returns its result on the result port
-others           accepted and ignored, after the port waits of their bits 0 and 1
+others           accepted and ignored
 =======  ======  ============================================================
 
 EDGE operands:
@@ -83,7 +83,7 @@ opb[9]         zero: read every check message of this edge as 0 (first iteration
 
 START operands: opa[4:0] is the number of information columns (12, 16, 18 or 20), which the unloader sends, and opa[13:8] is M, the number of passes in one iteration (3 to 63).
 
-FINISH returns one result word once every write-back of the codeword has ended:
+FINISH returns one result word once every write-back of the codeword has ended. res_valid rises at the edge after the one that captures the codeword's last write-back slot, or later when FINISH executes after it or the result register still holds an untaken result.
 
 ==========  ===================================================================
 bits        meaning
@@ -94,14 +94,14 @@ bits        meaning
 15:0        passes written back for the codeword, up to and including the stop
 ==========  ===================================================================
 
-An EDGE outside an open codeword, or after its early stop, is taken and dropped. Every instruction waits at the port (iss_ready low) while the queue ahead of the issue stage is full. Only START and FINISH add waits of their own, and no other instruction is slowed by them:
+An EDGE outside an open codeword, or after its early stop, is taken and dropped. iss_ready comes from a flip-flop and is low only while the queue ahead of the issue stage is full, so the port takes every code alike. START and FINISH wait behind the port, in the issue stage, and hold the instructions behind them in the queue:
 
-- A START that opens a codeword waits until its buffer is full and no earlier START is still queued. Only the loader completing that buffer ends the wait. After dec_rst_n the START waits for a codeword loaded anew, and because an offered instruction stays offered until it is taken (interface description), the core is held for as long as the buffer stays incomplete.
-- A FINISH waits while an earlier result is owed, that is pending or produced and not yet taken.
+- A START that opens a codeword waits until its buffer is full. Only the loader completing that buffer ends the wait. After dec_rst_n the START waits for a codeword loaded anew.
+- A FINISH waits until the codeword's last row-cycle has issued, and while the result of an earlier FINISH is still to be produced. A FINISH without an open codeword also waits while res_valid is high and res_ready low.
 
-The port decodes one funct3 bit for each wait, to keep iss_ready's path from the instruction short (see the interface description). An unused code with bit 0 set therefore waits as a START that opens a codeword would, and one with bit 1 set as a FINISH would, before it is taken and ignored.
+The result register holds one untaken result and the issue stage one FINISH whose result is still to be produced, so results leave in order and none replaces an untaken one. A result is produced only in a cycle in which the result register is empty or being taken. Unused codes are taken and ignored and never wait for a buffer or a result.
 
-A START offered while the instructions already taken leave a codeword open (a START taken, its FINISH not yet) is taken at once and dropped. The core must use the block's own order: START, the EDGEs, FINISH.
+A START that reaches the issue stage while a codeword is open (a START executed, its FINISH not yet) is dropped. The core must use the block's own order: START, the EDGEs, FINISH.
 
 Each pass must hold at most RF_DEPTH row-cycles and M must be at least 3. A message row has no pending bit: it is read again one iteration later, at least three passes on, and issue rule 3 holds that pass until the write-back of the pass that wrote the row has ended.
 
@@ -126,7 +126,7 @@ A pass's first updated row is written 5 cycles after its last read. Write-back n
 Issue rules
 -----------
 
-Instructions wait in a queue of two entries and two decode registers ahead of the issue stage, which holds the row-cycle to issue and the one behind it. iss_ready is low while the queue is full, while a START waits for its buffer and while a FINISH waits for an earlier result. The port does not wait for any particular row-cycle of an EDGE. While a rule below holds a row-cycle of instruction n, the port still takes instructions up to n+5, or fewer when EDGEs in the issue stage expand into two or three row-cycles.
+Instructions wait in a queue of two entries and two decode registers ahead of the issue stage, which holds the row-cycle to issue and the one behind it. iss_ready is low only while the queue is full. While a rule below holds a row-cycle of instruction n, the port still takes instructions up to n+5, or fewer when EDGEs in the issue stage expand into two or three row-cycles. While a START or a FINISH waits in the issue stage as instruction n, the port takes instructions up to n+2 (n+3 for FINISH).
 
 A row-cycle is held in the issue stage while any of these holds:
 
@@ -147,7 +147,7 @@ Passes of a codeword are numbered 1, 2, ... in issue order. At the end of the wr
 
 Rule 3 of the issue rules guarantees that no write older than pass p-M-1 can land after the first read of pass p-M+1, so every value read in the window equals the value left in the buffer. The rule cannot declare a non-codeword decoded. It depends only on pass order, never on stalls, so the model gives the same pass for every timing of the issue port. A codeword that converges during its last allowed iteration is reported decoded only if a whole window closes before the last pass ends; otherwise FINISH reports it not decoded with every pass counted.
 
-When the rule fires, the codeword's remaining row-cycles are squashed: each still passes its write-back slot with its write enables off and clears its pending bit, and it is not counted in the result. The rule usually fires while the next pass is partly issued. That pass is issued to its last EDGE, so its write-back slots are timed from its last read like any other, and the issue stage accepts and drops the codeword's later EDGEs only from the next pass boundary until FINISH. Every issued row-cycle therefore retires, and when FINISH produces the result no pending bit of the buffer is set. Nothing of the other buffer is touched.
+When the rule fires, the codeword's remaining row-cycles are squashed: each still passes its write-back slot with its write enables off and clears its pending bit, and it is not counted in the result. The rule usually fires while the next pass is partly issued. That pass is issued to its last EDGE, so its write-back slots are timed from its last read like any other, and the issue stage accepts and drops the codeword's later EDGEs only from the next pass boundary until FINISH. The cycle at which the issue stage starts to squash and to drop EDGEs after the stop pass's write-back is free. The result word and the unloaded bits do not depend on it. Every issued row-cycle therefore retires, and when FINISH produces the result no pending bit of the buffer is set. Nothing of the other buffer is touched.
 
 Codeword buffers
 ----------------
@@ -157,7 +157,7 @@ The posterior store has two buffers of 128 rows (buffer b at rows 128b to 128b+1
 =====  ==========  =========================================================
 code   state       left when
 =====  ==========  =========================================================
-0      free        the loader takes the buffer (its next buffer is this one)
+0      free        at the edge after the first one at which a codeword's first LLR beat is offered while this is the loader's next buffer
 1      loading     the last row of the codeword is written
 2      full        START of the codeword executes in the issue stage
 3      decoding    the FINISH result is produced
@@ -177,14 +177,14 @@ The unloader reads the information columns (0 to info columns - 1) of the decode
 Configuration, status and resets
 --------------------------------
 
-CONFIG (lifting factor and offset) lives in the dec_clk domain. The loader takes CONFIG whole, lifting factor and offset, when it takes a free buffer for the first LLR beat offered for a codeword. The buffer keeps both for that codeword's decoding, and the lifting factor also for its unloading. A CONFIG write is therefore used by every codeword whose first beat is taken after the write has completed, and by none whose first beat was taken before the write started. It never changes a codeword that is loading, loaded, decoding or closed by FINISH, whatever STATUS shows. Codewords of different lifting factors or offsets can follow each other without a pause: while the previous codeword is still decoding, firmware writes CONFIG for the next one, waits until the AHB write has completed, and only then lets the first beat of that codeword be offered. An instruction after a START is decoded with the lifting factor of the buffer that the START opens. The AHB-Lite slave on hclk reaches CONFIG, the status and the counters through a four-phase handshake with held data. The held data carries no reset.
+CONFIG (lifting factor and offset) lives in the dec_clk domain. A codeword takes CONFIG whole, lifting factor and offset, as it stands in the first cycle in which the codeword's first LLR beat is offered, also when that beat then waits for a free buffer. The buffer that the beat takes keeps both for that codeword's decoding, and the lifting factor also for its unloading. A CONFIG write is therefore used by every codeword whose first beat is first offered after the write has completed, and by none whose first beat was offered before the write started. It never changes a codeword whose first beat has been offered, whatever STATUS shows or the issue port has taken. Codewords of different lifting factors or offsets can follow each other without a pause: firmware writes CONFIG for the next codeword, waits until the AHB write has completed, and only then lets the first beat of that codeword be offered. An instruction after a START is decoded with the lifting factor of the buffer that the START opens. The AHB-Lite slave on hclk reaches CONFIG, the status and the counters through a four-phase handshake with held data. The held data carries no reset.
 
 =============================  ===========================================================================
 event                          effect
 =============================  ===========================================================================
 dec_rst_n alone                every dec_clk register returns to reset: buffers free, pending bits clear, pipeline empty, CONFIG to its reset value, counters zero. SRAM contents are kept but unused. Instructions taken before the assertion have no further effect, so a FINISH taken then returns no result, and a codeword partly loaded is lost. After the release the loader takes the first beat offered as value 0 of a new codeword. iss_ready, llr_ready, res_valid and hd_valid go low at the assertion, and the interface description gives when the ports come up. An AHB access to a dec_clk register that is in flight at the assertion, or whose address phase is at one of the first three hclk edges after it, completes by the fifth hclk edge after the assertion. From the fourth edge on, BRIDGE reads 1 and an access completes with no wait state (reads return 0, writes are dropped). When the bridge's synchronizer takes the offline flag a cycle late, both edges move one later. The bridge's reset handshake in the interface description keeps the dec_clk side from serving a request raised before the AHB side saw the reset.
 hresetn alone                  the AHB slave returns to idle. A CONFIG write in flight is applied whole or not at all. Nothing in the dec_clk domain changes. hresetn is released synchronously to hclk and resets the slave directly, so the slave takes an address phase in the first hclk cycle after the release.
-scan_mode = 1                  the synchronized resets follow their raw ports
+scan_mode = 1                  the synchronized resets follow their raw ports. Port timing after a reset release is not specified in scan mode.
 =============================  ===========================================================================
 
 Clocks and modes

@@ -86,14 +86,7 @@ module ldpc_issue (
   logic [1:0] queue_count_next;
   instr_t     incoming;
   instr_t     head;
-  logic       result_owed;
-  logic       result_owed_next;
-  logic       incoming_start;
-  logic       incoming_finish;
   logic       room;
-  logic       open_taken;
-  logic       start_queued;
-  logic       start_waits;
   logic       start_ahead;
   logic       p_valid;
   logic [2:0] p_funct;
@@ -113,28 +106,11 @@ module ldpc_issue (
   assign unused_instr = {iss_instr[31:15], iss_instr[11:0]};
   assign unused_operands = {iss_opa[31:25], iss_opa[15:14], iss_opb[31:10], iss_opb[7:6], iss_opb[3]};
 
+  // iss_ready comes from a flip-flop, so the port has no path from an input to an output. START and
+  // FINISH wait behind it, in the issue stage.
+  assign iss_ready = room;
   assign queue_push = iss_valid && iss_ready;
   assign queue_count_next = queue_count + 2'(queue_push) - 2'(queue_pop);
-  assign incoming_start = incoming.funct == FUNCT_START;
-  assign incoming_finish = incoming.funct == FUNCT_FINISH;
-
-  // PORT WAITS
-  // iss_ready passes from iss_instr to the port inside the 0.82 ns that the two issue budgets
-  // leave, so it decodes one funct3 bit for each wait and takes the rest from flip-flops: bit 0
-  // (START) waits for the buffer, bit 1 (FINISH) for an owed result, and EDGE never waits.
-  // open_taken is the open state that the instructions taken so far leave behind, so a START
-  // taken while it is set will be dropped and need not wait.
-  assign start_queued = (queue_count != 2'd0 && queue[0].funct == FUNCT_START) || (queue_count == 2'd2 && queue[1].funct == FUNCT_START) || start_ahead;
-  assign start_waits = !open_taken && (!decode_full || start_queued);
-  assign iss_ready = room && !(iss_instr[12] && start_waits) && !(iss_instr[13] && result_owed);
-
-  always_comb begin
-    if (result_owed) begin
-      result_owed_next = !(res_valid && res_ready);
-    end else begin
-      result_owed_next = queue_push && incoming_finish;
-    end
-  end
 
   assign head = queue[0];
 
@@ -152,18 +128,10 @@ module ldpc_issue (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       room <= 1'b0;
-      open_taken <= 1'b0;
       queue_count <= 2'd0;
-      result_owed <= 1'b0;
     end else begin
       room <= queue_count_next != 2'd2;
-      if (queue_push && incoming_start) begin
-        open_taken <= 1'b1;
-      end else if (queue_push && incoming_finish) begin
-        open_taken <= 1'b0;
-      end
       queue_count <= queue_count_next;
-      result_owed <= result_owed_next;
     end
   end
 
@@ -336,6 +304,7 @@ module ldpc_issue (
   logic       exec_finish;
   logic       orphan_finish;
   logic       produce_result;
+  logic       result_free;
   logic [1:0][1:0] outstanding;
   logic       h_valid;
   logic       n_valid;
@@ -366,11 +335,17 @@ module ldpc_issue (
             exec_start = 1'b1;
           end
         end
-        // FINISH closes the codeword once its last row-cycle has issued, and the result follows its write-backs.
+        // FINISH closes the codeword once its last row-cycle has issued, and the result follows its
+        // write-backs. It waits while an earlier FINISH's result is still to be produced, and a
+        // FINISH without a codeword also while the result register holds an untaken result.
         FUNCT_FINISH: begin
-          if (!cw_open) begin
-            d_done = 1'b1;
-            orphan_finish = 1'b1;
+          if (finish_pending) begin
+            d_done = 1'b0;
+          end else if (!cw_open) begin
+            if (result_free) begin
+              d_done = 1'b1;
+              orphan_finish = 1'b1;
+            end
           end else if (!h_valid && !n_valid) begin
             d_done = 1'b1;
             exec_finish = 1'b1;
@@ -440,7 +415,8 @@ module ldpc_issue (
   assign start_passes = d_passes;
 
   // RESULT
-  assign produce_result = finish_pending && (outstanding[finish_buffer] == 2'd0);
+  assign result_free = !res_valid || res_ready;
+  assign produce_result = finish_pending && (outstanding[finish_buffer] == 2'd0) && result_free;
   assign decode_finish = produce_result;
   assign result_event = produce_result || orphan_finish;
 
@@ -642,8 +618,8 @@ module ldpc_issue (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    assert (!(d_valid && d_funct == FUNCT_FINISH && (res_valid || finish_pending))) else $error("FINISH reached execution with an earlier result owed");
-    assert (!(queue_push && incoming_finish && result_owed)) else $error("FINISH taken while an earlier result is owed");
+    assert (!(result_event && res_valid && !res_ready)) else $error("result produced over an untaken result");
+    assert (!(exec_finish && finish_pending)) else $error("FINISH executed with an earlier result still to be produced");
     assert (!issue_q || (h_valid && !h_pending && !pending[h_cycle.row])) else $error("row-cycle issued on pending posterior row %0d", h_cycle.row);
     assert (!h_valid || h_pending == pending[h_cycle.row]) else $error("head pending bit out of step for row %0d", h_cycle.row);
     assert (!n_valid || n_pending == pending[n_cycle.row]) else $error("queued pending bit out of step for row %0d", n_cycle.row);

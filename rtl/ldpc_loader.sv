@@ -11,7 +11,7 @@ module ldpc_loader (
   input  logic         load_buffer,
   output logic         load_take,
   output logic         load_done,
-  output logic [1:0]   load_lifting,        // CONFIG taken with the codeword's first beat
+  output logic [1:0]   load_lifting,        // CONFIG in force when the codeword's first beat was offered
   output logic [2:0]   load_offset,
   output logic         wr_req,
   output logic [7:0]   wr_row,
@@ -53,6 +53,13 @@ module ldpc_loader (
   logic         last_out;
   logic [188:0] row_value;
 
+  // CONFIG OF THE OFFERED CODEWORD
+  logic       offered;
+  logic [1:0] offered_lifting;
+  logic [2:0] offered_offset;
+  logic [1:0] take_lifting;
+  logic [2:0] take_offset;
+
   // HANDSHAKES
   logic take;
   logic accept;
@@ -92,8 +99,11 @@ module ldpc_loader (
     endcase
   end
 
-  // The buffer is taken with the first beat offered, so CONFIG can still be written while it is free.
+  // A first beat that waits for a free buffer keeps the CONFIG of the cycle in which it was first
+  // offered, because firmware may write CONFIG for the next codeword as soon as the beat is out.
   assign take = !active && !load_done && load_free && llr_valid;
+  assign take_lifting = offered ? offered_lifting : lifting;
+  assign take_offset = offered ? offered_offset : offset;
   assign accept = llr_valid && llr_ready;
   assign drain = beat_valid && !full;
   assign load_row = full && (!wr_req || wr_grant);
@@ -207,6 +217,7 @@ module ldpc_loader (
       load_lifting <= 2'd2;
       load_offset <= 3'd0;
       llr_ready <= 1'b0;
+      offered <= 1'b0;
     end else begin
       active <= active_next;
       beats_done <= beats_done_next;
@@ -217,10 +228,16 @@ module ldpc_loader (
       load_done <= finish;
 
       if (take) begin
+        offered <= 1'b0;
+      end else if (llr_valid && (!active || beats_done)) begin
+        offered <= 1'b1;
+      end
+
+      if (take) begin
         buffer <= load_buffer;
-        load_lifting <= lifting;
-        load_offset <= offset;
-        case (lifting)
+        load_lifting <= take_lifting;
+        load_offset <= take_offset;
+        case (take_lifting)
           2'd0: sub_rows <= 2'd1;
           2'd1: sub_rows <= 2'd2;
           default: sub_rows <= 2'd3;
@@ -263,6 +280,11 @@ module ldpc_loader (
 
   // DATAPATH REGISTERS
   always_ff @(posedge clk) begin
+    if (!offered) begin
+      offered_lifting <= lifting;
+      offered_offset <= offset;
+    end
+
     if (accept) begin
       beat_data <= llr_data;
     end
