@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Findings R1 to R11 came from that round, each with a failing case, and the plan was fixed before the RTL was written. R12 came from the first detailed route. R13 to R18 came from a second review of the plan by the same method during layout work, and each was checked against the design as it then stood. R19 to R28 came from a third review of the plan by the same method after the issue port and CONFIG rules changed, and each was checked against the design as it then stood. R29 came from the sign-off of run 022, the first layout after that change. The last column names the testbench run, assertion or flow run that covers the finding. Bench runs are the ``+test=`` entries of ``design.json``, and assertions sit in the RTL module named.
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Findings R1 to R11 came from that round, each with a failing case, and the plan was fixed before the RTL was written. R12 came from the first detailed route. R13 to R18 came from a second review of the plan by the same method during layout work, and each was checked against the design as it then stood. R19 to R28 came from a third review of the plan by the same method after the issue port and CONFIG rules changed, and each was checked against the design as it then stood. R29 came from the sign-off of run 022, the first layout after that change. R30 to R38 came from a fourth review by the same method, of the documents only, after the issue port's waits moved behind the port for R29. The last column names the testbench run, assertion or flow run that covers the finding. Bench runs are the ``+test=`` entries of ``design.json``, and assertions sit in the RTL module named.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +105,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R19
      - Third review. At Z = 81 the LLR source stops after beat 100 of the next codeword, for example on a packet abort. FINISH k is taken and START k+1 is offered, its buffer never fills and iss_ready stays low. The core cannot withdraw iss_valid, so it is held and cannot take the interrupt for the abort. After a dec_rst_n pulse the START waits again. A first START issued before the demapper starts, or an unused code with bit 0 set, waits the same way.
      - serious
-     - The port stays as it is, because START waits for a full buffer by the specification. The specification now says that only a completed load ends the wait and that the core is held meanwhile. The firmware in the integration notes starts the demapper first, issues START only once STATUS shows its buffer full, and issues no unused code.
+     - START waits for a full buffer in the issue stage, and only a completed load ends the wait. The port takes two more instructions and then holds the core. The firmware in the integration notes starts the demapper first and issues START only once STATUS shows its buffer full. Unused codes never wait.
      - Run ``backpressure`` (START waits at the port while the LLR source pauses). The firmware rule has no test yet.
    * - R20
      - Third review. dec_rst_n alone, three cycles after FINISH k is taken while its write-backs run: no result ever comes. dec_rst_n after beat 100 of 243 with the source still streaming: the loader takes beat 101 as value 0 of a new codeword and stays misaligned.
@@ -130,7 +130,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R24
      - Third review. The specification says only START and FINISH can wait at the port and also that iss_ready is low while the queue is full, when an EDGE waits too.
      - minor
-     - Every instruction waits while the queue is full, and only START and FINISH add waits of their own.
+     - iss_ready comes from a flip-flop and is low only while the queue is full. START and FINISH wait behind the port, in the issue stage (R29).
      - No test yet.
    * - R25
      - Third review. The first transfer after dec_rst_n is given as a fixed edge, but dec_rst_n is asynchronous to dec_clk and a release near an edge can be taken an edge late.
@@ -140,7 +140,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R26
      - Third review. The port checks of the integration notes cover registered arcs only and leave out the path from iss_instr[12] and [13] to iss_ready. The interface does not forbid a core that forms iss_valid or iss_instr from iss_ready, which would close a loop.
      - minor
-     - The interface forbids it, and the integration notes give the arc's check, 5.8 + arc + 5.8 + 0.4 ns within 12.82 ns. ``scripts/integration_tables.py`` lists each combinational arc of the timing model with the margin that the two budgets leave.
+     - iss_ready now comes from a flip-flop (R29), so the issue port has no arc from an input to an output and the core may form iss_valid from iss_ready. ``scripts/integration_tables.py`` lists any combinational arc of the timing model with the margin that its two budgets leave.
      - Run 022: the generated tables list the arc at 0.920 ns, margin -0.100 ns, and sign-off's slack check fails on the path by 0.190 ns (a pending row). The check is in place, and the path does not meet it.
    * - R27
      - Third review. A CONFIG write cut by dec_rst_n or hresetn completes with OKAY and may not take effect. Firmware that waits only for completion then lets the demapper start with CONFIG at its reset value.
@@ -153,7 +153,52 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The interface derives the window from ``ldpc_reset_sync``, ``ldpc_dec_regs`` and ``ldpc_ahb_regs``. The offline flag falls at the twelfth dec_clk edge after the release and BRIDGE clears at the third hclk edge after that, 11 T_d + 2 T_h to 12 T_d + 3 T_h plus about 3 ns of crossings, or 181 to 217 ns at 78 and 50 MHz. A simulation over 200 release phases gave 181.9 to 213.6 ns without cell delays.
      - No test yet.
    * - R29
-     - Run 022 after the ECO: the path from iss_instr[12] through the input port buffer, three gates and the output port buffer to iss_ready takes about 1.0 ns at the aged corner, against the 0.82 ns that the two 5.8 ns issue budgets and the 0.4 ns setup uncertainty leave. Setup misses by 0.190 ns.
+     - Run 022 after the ECO: the path from iss_instr[12] through the input port buffer, three gates and the output port buffer to iss_ready takes about 1.0 ns at the aged corner, against the 0.82 ns that the two 5.8 ns issue budgets and the 0.4 ns setup uncertainty leave. Setup misses by 0.190 ns. Every cell size on the path (-0.310 ns at best) and one a221oi in place of the three gates (-0.398 ns at best) leave it short.
      - serious
-     - None yet. Every cell size on the path (-0.310 ns at best) and one a221oi in place of the three gates (-0.398 ns at best) leave it short. It needs either a budget for this arc at the core or a port rule under which iss_ready comes from a register, which changes the documented waits.
-     - Sign-off's slack check (open, with its row in ``signoff/pending``) and the arc table of ``integration_tables.rst``.
+     - iss_ready is the queue's registered room. A START that opens a codeword waits in the issue stage for a full buffer, and a FINISH waits there while an earlier FINISH's result is still to be produced. A result is produced only when the result register is empty or being taken, so results stay in order. Because START can be taken before its buffer is full, a codeword takes CONFIG as it stands in the first cycle in which its first beat is offered.
+     - Sign-off's slack check on the layout of the change. Bench runs ``mixed_z`` (START taken with its buffer free, CONFIG kept by a waiting first beat) and ``ahb`` (FINISHes behind an untaken result).
+   * - R30
+     - Fourth review. The specification's firmware procedure gave no earliest point for the CONFIG write of the next codeword. Written while the previous codeword's beats are still queued at the demapper, it reaches that codeword when its first beat is offered.
+     - serious
+     - The firmware writes CONFIG for a codeword once the loader has taken the previous codeword's first beat, which STATUS shows (its buffer loading, full or decoding, or its result returned).
+     - Bench run ``mixed_z`` follows the procedure. Firmware that breaks it has no test.
+   * - R31
+     - Fourth review. llr_valid may fall after a first beat is offered and before it is taken. The documents left open whether the CONFIG of the first offer is kept.
+     - serious
+     - The specification states that the beat keeps the CONFIG of its first offer until it is taken, also when llr_valid falls in between.
+     - No test yet.
+   * - R32
+     - Fourth review. After dec_rst_n an LLR source that restarts at a codeword boundary offers its first beat before the firmware can write CONFIG again, so the codeword takes CONFIG's reset value.
+     - serious
+     - The integration notes ask the LLR source to offer no beat after dec_rst_n before the firmware has written CONFIG and read it back.
+     - No test yet (a system rule).
+   * - R33
+     - Fourth review. The integration notes and the hand-off views still described the former port, with a combinational arc from iss_instr to iss_ready, while the interface lets the core form iss_valid from iss_ready.
+     - serious
+     - The hand-off views and the integration notes' figures are made again from the layout of the change.
+     - ``make handoff`` on that layout and the generated tables.
+   * - R34
+     - Fourth review. The early-stop text said the cycle at which squashing starts is free. A squash that started after the next pass's first write would change posterior values, and dropping EDGEs inside a pass would leave pending bits set.
+     - serious
+     - The specification states that every write-back slot after the stop pass's last one has its write enables off, and that dropping starts at the first pass boundary after that slot. Only the start of dropping is free.
+     - Bench runs ``early`` and ``workload`` (stop pass and result checked against the model).
+   * - R35
+     - Fourth review. The interface's reset paragraph still let iss_ready rise only for an instruction that may be taken.
+     - minor
+     - The parenthesis is gone. Out of reset, iss_ready is low only while the queue is full.
+     - Bench run ``dec_reset`` (ports after the release).
+   * - R36
+     - Fourth review. The specification said a waiting START or FINISH holds the instructions behind it in the queue, and also gave n+3 for FINISH.
+     - minor
+     - A waiting START holds them in the queue (n+2), a waiting FINISH in the first decode register and the queue (n+3).
+     - No test yet.
+   * - R37
+     - Fourth review. The buffer table let a buffer leave the free state at an offer made while it was still unloading, and FINISH outcomes lacked edges: STATUS bit 8 falls when FINISH executes, a FINISH without a codeword waits behind an untaken result, and res_valid has no edge when FINISH executes late.
+     - minor
+     - The buffer table, STATUS bit 8, the order table and the FINISH section give those edges.
+     - No test yet.
+   * - R38
+     - Fourth review. A STATUS read showing the buffer full, made before a dec_rst_n, lets the firmware issue START after the release while the LLR source waits to be started, so the core is held. The former port held it in the same way.
+     - serious
+     - The integration notes state that a STATUS read from before a dec_rst_n does not count.
+     - No test yet (a firmware rule).

@@ -44,7 +44,7 @@ scan_in             in     40     shift     south  chain inputs, 0 to 38 on dec_
 scan_out            out    40     shift     south  chain outputs
 ==================  =====  =====  ========  =====  ==================================================
 
-Every output of the streaming ports, iss_ready included, comes from a register, and no input reaches an output in the same cycle. iss_ready is low only while the instruction queue is full, whatever the instruction offered. The core may therefore form iss_valid and iss_instr from iss_ready in the same cycle.
+Every output of the streaming ports, iss_ready included, comes from a register, and no input reaches an output in the same cycle. Out of reset, iss_ready is low only while the instruction queue is full, whatever the instruction offered. The core may therefore form iss_valid and iss_instr from iss_ready in the same cycle.
 
 The instruction set, the result word and the early-stop rule are in ``specification.rst``.
 
@@ -58,7 +58,7 @@ offset   name         type  reset       fields
 =======  ===========  ====  ==========  ==========================================================
 0x000    ID           RO    0x4C445043  block identification
 0x004    CONFIG       RW    0x00000002  [1:0] lifting factor (0: 27, 1: 54, 2: 81, 3: as 2), [6:4] offset
-0x008    STATUS       RO    0x00000000  [2:0] buffer 0 state, [6:4] buffer 1 state, [8] codeword open (rises as the buffer turns decoding, falls after FINISH is taken and before its result is produced), [9] res_valid
+0x008    STATUS       RO    0x00000000  [2:0] buffer 0 state, [6:4] buffer 1 state, [8] codeword open (rises as the buffer turns decoding, falls as FINISH executes in the issue stage, after FINISH is taken and before its result is produced), [9] res_valid
 0x00C    DECODED      RO    0x00000000  results with bit 31 set, wrapping
 0x010    FAILED       RO    0x00000000  results with bits 31 and 30 clear, wrapping
 0x014    LAST_RESULT  RO    0x00000000  the last result word produced
@@ -67,7 +67,7 @@ offset   name         type  reset       fields
 
 ID, BRIDGE and unused offsets answer with no wait state. Unused offsets read 0 and ignore writes, and so do writes to read-only registers. CONFIG, STATUS, DECODED, FAILED and LAST_RESULT live in the dec_clk domain. An access to one of them holds ``ahb_hreadyout`` low while a four-phase handshake crosses to dec_clk and back, typically 6 to 10 hclk cycles. BRIDGE resets to 1 and reads 0 once the dec_clk domain has left reset and the bridge has completed its reset handshake.
 
-hresetn is asserted asynchronously and released synchronously to hclk, as the AHB specification defines HRESETn, with the AHB input budget of 10 ns. The AHB-Lite slave is reset by it directly, so it captures an address phase in the first hclk cycle after hresetn rises. A dec_clk register accessed then completes once the handshake has crossed, like any other access. dec_rst_n is released inside the block through a two-flop reset synchronizer. iss_ready and llr_ready rise at the third rising edge of dec_clk after dec_rst_n rises (iss_ready only for an offered instruction that may be taken, llr_ready only for a beat offered with a free buffer), so the first transfer is at the fourth. dec_rst_n is asynchronous to dec_clk, so when it rises close enough to an edge for the synchronizer to take it an edge late, both move one edge later. res_valid and hd_valid rise only once there is a result or a word to send. Nothing offered before then is lost. After a dec_clk reset, software reads BRIDGE until bit 0 is 0 before it accesses a dec_clk register.
+hresetn is asserted asynchronously and released synchronously to hclk, as the AHB specification defines HRESETn, with the AHB input budget of 10 ns. The AHB-Lite slave is reset by it directly, so it captures an address phase in the first hclk cycle after hresetn rises. A dec_clk register accessed then completes once the handshake has crossed, like any other access. dec_rst_n is released inside the block through a two-flop reset synchronizer. iss_ready and llr_ready rise at the third rising edge of dec_clk after dec_rst_n rises (llr_ready only for a beat offered with a free buffer), so the first transfer is at the fourth. dec_rst_n is asynchronous to dec_clk, so when it rises close enough to an edge for the synchronizer to take it an edge late, both move one edge later. res_valid and hd_valid rise only once there is a result or a word to send. Nothing offered before then is lost. After a dec_clk reset, software reads BRIDGE until bit 0 is 0 before it accesses a dec_clk register.
 
 The bridge tells each side of a dec_clk reset through a handshake of its own. The dec_clk side raises an offline flag at the assertion of dec_rst_n. The AHB side sees the flag through a two-flop synchronizer within three hclk cycles, abandons an access in flight, and acknowledges. The dec_clk side serves requests again only after the acknowledgement has been high, with no request raised, for eight dec_clk cycles, which is longer than the AHB side takes to drop an acknowledgement left from an earlier reset. A request raised before the AHB side saw the reset is therefore never served after it.
 
@@ -85,7 +85,7 @@ write-back and loader, posterior port 0       write-back writes, the loader wait
 issue and unloader, posterior port 1          the issue stage reads, the unloader waits
 read and write of one posterior row           never at one edge: the read is held until the edge after the write is captured
 message row written and read again            the read comes at least three passes later, after the write (M >= 3 and issue rule 3)
-FINISH and an untaken result                  the FINISH is taken and closes its codeword, and its result waits in the issue stage until the result register is empty or being taken. A further FINISH waits in the issue stage behind it, and the port takes instructions until the queue is full
+FINISH and an untaken result                  the FINISH is taken and closes its codeword, and its result waits in the issue stage until the result register is empty or being taken. A further FINISH, and a FINISH without a codeword, waits in the issue stage behind it, and the port takes instructions until the queue is full
 CONFIG write and a later read                 the write completes only after the dec_clk side has applied it, so the read returns it
 CONFIG write and the loader                   a codeword takes CONFIG whole (lifting factor and offset) as it stands in the first cycle in which its first LLR beat is offered, and its buffer keeps it to the end of that codeword. A write completed before that cycle applies to the codeword, and a write started after it never does, whatever STATUS shows or the issue port has taken. A write still in flight in that cycle gives the codeword the old or the new CONFIG whole, because both fields are taken at one dec_clk edge
 STATUS or counter read and an update          the value is sampled at one dec_clk edge, an update at that edge is not included

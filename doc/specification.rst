@@ -83,7 +83,7 @@ opb[9]         zero: read every check message of this edge as 0 (first iteration
 
 START operands: opa[4:0] is the number of information columns (12, 16, 18 or 20), which the unloader sends, and opa[13:8] is M, the number of passes in one iteration (3 to 63).
 
-FINISH returns one result word once every write-back of the codeword has ended. res_valid rises at the edge after the one that captures the codeword's last write-back slot, or later when FINISH executes after it or the result register still holds an untaken result.
+FINISH returns one result word once every write-back of the codeword has ended. res_valid rises at the edge after the one that captures the codeword's last write-back slot, or at the edge that ends the cycle after the one in which FINISH executes when that is later, and in either case not before the result register is empty or being taken. A FINISH without a codeword sets res_valid at the edge that ends the cycle in which it executes.
 
 ==========  ===================================================================
 bits        meaning
@@ -94,7 +94,7 @@ bits        meaning
 15:0        passes written back for the codeword, up to and including the stop
 ==========  ===================================================================
 
-An EDGE outside an open codeword, or after its early stop, is taken and dropped. iss_ready comes from a flip-flop and is low only while the queue ahead of the issue stage is full, so the port takes every code alike. START and FINISH wait behind the port, in the issue stage, and hold the instructions behind them in the queue:
+An EDGE outside an open codeword, or after its early stop, is taken and dropped. iss_ready comes from a flip-flop and is low only while the queue ahead of the issue stage is full, so the port takes every code alike. START and FINISH wait behind the port, in the issue stage. A waiting START holds the instructions behind it in the queue, and a waiting FINISH in the first decode register and the queue:
 
 - A START that opens a codeword waits until its buffer is full. Only the loader completing that buffer ends the wait. After dec_rst_n the START waits for a codeword loaded anew.
 - A FINISH waits until the codeword's last row-cycle has issued, and while the result of an earlier FINISH is still to be produced. A FINISH without an open codeword also waits while res_valid is high and res_ready low.
@@ -147,7 +147,7 @@ Passes of a codeword are numbered 1, 2, ... in issue order. At the end of the wr
 
 Rule 3 of the issue rules guarantees that no write older than pass p-M-1 can land after the first read of pass p-M+1, so every value read in the window equals the value left in the buffer. The rule cannot declare a non-codeword decoded. It depends only on pass order, never on stalls, so the model gives the same pass for every timing of the issue port. A codeword that converges during its last allowed iteration is reported decoded only if a whole window closes before the last pass ends; otherwise FINISH reports it not decoded with every pass counted.
 
-When the rule fires, the codeword's remaining row-cycles are squashed: each still passes its write-back slot with its write enables off and clears its pending bit, and it is not counted in the result. The rule usually fires while the next pass is partly issued. That pass is issued to its last EDGE, so its write-back slots are timed from its last read like any other, and the issue stage accepts and drops the codeword's later EDGEs only from the next pass boundary until FINISH. The cycle at which the issue stage starts to squash and to drop EDGEs after the stop pass's write-back is free. The result word and the unloaded bits do not depend on it. Every issued row-cycle therefore retires, and when FINISH produces the result no pending bit of the buffer is set. Nothing of the other buffer is touched.
+When the rule fires, the codeword's remaining row-cycles are squashed: each still passes its write-back slot with its write enables off and clears its pending bit, and it is not counted in the result. The rule usually fires while the next pass is partly issued. That pass is issued to its last EDGE, so its write-back slots are timed from its last read like any other, and the issue stage accepts and drops the codeword's later EDGEs only from the next pass boundary until FINISH. Every write-back slot of the codeword after the stop pass's last one has its write enables off. The issue stage starts to drop EDGEs at the first pass boundary that it reaches after that last slot, so the cycle at which dropping starts is free. The result word and the unloaded bits do not depend on it. Every issued row-cycle therefore retires, and when FINISH produces the result no pending bit of the buffer is set. Nothing of the other buffer is touched.
 
 Codeword buffers
 ----------------
@@ -157,7 +157,7 @@ The posterior store has two buffers of 128 rows (buffer b at rows 128b to 128b+1
 =====  ==========  =========================================================
 code   state       left when
 =====  ==========  =========================================================
-0      free        at the edge after the first one at which a codeword's first LLR beat is offered while this is the loader's next buffer
+0      free        at the edge that ends the first cycle in which the buffer is free, is the loader's next buffer and a codeword's first LLR beat is offered
 1      loading     the last row of the codeword is written
 2      full        START of the codeword executes in the issue stage
 3      decoding    the FINISH result is produced
@@ -177,7 +177,7 @@ The unloader reads the information columns (0 to info columns - 1) of the decode
 Configuration, status and resets
 --------------------------------
 
-CONFIG (lifting factor and offset) lives in the dec_clk domain. A codeword takes CONFIG whole, lifting factor and offset, as it stands in the first cycle in which the codeword's first LLR beat is offered, also when that beat then waits for a free buffer. The buffer that the beat takes keeps both for that codeword's decoding, and the lifting factor also for its unloading. A CONFIG write is therefore used by every codeword whose first beat is first offered after the write has completed, and by none whose first beat was offered before the write started. It never changes a codeword whose first beat has been offered, whatever STATUS shows or the issue port has taken. Codewords of different lifting factors or offsets can follow each other without a pause: firmware writes CONFIG for the next codeword, waits until the AHB write has completed, and only then lets the first beat of that codeword be offered. An instruction after a START is decoded with the lifting factor of the buffer that the START opens. The AHB-Lite slave on hclk reaches CONFIG, the status and the counters through a four-phase handshake with held data. The held data carries no reset.
+CONFIG (lifting factor and offset) lives in the dec_clk domain. A codeword takes CONFIG whole, lifting factor and offset, as it stands in the first cycle in which the codeword's first LLR beat is offered, also when that beat then waits for a free buffer. The beat keeps that CONFIG until it is taken, also when llr_valid falls in between. The buffer that the beat takes keeps both for that codeword's decoding, and the lifting factor also for its unloading. A CONFIG write is therefore used by every codeword whose first beat is first offered after the write has completed, and by none whose first beat was offered before the write started. It never changes a codeword whose first beat has been offered, whatever STATUS shows or the issue port has taken. Codewords of different lifting factors or offsets can follow each other without a pause: firmware writes CONFIG for a codeword once the loader has taken the previous codeword's first beat (STATUS shows that codeword's buffer loading, full or decoding, or its result has been returned), waits until the AHB write has completed, and only then lets the codeword's first beat be offered. An instruction after a START is decoded with the lifting factor of the buffer that the START opens. The AHB-Lite slave on hclk reaches CONFIG, the status and the counters through a four-phase handshake with held data. The held data carries no reset.
 
 =============================  ===========================================================================
 event                          effect
