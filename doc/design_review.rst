@@ -155,7 +155,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R29
      - Run 022 after the ECO: the path from iss_instr[12] through the input port buffer, three gates and the output port buffer to iss_ready takes about 1.0 ns at the aged corner, against the 0.82 ns that the two 5.8 ns issue budgets and the 0.4 ns setup uncertainty leave. Setup misses by 0.190 ns. Every cell size on the path (-0.310 ns at best) and one a221oi in place of the three gates (-0.398 ns at best) leave it short.
      - serious
-     - iss_ready is the queue's registered room. A START that opens a codeword waits in the issue stage for a full buffer, and a FINISH waits there while an earlier FINISH's result is still to be produced. A result is produced only when the result register is empty or being taken, so results stay in order. Because START can be taken before its buffer is full, a codeword takes CONFIG as it stands in the first cycle in which its first beat is offered.
+     - iss_ready is the queue's registered room. A START that opens a codeword waits in the issue stage for a full buffer, and a FINISH waits there while an earlier FINISH's result is still to be produced. A result is produced only while res_valid is low, so results stay in order, and res_ready reaches no logic but res_valid. Because START can be taken before its buffer is full, a codeword takes CONFIG as it stands in the first cycle in which its first beat is offered.
      - Sign-off's slack check on the layout of the change. Bench runs ``mixed_z`` (START taken with its buffer free, CONFIG kept by a waiting first beat) and ``ahb`` (FINISHes behind an untaken result).
    * - R30
      - Fourth review. The specification's firmware procedure gave no earliest point for the CONFIG write of the next codeword. Written while the previous codeword's beats are still queued at the demapper, it reaches that codeword when its first beat is offered.

@@ -85,7 +85,7 @@ write-back and loader, posterior port 0       write-back writes, the loader wait
 issue and unloader, posterior port 1          the issue stage reads, the unloader waits
 read and write of one posterior row           never at one edge: the read is held until the edge after the write is captured
 message row written and read again            the read comes at least three passes later, after the write (M >= 3 and issue rule 3)
-FINISH and an untaken result                  the FINISH is taken and closes its codeword, and its result waits in the issue stage until the result register is empty or being taken. A further FINISH, and a FINISH without a codeword, waits in the issue stage behind it, and the port takes instructions until the queue is full
+FINISH and an untaken result                  the FINISH is taken and closes its codeword, and its result waits in the issue stage until res_valid is low. A further FINISH, and a FINISH without a codeword, waits in the issue stage behind it, and the port takes instructions until the queue is full
 CONFIG write and a later read                 the write completes only after the dec_clk side has applied it, so the read returns it
 CONFIG write and the loader                   a codeword takes CONFIG whole (lifting factor and offset) as it stands in the first cycle in which its first LLR beat is offered, and its buffer keeps it to the end of that codeword. A write completed before that cycle applies to the codeword, and a write started after it never does, whatever STATUS shows or the issue port has taken. A write still in flight in that cycle gives the codeword the old or the new CONFIG whole, because both fields are taken at one dec_clk edge
 STATUS or counter read and an update          the value is sampled at one dec_clk edge, an update at that edge is not included

@@ -83,7 +83,7 @@ opb[9]         zero: read every check message of this edge as 0 (first iteration
 
 START operands: opa[4:0] is the number of information columns (12, 16, 18 or 20), which the unloader sends, and opa[13:8] is M, the number of passes in one iteration (3 to 63).
 
-FINISH returns one result word once every write-back of the codeword has ended. res_valid rises at the edge after the one that captures the codeword's last write-back slot, or at the edge that ends the cycle after the one in which FINISH executes when that is later, and in either case not before the result register is empty or being taken. A FINISH without a codeword sets res_valid at the edge that ends the cycle in which it executes.
+FINISH returns one result word once every write-back of the codeword has ended. res_valid rises at the edge after the one that captures the codeword's last write-back slot, or at the edge that ends the cycle after the one in which FINISH executes when that is later, and in either case not in a cycle in which res_valid is high. A FINISH without a codeword sets res_valid at the edge that ends the cycle in which it executes.
 
 ==========  ===================================================================
 bits        meaning
@@ -97,9 +97,9 @@ bits        meaning
 An EDGE outside an open codeword, or after its early stop, is taken and dropped. iss_ready comes from a flip-flop and is low only while the queue ahead of the issue stage is full, so the port takes every code alike. START and FINISH wait behind the port, in the issue stage. A waiting START holds the instructions behind it in the queue, and a waiting FINISH in the first decode register and the queue:
 
 - A START that opens a codeword waits until its buffer is full. Only the loader completing that buffer ends the wait. After dec_rst_n the START waits for a codeword loaded anew.
-- A FINISH waits until the codeword's last row-cycle has issued, and while the result of an earlier FINISH is still to be produced. A FINISH without an open codeword also waits while res_valid is high and res_ready low.
+- A FINISH waits until the codeword's last row-cycle has issued, and while the result of an earlier FINISH is still to be produced. A FINISH without an open codeword also waits while res_valid is high.
 
-The result register holds one untaken result and the issue stage one FINISH whose result is still to be produced, so results leave in order and none replaces an untaken one. A result is produced only in a cycle in which the result register is empty or being taken. Unused codes are taken and ignored and never wait for a buffer or a result.
+The result register holds one untaken result and the issue stage one FINISH whose result is still to be produced, so results leave in order and none replaces an untaken one. A result is produced only in a cycle in which res_valid is low, so a result taken at an edge is followed by the next one at the second edge after it at the earliest. Unused codes are taken and ignored and never wait for a buffer or a result.
 
 A START that reaches the issue stage while a codeword is open (a START executed, its FINISH not yet) is dropped. The core must use the block's own order: START, the EDGEs, FINISH.
 

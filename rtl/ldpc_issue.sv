@@ -415,7 +415,9 @@ module ldpc_issue (
   assign start_passes = d_passes;
 
   // RESULT
-  assign result_free = !res_valid || res_ready;
+  // res_ready is left out so that the port input reaches no counter or buffer state in the same
+  // cycle, at the cost of one cycle between back-to-back results.
+  assign result_free = !res_valid;
   assign produce_result = finish_pending && (outstanding[finish_buffer] == 2'd0) && result_free;
   assign decode_finish = produce_result;
   assign result_event = produce_result || orphan_finish;
