@@ -46,7 +46,11 @@ module ldpc_decoder_tb;
   localparam int STEP_LIMIT = 20000;    // dec_clk cycles for one step of a run
   localparam int STALL_LIMIT = 20000;   // dec_clk cycles without a transfer while one is owed
   localparam int START_HOLD_CYCLES = 400;
+  localparam int START_FOLLOWERS = 2;   // instructions the port takes behind a waiting START
   localparam int UNLOAD_HOLD_CYCLES = 300;
+  localparam int RESULT_HOLD_CYCLES = 100;
+  localparam int FINISH_FOLLOWERS = 3;  // instructions the port takes behind a waiting FINISH
+  localparam int UNUSED_TAKE_CYCLES = 4;   // offer to transfer of an unused code, queue empty
   localparam int RATE_MARGIN = 8;       // dec_clk cycles a codeword over the model's issue count
   localparam real HCLK_PERIOD = 20.0;
   localparam real SLOW_DEC_PERIOD = 25.0;
@@ -345,6 +349,8 @@ module ldpc_decoder_tb;
   longint last_transfer_cycle = 0;
   longint last_start_cycle = 0;
   longint last_finish_cycle = 0;
+  longint last_issue_cycle = 0;
+  longint last_offer_cycle = 0;   // a new instruction first put on the port
   longint last_beat_cycle = 0;
 
   function automatic bit streams_owed();
@@ -551,6 +557,7 @@ module ldpc_decoder_tb;
           last_start_cycle = dec_cycle;
         if (iss_instr[14:12] == 3'd2)
           last_finish_cycle = dec_cycle;
+        last_issue_cycle = dec_cycle;
         issue_taken++;
         last_transfer_cycle = dec_cycle;
       end
@@ -559,6 +566,7 @@ module ldpc_decoder_tb;
             && $urandom_range(99) >= issue_gap_percent) begin
           iss_valid <= 1'b1;
           {iss_instr, iss_opa, iss_opb} <= issue_queue[issue_taken];
+          last_offer_cycle = dec_cycle;
         end else begin
           iss_valid <= 1'b0;
         end
@@ -1247,11 +1255,14 @@ module ldpc_decoder_tb;
   endtask
 
   // START BEFORE ITS BUFFER IS FULL
-  // START and the EDGEs behind it are offered from reset with no LLR beat, so START must wait
-  // at the port until the codeword is loaded. STATUS is polled while it waits.
+  // START and the EDGEs behind it are offered from reset with no LLR beat. The port takes START
+  // and the two instructions behind it, and START waits in the issue stage until the codeword is
+  // loaded, so the fourth instruction is taken only after the last beat. STATUS is polled while
+  // START waits.
   task automatic run_start_before_load();
     logic [31:0] data;
-    longint start_cycle;
+    longint offered_cycle;
+    int held;
     int reads;
     int full_reads;
 
@@ -1260,14 +1271,16 @@ module ldpc_decoder_tb;
     set_config(case_config[0]);
     clear_streams();
     queue_codeword(0, 0);
-    issue_limit = issue_queue.size();
+    held = START_FOLLOWERS + 1;
+    issue_limit = held + 1;
+    offered_cycle = dec_cycle;
     last_transfer_cycle = dec_cycle;
     repeat (START_HOLD_CYCLES)
       @(posedge dec_clk);
-    if (issue_taken != 0) begin
+    if (issue_taken != held || iss_valid !== 1'b1 || iss_ready !== 1'b0) begin
       ahb_read(STATUS_ADDRESS, data);
-      fail($sformatf("START taken with buffer 0 free: %0d instructions taken in %0d cycles with no LLR beat offered, STATUS %08h",
-                     issue_taken, START_HOLD_CYCLES, data));
+      fail($sformatf("%0d instructions taken in %0d cycles with no LLR beat offered, expected START and %0d more, iss_ready %b, STATUS %08h",
+                     issue_taken, START_HOLD_CYCLES, START_FOLLOWERS, iss_ready, data));
 
       // The streams are cleared under reset, because an instruction may still wait at the port.
       dec_rst_n = 1'b0;
@@ -1276,38 +1289,39 @@ module ldpc_decoder_tb;
     end
     ahb_expect(STATUS_ADDRESS, 32'd0, ALL_BITS, "STATUS with START waiting for its buffer");
 
-    // loading under the waiting START
+    // Loading under the waiting START. A read is judged only when the load was still incomplete
+    // as it ended, because START executes within a few cycles of the buffer turning full.
     beat_limit = beat_queue.size();
     reads = 0;
     full_reads = 0;
-    while (issue_taken == 0) begin
+    while (issue_taken == held) begin
       ahb_read(STATUS_ADDRESS, data);
-      if (issue_taken == 0) begin
-        if (data[8] !== 1'b0 || !(int'(data[2:0]) inside {FREE, LOADING, FULL}))
-          fail($sformatf("STATUS %08h while START waits, expected buffer 0 free, loading or full and no codeword open", data));
-        if (int'(data[2:0]) == FULL)
-          full_reads++;
-      end
+      if (beat_taken < beat_queue.size() && (data[8] !== 1'b0 || !(int'(data[2:0]) inside {FREE, LOADING, FULL})))
+        fail($sformatf("STATUS %08h with %0d of %0d LLR beats taken while START waits, expected buffer 0 free, loading or full and no codeword open",
+                       data, beat_taken, beat_queue.size()));
+      if (issue_taken == held && int'(data[2:0]) == FULL)
+        full_reads++;
       if (++reads > 2000)
         give_up($sformatf("START still waiting after %0d STATUS reads, %0d of %0d beats taken", reads, beat_taken,
                           beat_queue.size()));
     end
-    start_cycle = last_start_cycle;
-    if (beat_taken != beat_queue.size() || start_cycle <= last_beat_cycle)
-      fail($sformatf("START taken at dec_clk cycle %0d with %0d of %0d beats taken, the last at cycle %0d",
-                     start_cycle, beat_taken, beat_queue.size(), last_beat_cycle));
-    $display("START taken %0d cycles after the last LLR beat, %0d STATUS reads while it waited, %0d of them full",
-             start_cycle - last_beat_cycle, reads, full_reads);
+    if (beat_taken != beat_queue.size() || last_issue_cycle <= last_beat_cycle)
+      fail($sformatf("instruction %0d taken at dec_clk cycle %0d with %0d of %0d beats taken, the last at cycle %0d",
+                     held + 1, last_issue_cycle, beat_taken, beat_queue.size(), last_beat_cycle));
+    $display("START taken %0d cycles after it was offered with buffer 0 free, instruction %0d taken %0d cycles after the last LLR beat, %0d STATUS reads while START waited, %0d of them full",
+             last_start_cycle - offered_cycle, held + 1, last_issue_cycle - last_beat_cycle, reads, full_reads);
 
+    issue_limit = issue_queue.size();
     wait_streams_done(500);
     expect_counters(result_queue.size(), "after START waited for its buffer");
     ahb_expect(STATUS_ADDRESS, 32'd0, ALL_BITS, "STATUS after START waited for its buffer");
   endtask
 
-  // START behind an unload held by hd_ready. Codewords 0 and 1 (Z = 27) are decoded, then CONFIG
-  // is written for codeword 2 (Z = 81), whose first beat waits for a free buffer. Once START of
-  // codeword 2 is taken the codeword counts as decoding, and CONFIG is written for codeword 3
-  // (Z = 27). The sink takes words only from a while after START of codeword 2 is offered.
+  // START behind an unload held by hd_ready. Codewords 0 and 1 (Z = 27) are decoded with no
+  // word taken, so both buffers are busy. CONFIG is written for codeword 2 (Z = 81), whose first
+  // beat then waits for a free buffer while its START is taken and waits in the issue stage.
+  // CONFIG for codeword 3 (Z = 27) is written before the sink takes a word, so it must not reach
+  // codeword 2, whose first beat was offered before the write.
   task automatic run_start_after_unload();
     string names [4];
     int source [4];
@@ -1317,6 +1331,8 @@ module ldpc_decoder_tb;
     int finish_line [4];
     int beat_end [4];
     logic [31:0] data;
+    longint start_cycle;
+    longint config_cycle;
 
     names = '{"z27", "z27", "workload", "z27"};
     source = '{0, 1, 0, 2};
@@ -1349,30 +1365,41 @@ module ldpc_decoder_tb;
     wait_beats(beat_end[1], "codeword 1 loaded");
     wait_issued(start_line[1] + 1, "START of codeword 1");
 
-    // CONFIG for codeword 2 while codeword 1 decodes
+    // CONFIG for codeword 2 while codeword 1 decodes, then its first beat and START
     set_config(configs[2]);
     beat_limit = beat_end[2];
     issue_limit = finish_line[2] + 1;
-    wait_issued(finish_line[1] + 1, "FINISH of codeword 1");
-    fork
-      begin
-        repeat (UNLOAD_HOLD_CYCLES)
-          @(posedge dec_clk);
-        word_budget = UNLIMITED;
-      end
-    join_none
-
-    // CONFIG for codeword 3 once START of codeword 2 is taken
     wait_issued(start_line[2] + 1, "START of codeword 2");
-    if (beat_taken != beat_end[2] || last_start_cycle <= last_beat_cycle)
-      fail($sformatf("START of codeword 2 taken at dec_clk cycle %0d with %0d of its %0d LLR beats taken",
-                     last_start_cycle, beat_taken - beat_end[1], beat_end[2] - beat_end[1]));
+    start_cycle = last_start_cycle;
+    if (beat_taken != beat_end[1] || llr_valid !== 1'b1)
+      fail($sformatf("test did not reach its condition: START of codeword 2 taken at dec_clk cycle %0d with %0d of its LLR beats taken, llr_valid %b",
+                     start_cycle, beat_taken - beat_end[1], llr_valid));
+
+    // CONFIG for codeword 3 while the first beat of codeword 2 still waits
     set_config(configs[3]);
+    config_cycle = dec_cycle;
+    if (beat_taken != beat_end[1])
+      fail($sformatf("test did not reach its condition: CONFIG for codeword 3 written with %0d LLR beats of codeword 2 taken",
+                     beat_taken - beat_end[1]));
+    repeat (UNLOAD_HOLD_CYCLES)
+      @(posedge dec_clk);
     ahb_read(STATUS_ADDRESS, data);
-    if (data[2:0] != 3'(DECODING) || data[8] !== 1'b1)
-      fail($sformatf("STATUS %08h after CONFIG for codeword 3, expected codeword 2 decoding in buffer 0", data));
-    beat_limit = beat_queue.size();
+    if (data[8] !== 1'b0 || !(int'(data[2:0]) inside {DECODED, UNLOADING}))
+      fail($sformatf("STATUS %08h while START of codeword 2 waits, expected buffer 0 decoded or unloading and no codeword open", data));
+    if (issue_taken != start_line[2] + START_FOLLOWERS + 1)
+      fail($sformatf("%0d instructions taken from START of codeword 2 while its buffer is busy, expected START and %0d more",
+                     issue_taken - start_line[2], START_FOLLOWERS));
+
+    // sink released, codeword 2 loads and decodes at Z = 81
+    beat_limit = beat_end[1] + 1;
+    word_budget = UNLIMITED;
     issue_limit = issue_queue.size();
+    wait_beats(beat_limit, "first LLR beat of codeword 2");
+    beat_limit = beat_queue.size();
+    $display("START of codeword 2 taken at dec_clk cycle %0d, CONFIG for codeword 3 complete by cycle %0d, first LLR beat of codeword 2 taken at cycle %0d",
+             start_cycle, config_cycle, last_beat_cycle);
+    if (!(start_cycle < last_beat_cycle && config_cycle < last_beat_cycle))
+      fail("test did not reach its condition: the first LLR beat of codeword 2 was taken before its START or before CONFIG for codeword 3");
     wait_streams_done(500);
     expect_counters(result_queue.size(), "after START waited for an unload");
     ahb_expect(STATUS_ADDRESS, 32'd0, ALL_BITS, "STATUS after START waited for an unload");
@@ -1446,8 +1473,7 @@ module ldpc_decoder_tb;
 
   // ISSUE RATE
   // EDGEs refused at the port are counted apart while a result is owed (a FINISH taken and its
-  // result not yet taken). From the ports a full queue cannot be told from a refusal with room,
-  // so these counts are reported and not judged.
+  // result not yet taken). The counts are reported and not judged.
   bit rate_watch = 1'b0;
   int starts_taken = 0;
   int finishes_taken = 0;
@@ -1751,15 +1777,17 @@ module ldpc_decoder_tb;
     expect_status_unloading(FULL, 0, 1, "with codeword 0 decoded");
     expect_counters(2, "with the result of codeword 0 offered");
 
-    // codeword 1 decodes, its FINISH waits for the untaken result
+    // codeword 1 decodes, its FINISH is taken and closes it, and its result waits behind the
+    // untaken one
     issue_limit = outside + 1 + codeword_finish_line[1];
     wait_issued(issue_limit, "EDGEs of codeword 1");
     issue_limit = issue_limit + 1;
     repeat (150)
       @(posedge dec_clk);
-    if (issue_taken != issue_limit - 1)
-      fail("FINISH of codeword 1 taken while the result of codeword 0 waited");
-    expect_status_unloading(DECODING, 1, 1, "with codeword 1 decoding");
+    if (issue_taken != issue_limit || result_seen != 1 || res_valid !== 1'b1)
+      fail($sformatf("FINISH of codeword 1 %s while the result of codeword 0 waited, %0d results taken, res_valid %b",
+                     issue_taken == issue_limit ? "taken" : "not taken", result_seen, res_valid));
+    expect_status_unloading(DECODING, 0, 1, "with codeword 1 closed and its result waiting");
 
     // one result taken, codeword 1 finishes while buffer 0 is still unloading
     result_budget = 2;
@@ -1810,6 +1838,100 @@ module ldpc_decoder_tb;
     open_streams();
     wait_streams_done(500);
     expect_counters(result_queue.size(), "after 64 failed and 64 decoded codewords");
+  endtask
+
+  // UNUSED CODES
+  // funct3 codes 3, 5, 6 and 7 from reset with no codeword loaded. Each code is offered once the
+  // queue has drained behind three FINISHes and an EDGE, whose results are taken at once, and
+  // again while a FINISH result is held by res_ready. Two more FINISHes then wait behind the held
+  // result, followed by instructions up to the queue's room.
+  function automatic logic [31:0] unused_instruction(input int code);
+    return INSTR_EDGE | {17'd0, 3'(code), 12'd0};
+  endfunction
+
+  task automatic offer_unused(input int code, input string when, output bit taken);
+    int waited;
+    queue_instruction(unused_instruction(code), ALL_BITS, ALL_BITS);
+    issue_limit = issue_queue.size();
+    waited = 0;
+    while (issue_taken < issue_limit && waited < RESULT_HOLD_CYCLES) begin
+      @(posedge dec_clk);
+      waited++;
+    end
+    taken = issue_taken == issue_limit;
+    if (!taken) begin
+      fail($sformatf("funct3 %0d %s: not taken %0d cycles after it was offered", code, when, waited));
+      return;
+    end
+    $display("funct3 %0d %s: taken %0d cycles after it was offered", code, when, last_issue_cycle - last_offer_cycle);
+    if (last_issue_cycle - last_offer_cycle > UNUSED_TAKE_CYCLES)
+      fail($sformatf("funct3 %0d %s: taken %0d cycles after it was offered, expected at most %0d", code, when,
+                     last_issue_cycle - last_offer_cycle, UNUSED_TAKE_CYCLES));
+  endtask
+
+  task automatic run_unused_codes();
+    int codes [4];
+    int behind;
+    bit taken;
+
+    codes = '{3, 5, 6, 7};
+    foreach (codes[i]) begin
+      reset_all();
+      clear_streams();
+      case_name = $sformatf("funct3 %0d", codes[i]);
+
+      // three FINISHes and an EDGE outside a codeword, results taken at once
+      for (int k = 0; k < 3; k++) begin
+        queue_instruction(INSTR_FINISH, 32'd0, 32'd0);
+        queue_result(RESULT_NOT_OPEN);
+      end
+      queue_instruction(INSTR_EDGE, 32'h0001_0305, 32'h0000_0301);
+      open_streams();
+      wait_results(3, "FINISHes without START");
+      wait_issued(issue_limit, "EDGE after the FINISHes");
+      repeat (20)
+        @(posedge dec_clk);
+      offer_unused(codes[i], "with the queue empty", taken);
+
+      // one FINISH result held
+      if (taken) begin
+        result_budget = result_seen;
+        queue_instruction(INSTR_FINISH, 32'd0, 32'd0);
+        queue_result(RESULT_NOT_OPEN);
+        issue_limit = issue_queue.size();
+        wait_result_offered("FINISH result held");
+        offer_unused(codes[i], "with a FINISH result held", taken);
+      end
+      if (!taken) begin
+        // The streams are cleared under reset, because the code still waits at the port.
+        #(dec_period * 0.37);
+        dec_rst_n = 1'b0;
+        clear_streams();
+        continue;
+      end
+
+      // Two FINISHes, the code and two EDGEs behind the held result. The first FINISH waits in
+      // the issue stage, so the port must take all but the last EDGE.
+      behind = issue_queue.size();
+      for (int k = 0; k < 2; k++) begin
+        queue_instruction(INSTR_FINISH, 32'd0, 32'd0);
+        queue_result(RESULT_NOT_OPEN);
+      end
+      queue_instruction(unused_instruction(codes[i]), 32'd0, 32'd0);
+      queue_instruction(INSTR_EDGE, 32'h0001_0305, 32'h0000_0301);
+      queue_instruction(INSTR_EDGE, 32'h0001_0305, 32'h0000_0301);
+      issue_limit = issue_queue.size();
+      repeat (RESULT_HOLD_CYCLES)
+        @(posedge dec_clk);
+      if (issue_taken != behind + FINISH_FOLLOWERS + 1 || result_seen != 3 || res_valid !== 1'b1)
+        fail($sformatf("funct3 %0d: %0d instructions taken from a FINISH waiting behind a held result, expected FINISH and %0d more, %0d results taken, res_valid %b",
+                       codes[i], issue_taken - behind, FINISH_FOLLOWERS, result_seen, res_valid));
+      result_budget = UNLIMITED;
+      wait_streams_done(100);
+      $display("funct3 %0d: %0d results, each %08h", codes[i], result_seen, RESULT_NOT_OPEN);
+      expect_counters(result_queue.size(), $sformatf("after funct3 %0d", codes[i]));
+      ahb_expect(STATUS_ADDRESS, 32'd0, ALL_BITS, $sformatf("STATUS after funct3 %0d", codes[i]));
+    end
   endtask
 
   // BRIDGE CLEAR TIME
@@ -2581,6 +2703,10 @@ module ldpc_decoder_tb;
       end
       "ahb": begin
         group = 2;
+        steps = '{"ahb", "unused_codes"};
+      end
+      "unused_codes": begin
+        group = 2;
         steps = '{test};
       end
       "dec_reset": begin
@@ -2633,6 +2759,8 @@ module ldpc_decoder_tb;
           run_start_after_unload();
         "ahb":
           run_ahb();
+        "unused_codes":
+          run_unused_codes();
         default:
           give_up({"unknown step ", steps[i]});
       endcase
