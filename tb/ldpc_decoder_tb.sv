@@ -1318,10 +1318,11 @@ module ldpc_decoder_tb;
   endtask
 
   // START behind an unload held by hd_ready. Codewords 0 and 1 (Z = 27) are decoded with no
-  // word taken, so both buffers are busy. CONFIG is written for codeword 2 (Z = 81), whose first
-  // beat then waits for a free buffer while its START is taken and waits in the issue stage.
-  // CONFIG for codeword 3 (Z = 27) is written before the sink takes a word, so it must not reach
-  // codeword 2, whose first beat was offered before the write.
+  // word taken, so both buffers are busy. CONFIG is written for codeword 2 (Z = 81, offset 1),
+  // whose first beat then waits for a free buffer while its START is taken and waits in the issue
+  // stage. CONFIG for codeword 3 (Z = 27, offset 0) is written before the sink takes a word, so
+  // neither field may reach codeword 2, whose first beat was offered before the write. At offset 0
+  // the model gives 30 of the 31 hard-decision words of codeword 0 of workload differently.
   task automatic run_start_after_unload();
     string names [4];
     int source [4];
@@ -1334,8 +1335,8 @@ module ldpc_decoder_tb;
     longint start_cycle;
     longint config_cycle;
 
-    names = '{"z27", "z27", "workload", "z27"};
-    source = '{0, 1, 0, 2};
+    names = '{"z27", "z27", "workload", "offset0"};
+    source = '{0, 1, 0, 0};
     reset_all();
     clear_streams();
     foreach (names[n]) begin
@@ -1349,10 +1350,10 @@ module ldpc_decoder_tb;
       finish_line[n] = issue_queue.size() - 1;
       beat_end[n] = beat_queue.size();
     end
-    if ((configs[2] & ~32'h3) !== (configs[0] & ~32'h3) || configs[2][1:0] === configs[0][1:0]
-        || configs[3] !== configs[0])
-      give_up($sformatf("CONFIG %08h, %08h and %08h: the offset must match and the lifting factor change", configs[0],
-                        configs[2], configs[3]));
+    if (configs[2][1:0] === configs[0][1:0] || configs[3][1:0] === configs[2][1:0]
+        || configs[3][6:4] === configs[2][6:4])
+      give_up($sformatf("CONFIG %08h, %08h and %08h: the lifting factor must change for codeword 2, and both fields for codeword 3",
+                        configs[0], configs[2], configs[3]));
     foreach (stops[n])
       case_stops[n] = stops[n];
     case_name = {names[0], " and ", names[2]};
