@@ -2,6 +2,7 @@ module loader_drain_miter (
   input logic        clk,
   input logic        rst_n,
   input logic [1:0]  lifting,
+  input logic [2:0]  offset,
   input logic        llr_valid,
   input logic [55:0] llr_data,
   input logic        load_free,
@@ -16,21 +17,22 @@ module loader_drain_miter (
   logic         gold_load_take, mutant_load_take;
   logic         gold_load_done, mutant_load_done;
   logic [1:0]   gold_load_lifting, mutant_load_lifting;
+  logic [2:0]   gold_load_offset, mutant_load_offset;
   logic         gold_wr_req, mutant_wr_req;
   logic [7:0]   gold_wr_row, mutant_wr_row;
   logic [188:0] gold_wr_data, mutant_wr_data;
 
   ldpc_loader u_gold (
-    .clk (clk), .rst_n (rst_n), .lifting (lifting), .llr_valid (llr_valid), .llr_ready (gold_llr_ready),
+    .clk (clk), .rst_n (rst_n), .lifting (lifting), .offset (offset), .llr_valid (llr_valid), .llr_ready (gold_llr_ready),
     .llr_data (llr_data), .load_free (load_free), .load_buffer (load_buffer), .load_take (gold_load_take),
-    .load_done (gold_load_done), .load_lifting (gold_load_lifting), .wr_req (gold_wr_req),
+    .load_done (gold_load_done), .load_lifting (gold_load_lifting), .load_offset (gold_load_offset), .wr_req (gold_wr_req),
     .wr_row (gold_wr_row), .wr_data (gold_wr_data), .wr_grant (wr_grant)
   );
 
   ldpc_loader_mutant u_mutant (
-    .clk (clk), .rst_n (rst_n), .lifting (lifting), .llr_valid (llr_valid), .llr_ready (mutant_llr_ready),
+    .clk (clk), .rst_n (rst_n), .lifting (lifting), .offset (offset), .llr_valid (llr_valid), .llr_ready (mutant_llr_ready),
     .llr_data (llr_data), .load_free (load_free), .load_buffer (load_buffer), .load_take (mutant_load_take),
-    .load_done (mutant_load_done), .load_lifting (mutant_load_lifting), .wr_req (mutant_wr_req),
+    .load_done (mutant_load_done), .load_lifting (mutant_load_lifting), .load_offset (mutant_load_offset), .wr_req (mutant_wr_req),
     .wr_row (mutant_wr_row), .wr_data (mutant_wr_data), .wr_grant (wr_grant)
   );
 
@@ -90,6 +92,9 @@ module loader_drain_miter (
     assert (u_gold.row_in_column == u_mutant.row_in_column);
     assert (u_gold.row_count == u_mutant.row_count);
     assert (u_gold.last_out == u_mutant.last_out);
+    assert (u_gold.offered == u_mutant.offered);
+    assert (!u_gold.offered || u_gold.offered_lifting == u_mutant.offered_lifting);
+    assert (!u_gold.offered || u_gold.offered_offset == u_mutant.offered_offset);
     for (int p = 0; p < STAGE; p++) begin
       assert (7'(p) >= u_gold.fill || u_gold.stage[p] == u_mutant.stage[p]);
     end
@@ -101,6 +106,7 @@ module loader_drain_miter (
     assert (gold_load_take == mutant_load_take);
     assert (gold_load_done == mutant_load_done);
     assert (gold_load_lifting == mutant_load_lifting);
+    assert (gold_load_offset == mutant_load_offset);
     assert (gold_wr_req == mutant_wr_req);
     assert (gold_wr_row == mutant_wr_row);
     assert (gold_wr_data == mutant_wr_data);
