@@ -141,7 +141,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Third review. The port checks of the integration notes cover registered arcs only and leave out the path from iss_instr[12] and [13] to iss_ready. The interface does not forbid a core that forms iss_valid or iss_instr from iss_ready, which would close a loop.
      - minor
      - iss_ready now comes from a flip-flop (R29), so the issue port has no arc from an input to an output and the core may form iss_valid from iss_ready. ``scripts/integration_tables.py`` lists any combinational arc of the timing model with the margin that its two budgets leave.
-     - Run 022: the generated tables list the arc at 0.920 ns, margin -0.100 ns, and sign-off's slack check fails on the path by 0.190 ns (a pending row). The check is in place, and the path does not meet it.
+     - Run 023: sign-off's slack check passes at every output endpoint. The generated tables are still those of run 022's views, which list the former arc.
    * - R27
      - Third review. A CONFIG write cut by dec_rst_n or hresetn completes with OKAY and may not take effect. Firmware that waits only for completion then lets the demapper start with CONFIG at its reset value.
      - minor
@@ -156,7 +156,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Run 022 after the ECO: the path from iss_instr[12] through the input port buffer, three gates and the output port buffer to iss_ready takes about 1.0 ns at the aged corner, against the 0.82 ns that the two 5.8 ns issue budgets and the 0.4 ns setup uncertainty leave. Setup misses by 0.190 ns. Every cell size on the path (-0.310 ns at best) and one a221oi in place of the three gates (-0.398 ns at best) leave it short.
      - serious
      - iss_ready is the queue's registered room. A START that opens a codeword waits in the issue stage for a full buffer, and a FINISH waits there while an earlier FINISH's result is still to be produced. A result is produced only while res_valid is low, so results stay in order, and res_ready reaches no logic but res_valid. Because START can be taken before its buffer is full, a codeword takes CONFIG as it stands in the first cycle in which its first beat is offered.
-     - Sign-off's slack check on the layout of the change. Bench runs ``mixed_z`` (START taken with its buffer free, CONFIG kept by a waiting first beat) and ``ahb`` (FINISHes behind an untaken result).
+     - Sign-off's slack check on run 023: every output endpoint meets. Bench runs ``mixed_z`` (START taken with its buffer free, CONFIG kept by a waiting first beat) and ``ahb`` (FINISHes behind an untaken result).
    * - R30
      - Fourth review. The specification's firmware procedure gave no earliest point for the CONFIG write of the next codeword. Written while the previous codeword's beats are still queued at the demapper, it reaches that codeword when its first beat is offered.
      - serious

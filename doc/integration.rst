@@ -174,9 +174,12 @@ From run 022's final database the abstract is 257,944 bytes with obstructions on
 Open items
 ----------
 
-The views come from run 022 (``runs/022_route_plan.rst``), the first layout of the present RTL. Its sign-off run gave SIGNOFF OPEN with 28 checks passed: hold +0.098 ns, setup +0.054 ns at every register endpoint at the aged corner, no pin over the slew, load or fanout limits, no net over the antenna ratio, and routing, DRC and LVS clean. The block is not signed off:
+The present RTL is laid out by run 023 (``runs/023_registered_ready.rst``), and ``make handoff RUN=023`` builds its views. The tables and figures in these notes are still from run 022's views, whose RTL formed iss_ready in the same cycle from iss_instr[12] and [13]. Run 022's views therefore carry that combinational arc and follow the former port rules, and they must not be used with a core that forms iss_valid from iss_ready. Run 023's sign-off gave SIGNOFF FAIL with 24 checks passed. The block is not signed off:
 
-- Issue port: the combinational path from iss_instr[12] and [13] to iss_ready misses setup by 0.190 ns at the aged corner against the two 5.8 ns budgets, as above. The timing model carries the arc, so the chip's timing sees it.
-- Trunk rule: 521 exceptions on 154 of the 4,458 trunk nets, as above. The chip sees no figure of this, but the electromigration margin of those short met1 and met2 hops is that of single-width wire.
-- Trunk double spacing: 202 places on 170 trunk nets closer than 0.6 um to another net, as above.
+- Register setup: -0.214 ns at the aged corner on 4 endpoints. Every port endpoint meets its budget.
+- Routing, DRC and LVS: 139 markers, 25 DRC errors and 12 shorts in one area of the lane band near (1,000, 550) um.
+- One net over the antenna ratio (400.45 against 400).
+- Clock tree: dec_clk skew 0.779 ns at the aged corner against 0.6 ns.
+- Trunk rule: 1,359 exceptions among 4,526 trunk nets. The chip sees no figure of this, but the electromigration margin of those met1 and met2 hops is that of single-width wire.
+- Trunk double spacing: 145 places on 119 trunk nets closer than 0.6 um to another net.
 - Every timing figure through an SRAM rests on the flow's scaled views and stays an estimate while the SRAMs have a typical view only.

@@ -57,6 +57,11 @@ run  change                      stage reached   WNS     TNS      hold         o
 022  trunks planned, no rule     antenna stage   -0.286  -0.309   +0.072 (ff)  0         2       n/a
 022  ECO, first pass             ECO             -0.367  n/a      +0.100 (ff)  0         0       n/a
 022  ECO, second pass            final           -0.190  -0.190   +0.100 (ff)  0         0       761,440
+023  res_ready into counters     clock tree      -0.213  -0.253   +0.094 (ff)  n/a       n/a     n/a
+023  registered iss_ready        antenna stage   -0.103  -0.115   +0.078 (ff)  0         6       n/a
+023  ECO, first pass             ECO             -0.282  n/a      +0.080 (ff)  0         202     n/a
+023  ECO, second pass            ECO             -0.212  n/a      +0.083 (ff)  0         246     n/a
+023  marker stage, sign-off      final           -0.214  -0.304   +0.083       0         139     748,778
 ===  ==========================  ==============  ======  =======  ===========  ========  ======  =======
 
 ``*`` run 009: a probe with three congestion iterations; the full global route had not converged after 74 extra iterations. Runs 013, 014 and 015: DRC of the GDS by sign-off; the router's own count after the ECO was 817, 643 and 0, and sign-off's routing and LVS checks find no open or short. Run 017: the router's count after each ECO pass was 0, and sign-off found 41 (first pass) and 44 (second pass) met3 spacing violations in the GDS between fixed trunk wires and signal nets. Runs 018 and 019: the router's count after the first detailed route was 23 and 0 after every later route; sign-off's DRC of the GDS found none. Run 020: the router's count was 7 after the first detailed route and 2 (one met2 short) after the antenna stage and each ECO pass, and 0 after the marker stage; its first three rows give the flow's figures, hold at ff. Its first-pass row gives the flow's extraction, hold at ff. Run 021: the timing columns are the tree stage's; the global route reached no overflow only by taking the trunk rule off one net (second row) and three nets (third row), on which the stage stops.

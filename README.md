@@ -4,54 +4,57 @@ A layered offset min-sum LDPC decoder for the IEEE 802.11 LDPC codes (lifting fa
 
 ![routed layout](runs/layout.png)
 
-The present RTL (`05d54c4`) is laid out by run 022 (`runs/022_route_plan.rst`, picture above from its antenna stage), with the flow of `079d69f`: `make layout` at 12 threads in a build folder whose stages up to the clock tree were run 021's and unchanged by content, then `make signoff SIGNOFF_ARGS="--record -j 12"` and `make handoff RUN=022` on commit `af8f2dd`. The sign-off command gives **SIGNOFF OPEN** (28 checks passed, the slack check open on its pending row; `runs/signoff.csv`), and `make own-faults` passes. The block is **not signed off**. The path from iss_instr[12] and [13] to iss_ready, which the repaired issue port forms in the same cycle, misses setup at the aged corner once the port buffers are in (-0.190 ns, the only failing endpoint of 51,711), and the project's trunk report and trunk spacing check still list exceptions. All three stand in `signoff/pending`.
+The present RTL (`1613d48`) is laid out by run 023 (`runs/023_registered_ready.rst`, picture above from its antenna stage), with the flow of `079d69f`: `make layout` at 12 threads from an empty build folder, then `make signoff SIGNOFF_ARGS="--record -j 13" RUN=023` and `make handoff RUN=023` on commit `e57ccfe` (same RTL and flow). The sign-off command gives **SIGNOFF FAIL** (24 checks passed; routing, antenna, DRC, LVS and slack failed; `runs/signoff.csv`). The block is **not signed off**. The issue port's path from iss_instr to iss_ready, which missed in run 022, is gone: iss_ready now comes from a flip-flop. Run 023 misses elsewhere: register setup at the aged corner (-0.214 ns on 4 endpoints), 139 detailed-route markers left by the ECO in one area of the lane band (so routing, DRC and LVS fail), one net over the antenna ratio, and three of the project's own checks: the trunk report, the trunk spacing check and the clock-tree check (dec_clk skew 0.779 ns at the aged corner). Each stands in `signoff/pending`.
 
 Release 1.0 (tag `v1.0`) was built by run 019 (`runs/019_release.rst`) from `8e21247` with the RTL of `1873086`, before the issue port was repaired. It too was not signed off (trunk report), and its hand-off views are of that older RTL.
 
-RTL freeze: the RTL (`rtl/`) was frozen at `b7a9c1e`. It changed once since, at `fa7ced4`, for findings R13, R15 and R16 of a second review (`doc/design_review.rst`): the lifting factor is kept with each codeword buffer, hresetn resets the AHB slave directly, and an assertion checks that no pending bit outlives a codeword. It changed for the slack reports of runs 011 and 012 (`runs/012_write_back_select.rst`), with the cycle behaviour kept: the register file is read through a one-hot select register, and the lanes' changed flags are registered before their OR (both in `c066996`). It changed at `1873086` for review finding R14: the register bridge has a reset handshake, and the decoder reset reaches the hclk side only through a synchronizer (`doc/interface.rst`). It changed last at `c2546e1` and `05d54c4` for three faults found by directed tests at the ports, each now a bench test that fails on the earlier RTL: a START that opens a codeword waits at the port until its buffer is full, a FINISH waits only while a result is owed, iss_ready is formed in the same cycle from funct3 bits 0 and 1, and each buffer keeps the offset taken with its codeword's first beat (`doc/specification.rst`, `doc/interface.rst`). Run 022 is the first layout with it. Review findings R19 to R28 of a third review followed, with changes to the documents only. Later RTL changes need a reason from a report, a review finding or a failing test.
+RTL freeze: the RTL (`rtl/`) was frozen at `b7a9c1e`. It changed once since, at `fa7ced4`, for findings R13, R15 and R16 of a second review (`doc/design_review.rst`): the lifting factor is kept with each codeword buffer, hresetn resets the AHB slave directly, and an assertion checks that no pending bit outlives a codeword. It changed for the slack reports of runs 011 and 012 (`runs/012_write_back_select.rst`), with the cycle behaviour kept: the register file is read through a one-hot select register, and the lanes' changed flags are registered before their OR (both in `c066996`). It changed at `1873086` for review finding R14: the register bridge has a reset handshake, and the decoder reset reaches the hclk side only through a synchronizer (`doc/interface.rst`). It changed at `c2546e1` and `05d54c4` for three faults found by directed tests at the ports, each now a bench test that fails on the earlier RTL: a START that opens a codeword waits until its buffer is full, FINISH no longer halves the issue rate while a result is owed, and each buffer keeps the offset of its codeword. Review findings R19 to R28 of a third review followed, with changes to the documents only. It changed last at `0e40943` and `1613d48` because run 022 showed that iss_ready, then formed in the same cycle from the offered instruction, does not fit the two issue budgets (R29): iss_ready is the queue's registered room, START and FINISH wait in the issue stage, unused codes never wait, a result is produced only while res_valid is low, and a codeword keeps the CONFIG of the first cycle in which its first LLR beat is offered (`doc/specification.rst`, `doc/interface.rst`). A fourth review of the documents gave R30 to R38. Run 023 is the first layout with it. Later RTL changes need a reason from a report, a review finding or a failing test.
 
 ## Targets
 
-Figures of run 022 (RTL `05d54c4`, flow of `079d69f`, sign-off on `af8f2dd`) and, for comparison, of run 019, the release run (commit `8e21247`, RTL `1873086`).
+Figures of run 023 (RTL `1613d48`, flow of `079d69f`, sign-off on `e57ccfe`) and, for comparison, of run 022 (RTL `05d54c4`, sign-off on `af8f2dd`). Release 1.0 (run 019) is in `runs/019_release.rst`.
 
-| target | specification | run 022 (present RTL) | run 019 (release 1.0) | from |
+| target | specification | run 023 (present RTL) | run 022 | from |
 |---|---|---|---|---|
 | Throughput, Z = 81, rate 1/2, 8 iterations | 3,000 cycles a codeword | 2,478 | 2,478 | sign-off, bench |
-| dec_clk setup, aged corner | 12.82 ns | **WNS -0.190 ns** on iss_instr[12] to iss_ready; registers +0.054 ns | WNS +0.051 ns | sign-off, slack |
-| Hold | 50 ps uncertainty | WNS +0.098 ns | WNS +0.097 ns | sign-off, slack |
-| dec_clk insertion delay, aged | 3.5 ns mean, within 0.175 ns | 3.543 ns | 3.470 ns | `check_clock_tree.tcl` on the final database |
-| Skew | 0.6 ns | 0.549 ns aged, 0.272 ns tt, 0.188 ns ff | 0.547 ns aged, 0.271 ns tt, 0.187 ns ff | `check_clock_tree.tcl` |
-| Trunk rule | no exception | **521 exceptions on 154 of 4,458 trunk nets**; every clock net in one piece | 938 on 226 of 3,756 | `check_clock_trunks.py` |
-| Trunk double spacing | 0.6 um on met3 and met4 | **202 places on 170 trunk nets**, 140 of them corner to corner | 120 on 107, 91 corner to corner (checked after the release) | `check_trunk_spacing.py` |
-| Max transition | 1.0 ns data, 0.5 ns clock | none over at any corner (worst data 0.850 ns aged) | none over (worst data 0.814 ns aged) | sign-off, electrical |
-| Clock-pin slew at typical | sign-off's 150 ps | 135 ps | 136 ps | sign-off, clocks |
-| Starting utilization | 45% | 45.0% | 45.1% | `check_floorplan.py` |
+| dec_clk setup, aged corner | 12.82 ns | **WNS -0.214 ns** on 4 register endpoints; every port endpoint meets | WNS -0.190 ns on iss_instr[12] to iss_ready; registers +0.054 ns | sign-off, slack |
+| Hold | 50 ps uncertainty | WNS +0.083 ns | WNS +0.098 ns | sign-off, slack |
+| dec_clk insertion delay, aged | 3.5 ns mean, within 0.175 ns | 3.579 ns | 3.543 ns | `check_clock_tree.tcl` on the final database |
+| Skew | 0.6 ns | **0.779 ns aged**; typical and fast not measured | 0.549 ns aged, 0.272 ns tt, 0.188 ns ff | `check_clock_tree.tcl` |
+| Trunk rule | no exception | **1,359 exceptions among 4,526 trunk nets** | 521 on 154 of 4,458 | `check_clock_trunks.py` |
+| Trunk double spacing | 0.6 um on met3 and met4 | **145 places on 119 trunk nets**, 108 corner to corner | 202 on 170 | `check_trunk_spacing.py` |
+| Max transition | 1.0 ns data, 0.5 ns clock | none over at any corner | none over (worst data 0.850 ns aged) | sign-off, electrical |
+| Starting utilization | 45% | passes the floorplan check | 45.0% | `check_floorplan.py` |
 | Global-route overflow | 0 | 0 | 0 | route stage |
-| Detailed-route markers | 0 | 0 after each ECO pass; routing check clean | 0; routing check clean | ECO log; sign-off, routing |
-| DRC of the GDS | 0 | 0 | 0 | sign-off, drc |
-| Antenna rule | no violation | none | none | sign-off, antenna |
-| Static IR drop | 2% per rail | 0.047% (0.84 mV) on each rail | 0.047% (0.84 mV) | sign-off, ir |
-| Cells | about 37,000 (estimate) | 53,498 after synthesis; 761,440 um2 routed | 53,065; 749,374 um2 | synthesis and sign-off |
-| Power, sustained workload | (none) | 192.0 mW | 186.0 mW | sign-off, power |
+| Detailed-route markers | 0 | **139** after the marker stage, in one area; routing check fails | 0 | marker stage log; sign-off, routing |
+| DRC of the GDS | 0 | **25** (17 m1.2, 8 m2.2), in the same area | 0 | sign-off, drc |
+| LVS | clean | **12 shorts**, in the same area | clean | sign-off, lvs |
+| Antenna rule | no violation | **1 net** (ratio 400.45 against 400) | none | sign-off, antenna |
+| Static IR drop | 2% per rail | 0.046% (0.84 mV) worst on VPWR | 0.047% (0.84 mV) | sign-off, ir |
+| Cells | about 37,000 (estimate) | 53,000 after synthesis; 748,778 um2 routed | 53,498; 761,440 um2 | synthesis and sign-off |
+| Power, sustained workload | (none) | 187.7 mW | 192.0 mW | sign-off, power |
 
 ## Status
 
 Closed:
 - Specification, interface, review table, reference model and the searched firmware schedule (2,474 cycles a codeword in the model).
-- Full RTL and the self-checking testbench, 12 runs; mutants and coverage in CI. RTL at `05d54c4`. The bench's runs `mixed_z`, `offset0` and `split` also play the tests of the repaired issue port and offset (`start_before_load`, `start_after_unload`, `offset_hold`, `issue_rate`), each of which fails on the RTL of `1873086`.
+- Full RTL and the self-checking testbench, 12 runs; mutants and coverage in CI. RTL at `1613d48`. The bench's runs `mixed_z`, `offset0`, `split` and `ahb` also play the port and CONFIG tests (`start_before_load`, `start_after_unload` with the CONFIG case, `offset_hold`, `issue_rate`, `unused_codes`). Each new test was seen to fail on the RTL it guards against (commit messages of `8f5acd9` and `9d662b6`).
 - Register-file entry 21: the case `full_pass` uses the IEEE 802.11 rate 5/6 code at Z = 27, whose four block rows have degree 22, so every pass holds RF_DEPTH row-cycles. The bench plays it in its `split` run.
 - Hold repair puts no delay cells on paths from the scan controls: no mode times a path from them, so the flow gives them no minimum input delay (`runs/016_trunks_first.rst`).
 - Mutant survivors 92 (`u_loader.drain` stuck at 1 in the stage write) and 90 of earlier draws (`u_issue.issue_next` stuck at 1 in the message read enable) are proved equivalent by induction with SymbiYosys and Yosys's equivalence passes (`make mutant-proofs`). Each proof rejects a port-visible change in the same logic (`make mutant-proofs-fault`).
 - Review finding R14: `make peer-reset-paths` finds every path from each domain's reset into the other domain ending at a synchronizer's first stage, and fails on a netlist with one synchronizer stage left out (`make peer-reset-paths-fault`); both pass on the synthesized netlist of `05d54c4`. The bench checks the bridge's reset handshake.
 - The flow from synthesis to a final database, GDS, netlist, parasitics and timing view of the full design (`make layout`; in run 022 the stages from the diodes to the final database took 3.6 hours at 12 threads, one ECO restart included): all ten SRAMs upright, a global route that plans the trunks without their rule and gives the repair and the guides (`runs/022_route_plan.rst`), every net cut at 600 um, the trunk nets drawn first and alone on met3 and met4 with the full rule and fixed, the trunk nets left with a marker routed once more with met2 for pin access, every clock net in one piece after each stage that routes again, an ECO in two passes with skew and insertion trims, clock gate copies, port buffers and repair on the routed parasitics, and a last route of the nets that the ECO leaves with a marker.
-- Run 022 (present RTL): every check of the sign-off command but slack passes (28 checks: slack at every other endpoint in both modes and corners, electrical, antenna, routing, DRC and LVS of the GDS, IR drop, power, equivalence, gate-level simulation, mutants, coverage, crossings and the rest).
-- Hand-off of run 022: `make handoff RUN=022` builds GDS, an abstract with the keep-out open below met5, the aged timing model, both netlists, SPEF at three corners and the SDC of each mode with a manifest; `doc/integration_tables.rst` is generated from those views (`make integration-tables`, which now also tables combinational arcs) and `make integration-tables-fault` passes.
-- The project's own checks on run 022's final database, apart from the two trunk checks: floorplan and scan targets, insertion delay (offset +0.043 ns) and skew at each corner, drawn wire stubs, the scan shift through all 40 chains of the routed netlist, the four-state reset simulation, the peer-reset check and the hand-off abstract. Each own check fails on its damaged input (`make own-faults`).
+- Run 023 (present RTL): the sign-off checks other than slack, antenna, routing, DRC and LVS pass (24 checks), among them the slack of every output and input endpoint, hold in both modes and corners, electrical, equivalence, gate-level simulation, mutants, coverage, crossings, power and IR drop.
+- Hand-off of run 023: `make handoff RUN=023` builds GDS, an abstract with the keep-out open below met5, the aged timing model, both netlists, SPEF at three corners and the SDC of each mode with a manifest (commit `e57ccfe`, made with the block not signed off); `doc/integration_tables.rst` is generated from those views (`make integration-tables`) and `make integration-tables-fault` passes.
+- The project's own checks on run 023's final database, apart from the trunk report, the trunk spacing check and the clock-tree check: floorplan and scan targets, drawn wire stubs, the scan shift through all 40 chains of the routed netlist, the four-state reset simulation, the peer-reset check and the hand-off abstract. `make own-faults` was not run on run 023 (it passed on run 022).
 
 Open (each miss of sign-off or of an own check is a row in `signoff/pending`):
-- The issue port's combinational path. The repaired port forms iss_ready in the same cycle from iss_instr[12] and [13], which leaves the path 0.82 ns between the two 5.8 ns issue budgets. With the port buffers that every switching port needs, it misses by 0.190 ns at the aged corner after the ECO (input buffer 0.23 ns, three gates 0.48 ns, output buffer 0.24 ns); a probe of every cell size on the path reached -0.310 ns on the first ECO pass's database, and one with the three gates merged into a single a221oi was slower still (-0.398 ns at best against -0.224 ns for the three gates on the same placement estimates). The rule does not fit the budgets (`runs/022_route_plan.rst`, review row R29 in `doc/design_review.rst`). Meeting it needs a change to the interface (a budget for this arc) or to the port's rule, which the documents do not yet make.
-- The trunk rule: every clock net is in one piece, but the trunk report lists 521 exceptions on 154 of 4,458 trunk nets in run 022 (run 020: 546 on 214; release: 938 on 226). They are met1 and met2 hops beyond the 5 um pin-access reach, on trunk nets whose stacked vias at clock cells placed side by side can't keep the double spacing in the trunk-only route. Five attempts are recorded (`runs/017_tree_and_kept_trunks.rst`, `runs/018_trunk_patches.rst`, `runs/020_trunk_retry.rst`).
-- The double spacing of the trunk rule: sign-off holds nets with a non-default rule to the LEF's spacing only, so `make check-trunk-spacing` measures it. On run 022's final database it lists 202 places on 170 trunk nets (run 020: 122 on 111) where another net's met3 or met4 shape comes closer than 0.6 um to a trunk wire away from its pins, 62 side by side (0.40 to 0.58 um) and 140 corner to corner. Run 022's global route plans the trunks at one track, which may account for part of the rise; that was not checked.
+- Register setup at the aged corner: -0.214 ns on 4 endpoints in run 023, worst from the register file's read select to the lanes' changed flags, then write-back paths into the inverse rotator. The ECO's two passes ended at -0.282 and -0.212 ns. No further attempt has been made on this netlist.
+- Routing, DRC and LVS: 139 markers after the marker stage (100 shorts, 39 spacing, met1 and met2), all in one area of about 150 by 100 um near (1,000, 550) um that holds 59 antenna diodes and 14 clock gates with their trunk wires. Sign-off's routing check lists 130 rule places and 34 shorts, LVS 12 shorts. The area's pin access was not diagnosed.
+- Clock tree: `make check-clock-tree` gives a dec_clk skew of 0.779 ns at the aged corner against 0.6 ns (latency 3.457 to 4.236 ns, mean 3.579 ns, offset +0.079 ns); it stops there, so the typical and fast corners were not measured on run 023. The late register was not traced.
+- Antenna: net17895, routed again by the marker stage, which runs no antenna repair, reaches a ratio of 400.45 against 400.
+- The trunk rule: the trunk report lists 1,359 exceptions among 4,526 trunk nets on run 023's final database (run 022: 521 on 154 of 4,458; run 020: 546 on 214). After the first detailed route it listed 314, so most were added by the ECO and the marker stage, which routed trunk nets again in the marker area; that split was not counted. Five attempts at the rule are recorded (`runs/017_tree_and_kept_trunks.rst`, `runs/018_trunk_patches.rst`, `runs/020_trunk_retry.rst`).
+- The double spacing of the trunk rule: sign-off holds nets with a non-default rule to the LEF's spacing only, so `make check-trunk-spacing` measures it. On run 023's final database it lists 145 places on 119 of 4,526 trunk nets, 108 corner to corner (run 022: 202 on 170; run 020: 122 on 111). The cause is found (`runs/023_registered_ready.rst`): the detailed router holds other nets only to the LEF's 0.3 um from fixed trunk wires, and the places gather where the global route's one-track plan for each trunk leaves too few met4 tracks, which is why run 022 rose above run 020's 122. A probe with routing obstructions grown 0.3 um round the trunk wires cut run 022's 202 places to 6 on the nets it routed again; it is not in the flow.
 - Release 1.0 (run 019) is of the RTL of `1873086` and was made with the block not signed off, without `signoff run --release`. No release has been made of the present RTL.
 
 ## Use
