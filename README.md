@@ -42,7 +42,7 @@ Closed:
 - Register-file entry 21: the case `full_pass` uses the IEEE 802.11 rate 5/6 code at Z = 27, whose four block rows have degree 22, so every pass holds RF_DEPTH row-cycles. The bench plays it in its `split` run.
 - Hold repair puts no delay cells on paths from the scan controls: no mode times a path from them, so the flow gives them no minimum input delay (`runs/016_trunks_first.rst`).
 - Mutant survivors 92 (`u_loader.drain` stuck at 1 in the stage write) and 90 of earlier draws (`u_issue.issue_next` stuck at 1 in the message read enable) are proved equivalent by induction with SymbiYosys and Yosys's equivalence passes (`make mutant-proofs`). Each proof rejects a port-visible change in the same logic (`make mutant-proofs-fault`).
-- Review finding R14: `make peer-reset-paths` finds every path from each domain's reset into the other domain ending at a synchronizer's first stage, and fails on a netlist with one synchronizer stage left out (`make peer-reset-paths-fault`); both pass on the synthesized netlist of `05d54c4`. The bench checks the bridge's reset handshake.
+- Review finding R14: `make peer-reset-paths` finds every path from each domain's reset into the other domain ending at a synchronizer's first stage, and fails on a netlist with one synchronizer stage left out (`make peer-reset-paths-fault`); the check passes on the synthesized netlist of `1613d48` (run 023's own checks), and its fault test was last run on that of `05d54c4`. The bench checks the bridge's reset handshake.
 - The flow from synthesis to a final database, GDS, netlist, parasitics and timing view of the full design (`make layout`; in run 022 the stages from the diodes to the final database took 3.6 hours at 12 threads, one ECO restart included): all ten SRAMs upright, a global route that plans the trunks without their rule and gives the repair and the guides (`runs/022_route_plan.rst`), every net cut at 600 um, the trunk nets drawn first and alone on met3 and met4 with the full rule and fixed, the trunk nets left with a marker routed once more with met2 for pin access, every clock net in one piece after each stage that routes again, an ECO in two passes with skew and insertion trims, clock gate copies, port buffers and repair on the routed parasitics, and a last route of the nets that the ECO leaves with a marker.
 - Run 023 (present RTL): the sign-off checks other than slack, antenna, routing, DRC and LVS pass (24 checks), among them the slack of every output and input endpoint, hold in both modes and corners, electrical, equivalence, gate-level simulation, mutants, coverage, crossings, power and IR drop.
 - Hand-off of run 023: `make handoff RUN=023` builds GDS, an abstract with the keep-out open below met5, the aged timing model, both netlists, SPEF at three corners and the SDC of each mode with a manifest (commit `e57ccfe`, made with the block not signed off); `doc/integration_tables.rst` is generated from those views (`make integration-tables`) and `make integration-tables-fault` passes.
@@ -66,7 +66,7 @@ The tools come with the machine: Yosys with read_slang, SymbiYosys with Yices, O
 | `make ci` | the test command: sign-off of lock, design, testbench and mutants; the model's self-check; the mutant proofs; the flow through global placement; `signoff --early` on that database; the floorplan and scan check |
 | `make place` | synthesis, floorplan, power grid and placement into `build/flow/` |
 | `make layout` | clock tree, routing, ECO, the final database, GDS, netlist, parasitics and timing model |
-| `make handoff RUN=022` | the chip's copy of every view in `build/handoff/`, with a manifest naming the run and commit (`doc/integration.rst`) |
+| `make handoff RUN=023` | the chip's copy of every view in `build/handoff/`, with a manifest naming the run and commit (`doc/integration.rst`) |
 | `make signoff` | every stage from a clean checkout, the sign-off command and the project's own checks (`SIGNOFF_ARGS` passes options to the command) |
 | `make own-checks` | the project's own checks on the final database; every check runs, and those that fail are named |
 | `make own-faults` | each own check on a damaged input, where it must fail |
