@@ -83,3 +83,5 @@ The same on commit 54384d3 (after the floorplan change of run 007) took 26 minut
 ``.ci/run`` on commit 39dd25d (the repaired RTL, its bench and run 021's records), from a fresh worktree with an empty build folder and an empty HOME at 12 threads, passed in 16 minutes.
 
 ``.ci/run`` on commit 8489b9d (run 022's records), from a fresh worktree with an empty build folder and an empty HOME at 12 threads, passed in 16 minutes.
+
+``.ci/run`` on commit b05de5e (the registered iss_ready, its bench and run 023's records), from a fresh worktree with an empty build folder and an empty HOME at 12 threads, ran to its last step (the mutant proofs' fault variants) in 17 minutes.
