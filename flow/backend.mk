@@ -18,6 +18,7 @@ DROUTE_ODB := $(FLOW_BUILD)/6_1_droute.odb
 ROUTE_ODB := $(FLOW_BUILD)/6_route.odb
 ECO_ODB := $(FLOW_BUILD)/7_eco.odb
 ECO2_ODB := $(FLOW_BUILD)/7_1_eco.odb
+ECO3_ODB := $(FLOW_BUILD)/7_1_eco_pass3.odb
 MARKER_ODB := $(FLOW_BUILD)/7_2_markers.odb
 FINAL_DIR := $(FLOW_BUILD)/final
 FINAL_ODB := $(FINAL_DIR)/$(DESIGN).odb
@@ -35,7 +36,7 @@ HANDOFF_LEF := $(HANDOFF_VIEWS)/$(DESIGN).lef
 HANDOFF_DIR := build/handoff
 RUN ?= unnamed
 
-export TYPICAL_CORNER TYPICAL_LIB RCX_RULES ROUTE_THREADS ECO2_ODB MARKER_ODB CTS_ODB DIODE_ODB TRUNK_ODB TRUNK_RETRY_IN TRUNK_RETRY_ODB TRUNK_FIXED_ODB DROUTE_ODB ROUTE_ODB ECO_ODB FINAL_DIR ECO_SPEF HANDOFF_ODB HANDOFF_VIEWS
+export TYPICAL_CORNER TYPICAL_LIB RCX_RULES ROUTE_THREADS ECO2_ODB ECO3_ODB MARKER_ODB CTS_ODB DIODE_ODB TRUNK_ODB TRUNK_RETRY_IN TRUNK_RETRY_ODB TRUNK_FIXED_ODB DROUTE_ODB ROUTE_ODB ECO_ODB FINAL_DIR ECO_SPEF HANDOFF_ODB HANDOFF_VIEWS
 
 STAMP_INPUTS_cts := flow/cts.tcl $(BACKEND_TCL)
 STAMP_INPUTS_route := flow/route_antenna.tcl flow/route.tcl flow/trunk_retry.tcl flow/droute.tcl flow/trunk_wires.py flow/check_clock_trunks.py $(BACKEND_TCL)
@@ -126,12 +127,20 @@ $(ECO2_ODB): $(call stamp,eco) $(ECO_ODB)
 	$(call clock_opens,7_1_eco)
 	cat $(FLOW_BUILD)/reports/7_1_eco.txt
 
+# A third pass on the second pass's routed result: in runs 022 and 023 the second pass took the
+# worst setup slack from -0.367 to -0.190 ns and from -0.282 to -0.212 ns, still short of zero.
+$(ECO3_ODB): $(call stamp,eco) $(ECO2_ODB)
+	ROUTE_ODB=$(ECO2_ODB) ECO_SPEF=$(FLOW_BUILD)/7_1_eco_%s.spef ECO_ODB=$(ECO3_ODB) \
+	    $(OPENROAD) flow/eco.tcl > $(FLOW_LOGS)/7_1_eco_pass3.log 2>&1 || (tail -20 $(FLOW_LOGS)/7_1_eco_pass3.log; exit 1)
+	$(call clock_opens,7_1_eco_pass3)
+	cat $(FLOW_BUILD)/reports/7_1_eco_pass3.txt
+
 # HAND-OFF VIEWS
 
 finish: $(FINAL_GDS) $(FINAL_LIB)
 
 # Nets named by a marker of the ECO's last route are routed again, fixed trunks among them.
-$(MARKER_ODB): $(call stamp,markers) $(ECO2_ODB)
+$(MARKER_ODB): $(call stamp,markers) $(ECO3_ODB)
 	$(OPENROAD) flow/route_markers.tcl > $(FLOW_LOGS)/7_2_markers.log 2>&1 || (tail -20 $(FLOW_LOGS)/7_2_markers.log; exit 1)
 	$(call clock_opens,7_2_markers)
 
@@ -236,12 +245,15 @@ check-trunk-spacing-fault: $(FINAL_ODB)
 	    || { echo "FAIL: the close wire of trunk_spacing_fault is not in the report"; exit 1; }; \
 	    echo "PASS: the spacing check fails on the damaged copy"
 
+# Every corner is measured, also after a miss, and the target fails once all have run.
 check-clock-tree: $(FINAL_ODB)
+	status=0; \
 	for corner in $(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER); do \
 	    CHECK_CORNER=$$corner openroad -exit -no_init -threads $(FLOW_THREADS) flow/check_clock_tree.tcl \
-	        > $(FLOW_LOGS)/clock_tree_$$corner.log 2>&1 || exit 1; \
-	    cat $(FLOW_BUILD)/reports/clock_tree_$$corner.txt; \
-	done
+	        > $(FLOW_LOGS)/clock_tree_$$corner.log 2>&1 || status=1; \
+	    cat $(FLOW_BUILD)/reports/clock_tree_$$corner.txt || status=1; \
+	done; \
+	exit $$status
 
 check-clock-fault: $(FINAL_ODB)
 	bash tests/clock_tree_fault.sh
@@ -260,5 +272,5 @@ check-wire-stubs-fault: $(FINAL_ODB)
 
 clean-backend:
 	rm -rf $(CTS_ODB) $(DIODE_ODB) $(TRUNK_ODB) $(TRUNK_RETRY_IN) $(TRUNK_RETRY_ODB) $(TRUNK_FIXED_ODB) $(DROUTE_ODB) $(ROUTE_ODB) $(ECO_ODB) $(FINAL_DIR) $(FLOW_BUILD)/5_1_tree.odb $(FLOW_BUILD)/6_route.* \
-	    $(FLOW_BUILD)/6_route_*.spef $(FLOW_BUILD)/7_eco.* $(FLOW_BUILD)/7_eco_*.spef $(FLOW_BUILD)/7_1_eco.* $(FLOW_BUILD)/7_1_eco_*.spef $(FLOW_BUILD)/7_2_markers.* \
+	    $(FLOW_BUILD)/6_route_*.spef $(FLOW_BUILD)/7_eco.* $(FLOW_BUILD)/7_eco_*.spef $(FLOW_BUILD)/7_1_eco.* $(FLOW_BUILD)/7_1_eco_*.spef $(FLOW_BUILD)/7_1_eco_pass3.* $(FLOW_BUILD)/7_2_markers.* \
 	    $(FLOW_BUILD)/handoff_views

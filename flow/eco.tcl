@@ -191,6 +191,96 @@ dict for {name class} [clock_net_classes] {
 }
 puts $report "clock gates split: $gate_splits"
 
+# LATE LEAVES
+
+# The skew trim below lifts early leaves towards the latest sink, so one late leaf moves the whole
+# tree. On run 023's routed database two registers of one gated leaf sat at 4.014 ns at the aged
+# corner, 0.16 ns after the next leaf and 0.75 ns after the earliest sink, and the trim added 715
+# delay cells, which crowded the lane area and left 202 route markers. The three latest leaves
+# each sat behind a balancing delay cell of the tree (dec_clk_pad_*) driving a long wire. A leaf
+# whose latest sink is more than late_margin_ns above the registers' mean has that delay cell
+# stepped to the next faster master until it is inside the margin.
+set late_margin_ns 0.25
+set faster_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1
+                  sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+proc mean_register_latency {} {
+    set registers [lindex [clock_pin_latencies dec_clk $::env(SLOW_CORNER)] 0]
+    return [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+}
+proc leaf_latest {net_name} {
+    sta::worst_slack -max
+    set latest 0.0
+    foreach iterm [[[ord::get_db_block] findNet $net_name] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master_name [[[$iterm getInst] getMaster] getName]
+        if {[clock_gate $master_name] || [antenna_diode $master_name]} continue
+        set latest [expr {max($latest, [sink_latency $iterm $::env(SLOW_CORNER)])}]
+    }
+    return $latest
+}
+set late_limit [expr {[mean_register_latency] + $late_margin_ns}]
+set late_cells {}
+dict for {name class} [clock_net_classes dec_clk] {
+    if {$class ne "leaf"} continue
+    set latest [leaf_latest $name]
+    if {$latest <= $late_limit} continue
+    set driver NULL
+    foreach iterm [[$block findNet $name] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    set clock_pin [$driver findITerm A]
+    if {$clock_pin eq "NULL"} {
+        set clock_pin [$driver findITerm CLK]
+    }
+    set delay_cell NULL
+    set feed [$clock_pin getNet]
+    foreach iterm [$feed getITerms] {
+        if {[$iterm isOutputSignal] && [string match dec_clk_pad_* [[$iterm getInst] getName]]} {
+            set delay_cell [$iterm getInst]
+        }
+    }
+    set loads 0
+    foreach iterm [$feed getITerms] {
+        if {![$iterm isOutputSignal] && ![antenna_diode [[[$iterm getInst] getMaster] getName]]} {
+            incr loads
+        }
+    }
+    if {$delay_cell eq "NULL" || $loads != 1} {
+        puts $report [format "late leaf %s: %.3f ns, no delay cell of its own ahead of it" $name $latest]
+        continue
+    }
+    set first $latest
+    set first_master [[$delay_cell getMaster] getName]
+    set step [lsearch $faster_cells $first_master]
+    while {$latest > $late_limit && $step >= 0 && $step < [llength $faster_cells] - 1} {
+        incr step
+        $delay_cell swapMaster [[ord::get_db] findMaster [lindex $faster_cells $step]]
+        set latest [leaf_latest $name]
+    }
+    if {[[$delay_cell getMaster] getName] eq $first_master} {
+        puts $report [format "late leaf %s: %.3f ns, %s has no faster master" $name $latest [$delay_cell getName]]
+        continue
+    }
+    lappend late_cells $delay_cell
+    puts $report [format "late leaf %s: %.3f to %.3f ns, %s now %s" $name $first $latest \
+        [$delay_cell getName] [[$delay_cell getMaster] getName]]
+}
+puts $report [format "dec_clk late leaves: limit %.3f ns, %d delay cells made faster" $late_limit [llength $late_cells]]
+
+# A delay cell given a faster master keeps its place, so its nets' saved trunk wires would be
+# restored below as unchanged, although they no longer meet the new pins (run 024's first start
+# left dec_clk_pad_1_1705_1_net open). Those nets are laid again instead.
+foreach delay_cell $late_cells {
+    foreach iterm [$delay_cell getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![dict exists $saved_trunk_wires [$net getName]]} continue
+        odb::dbWire_destroy [dict get $saved_trunk_wires [$net getName]]
+        dict unset saved_trunk_wires [$net getName]
+    }
+}
+
 # SKEW TRIM
 
 # The tree was balanced on placement estimates, and routed it spread: in run 009 dec_clk's leaf
@@ -256,10 +346,6 @@ puts $report [format "dec_clk skew trim: latest sink %.3f ns, %d leaf drivers de
 # delays (0.55 ns for the largest) took the mean from 2.795 to 3.744 ns, past the target, so a
 # cell that takes the mean more than 0.1 ns past the target steps down to the next smaller one.
 set insertion_target_ns 3.5
-proc mean_register_latency {} {
-    set registers [lindex [clock_pin_latencies dec_clk $::env(SLOW_CORNER)] 0]
-    return [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
-}
 set mean [mean_register_latency]
 puts $report [format "dec_clk mean latency at %s before the trim %.3f ns" $slow_corner $mean]
 set pin_buffer [$block findInst dec_clk_pin]

@@ -1,7 +1,7 @@
 source flow/setup.tcl
 source flow/backend_common.tcl
 source flow/reroute.tcl
-read_db $::env(ECO2_ODB)
+read_db $::env(ECO3_ODB)
 
 set block [ord::get_db_block]
 
@@ -9,11 +9,11 @@ set block [ord::get_db_block]
 
 # In run 020 a trunk net routed again with met2 for pin access and a signal net ended both ECO
 # passes in a met2 short, which the router could not mend, since it keeps a fixed wire as it is.
-# Every net named by a marker of the second pass, a fixed trunk among them, loses its wire and
+# Every net named by a marker of the last pass, a fixed trunk among them, loses its wire and
 # is routed again from its guides. A trunk net so routed keeps its rule but may take met1 or
 # met2 hops, which the trunk report then lists.
 set named [dict create]
-set report [open $report_dir/7_1_eco_drc.rpt]
+set report [open $report_dir/[file rootname [file tail $::env(ECO3_ODB)]]_drc.rpt]
 while {[gets $report line] >= 0} {
     if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
     foreach source [split [string trim $sources]] {
@@ -44,6 +44,10 @@ if {[llength $released]} {
     puts "trunk wires removed before the detailed route: [remove_trunk_wires]"
     detailed_route -output_drc $report_dir/7_2_markers_drc.rpt -verbose 1 -droute_end_iter 10
     route_lost_trunks $report_dir/7_2_markers_drc.rpt 10 stdout
+
+    # In run 023 this route left one net at an antenna ratio of 400.45 against 400, so the
+    # rounds of the ECO follow it here too.
+    antenna_rounds 2 $report_dir/7_2_markers_drc.rpt 10 stdout
 }
 check_antennas -report_file $report_dir/7_2_markers_antennas.txt
 write_db $::env(MARKER_ODB)
