@@ -19,6 +19,7 @@ ROUTE_ODB := $(FLOW_BUILD)/6_route.odb
 ECO_ODB := $(FLOW_BUILD)/7_eco.odb
 ECO2_ODB := $(FLOW_BUILD)/7_1_eco.odb
 ECO3_ODB := $(FLOW_BUILD)/7_1_eco_pass3.odb
+ECO4_ODB := $(FLOW_BUILD)/7_1_eco_pass4.odb
 MARKER_ODB := $(FLOW_BUILD)/7_2_markers.odb
 FINAL_DIR := $(FLOW_BUILD)/final
 FINAL_ODB := $(FINAL_DIR)/$(DESIGN).odb
@@ -36,7 +37,7 @@ HANDOFF_LEF := $(HANDOFF_VIEWS)/$(DESIGN).lef
 HANDOFF_DIR := build/handoff
 RUN ?= unnamed
 
-export TYPICAL_CORNER TYPICAL_LIB RCX_RULES ROUTE_THREADS ECO2_ODB ECO3_ODB MARKER_ODB CTS_ODB DIODE_ODB TRUNK_ODB TRUNK_RETRY_IN TRUNK_RETRY_ODB TRUNK_FIXED_ODB DROUTE_ODB ROUTE_ODB ECO_ODB FINAL_DIR ECO_SPEF HANDOFF_ODB HANDOFF_VIEWS
+export TYPICAL_CORNER TYPICAL_LIB RCX_RULES ROUTE_THREADS ECO2_ODB ECO3_ODB ECO4_ODB MARKER_ODB CTS_ODB DIODE_ODB TRUNK_ODB TRUNK_RETRY_IN TRUNK_RETRY_ODB TRUNK_FIXED_ODB DROUTE_ODB ROUTE_ODB ECO_ODB FINAL_DIR ECO_SPEF HANDOFF_ODB HANDOFF_VIEWS
 
 STAMP_INPUTS_cts := flow/cts.tcl $(BACKEND_TCL)
 STAMP_INPUTS_route := flow/route_antenna.tcl flow/route.tcl flow/trunk_retry.tcl flow/droute.tcl flow/trunk_wires.py flow/check_clock_trunks.py $(BACKEND_TCL)
@@ -127,20 +128,27 @@ $(ECO2_ODB): $(call stamp,eco) $(ECO_ODB)
 	$(call clock_opens,7_1_eco)
 	cat $(FLOW_BUILD)/reports/7_1_eco.txt
 
-# A third pass on the second pass's routed result: in runs 022 and 023 the second pass took the
-# worst setup slack from -0.367 to -0.190 ns and from -0.282 to -0.212 ns, still short of zero.
+# Third and fourth passes, each on the previous pass's routed result: in runs 022 and 023 the
+# second pass took the worst setup slack from -0.367 to -0.190 ns and from -0.282 to -0.212 ns,
+# still short of zero, and in run 024 the third took it from -0.202 to -0.082 ns.
 $(ECO3_ODB): $(call stamp,eco) $(ECO2_ODB)
 	ROUTE_ODB=$(ECO2_ODB) ECO_SPEF=$(FLOW_BUILD)/7_1_eco_%s.spef ECO_ODB=$(ECO3_ODB) \
 	    $(OPENROAD) flow/eco.tcl > $(FLOW_LOGS)/7_1_eco_pass3.log 2>&1 || (tail -20 $(FLOW_LOGS)/7_1_eco_pass3.log; exit 1)
 	$(call clock_opens,7_1_eco_pass3)
 	cat $(FLOW_BUILD)/reports/7_1_eco_pass3.txt
 
+$(ECO4_ODB): $(call stamp,eco) $(ECO3_ODB)
+	ROUTE_ODB=$(ECO3_ODB) ECO_SPEF=$(FLOW_BUILD)/7_1_eco_pass3_%s.spef ECO_ODB=$(ECO4_ODB) \
+	    $(OPENROAD) flow/eco.tcl > $(FLOW_LOGS)/7_1_eco_pass4.log 2>&1 || (tail -20 $(FLOW_LOGS)/7_1_eco_pass4.log; exit 1)
+	$(call clock_opens,7_1_eco_pass4)
+	cat $(FLOW_BUILD)/reports/7_1_eco_pass4.txt
+
 # HAND-OFF VIEWS
 
 finish: $(FINAL_GDS) $(FINAL_LIB)
 
 # Nets named by a marker of the ECO's last route are routed again, fixed trunks among them.
-$(MARKER_ODB): $(call stamp,markers) $(ECO3_ODB)
+$(MARKER_ODB): $(call stamp,markers) $(ECO4_ODB)
 	$(OPENROAD) flow/route_markers.tcl > $(FLOW_LOGS)/7_2_markers.log 2>&1 || (tail -20 $(FLOW_LOGS)/7_2_markers.log; exit 1)
 	$(call clock_opens,7_2_markers)
 
@@ -272,5 +280,5 @@ check-wire-stubs-fault: $(FINAL_ODB)
 
 clean-backend:
 	rm -rf $(CTS_ODB) $(DIODE_ODB) $(TRUNK_ODB) $(TRUNK_RETRY_IN) $(TRUNK_RETRY_ODB) $(TRUNK_FIXED_ODB) $(DROUTE_ODB) $(ROUTE_ODB) $(ECO_ODB) $(FINAL_DIR) $(FLOW_BUILD)/5_1_tree.odb $(FLOW_BUILD)/6_route.* \
-	    $(FLOW_BUILD)/6_route_*.spef $(FLOW_BUILD)/7_eco.* $(FLOW_BUILD)/7_eco_*.spef $(FLOW_BUILD)/7_1_eco.* $(FLOW_BUILD)/7_1_eco_*.spef $(FLOW_BUILD)/7_1_eco_pass3.* $(FLOW_BUILD)/7_2_markers.* \
+	    $(FLOW_BUILD)/6_route_*.spef $(FLOW_BUILD)/7_eco.* $(FLOW_BUILD)/7_eco_*.spef $(FLOW_BUILD)/7_1_eco.* $(FLOW_BUILD)/7_1_eco_*.spef $(FLOW_BUILD)/7_1_eco_pass3.* $(FLOW_BUILD)/7_1_eco_pass4.* $(FLOW_BUILD)/7_2_markers.* \
 	    $(FLOW_BUILD)/handoff_views

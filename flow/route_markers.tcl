@@ -1,7 +1,7 @@
 source flow/setup.tcl
 source flow/backend_common.tcl
 source flow/reroute.tcl
-read_db $::env(ECO3_ODB)
+read_db $::env(ECO4_ODB)
 
 set block [ord::get_db_block]
 
@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 # is routed again from its guides. A trunk net so routed keeps its rule but may take met1 or
 # met2 hops, which the trunk report then lists.
 set named [dict create]
-set report [open $report_dir/[file rootname [file tail $::env(ECO3_ODB)]]_drc.rpt]
+set report [open $report_dir/[file rootname [file tail $::env(ECO4_ODB)]]_drc.rpt]
 while {[gets $report line] >= 0} {
     if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
     foreach source [split [string trim $sources]] {
