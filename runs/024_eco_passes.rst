@@ -71,7 +71,12 @@ The clock-tree check passes at all three corners (insertion offset +0.028 ns), a
 Not done or not checked
 -----------------------
 
-- No fifth ECO pass and no repair of the split gate's diodes were run. Both remaining sign-off misses are the next work: the gate split should hand each diode to the net whose register lies nearer, and the read select's buffer chain needs restructuring or a copy of the select register.
+- Two trials on run 024's database after its sign-off, neither kept in the flow:
+
+  - A fifth ECO pass on the fourth pass's parasitics added 5 cells and took the worst setup slack from -0.035 to -0.141 ns (``u_lanes.u_regfile.read_select[19]_reg`` to ``u_inverse_rotator.data_in[44]_reg``), so the passes do not converge on this path.
+  - The marker stage with a step that removes antenna diodes farther than 25 um from every other pin of a clock leaf net removed 7 (3 of them on the split gate's net), and its route ended at 0 markers, but the antenna round after it stopped with signal 11 in ``grt::RepairAntennas::setDiodeLoc`` (``odb::dbInst::getBBox``), apparently on a removed diode.
+
+  Both remaining sign-off misses are the next work: the gate split should hand each diode to the net whose register lies nearer, and the read select's buffer chain needs restructuring or a copy of the select register.
 - The ECO's detailed routes keep their 10-pass cap. The first pass ended while the count was still falling, and the later passes and the marker stage cleared the area. Raising the cap was not tried.
 - A first start of ``make own-faults`` beside ``make handoff`` collided on the finishing stage's stamp and was stopped. Run again alone after the hand-off, it passed ("fault tests passed").
 - The stages before the ECO were not run again from an empty build folder with this flow. Their inputs are unchanged since run 023, which ran them from an empty folder.

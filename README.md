@@ -50,7 +50,7 @@ Closed:
 - The project's own checks on run 024's final database, apart from the trunk report and the trunk spacing check: floorplan and scan targets, drawn wire stubs, the scan shift through all 40 chains of the routed netlist, the four-state reset simulation, the peer-reset check, the clock tree and the hand-off abstract. `make own-faults` passes on run 024's final database: each of these checks fails on its damaged input.
 
 Open (each miss of sign-off or of an own check is a row in `signoff/pending`):
-- Register setup at the aged corner: -0.033 ns on one endpoint in run 024, from the register file's read select to the inverse rotator's input register, through a chain of placement and wire buffers on the select's fanout. Attempts on this netlist: the two ECO passes of run 023 (-0.282 and -0.212 ns) and the four of run 024 (-0.287, -0.202, -0.082 and -0.035 ns), each gaining less.
+- Register setup at the aged corner: -0.033 ns on one endpoint in run 024, from the register file's read select to the inverse rotator's input register, through a chain of placement and wire buffers on the select's fanout. Attempts on this netlist: the two ECO passes of run 023 (-0.282 and -0.212 ns) and the four of run 024 (-0.287, -0.202, -0.082 and -0.035 ns). A fifth pass, tried after run 024's sign-off, went to -0.141 ns and is not in the flow.
 - Clock transition at the typical corner: one register clock pin at 164 ps against sign-off's 150 ps. The ECO's second pass split its clock gate, but the three antenna diodes of the unsplit net stayed on it, up to about 100 um from its one register. The gate split does not yet hand diodes to the nearer net.
 - The trunk rule: the trunk report lists 683 exceptions among 3,862 trunk nets on run 024's final database (run 023: 1,359 among 4,526; run 022: 521 on 154 of 4,458; run 020: 546 on 214). Run 023 listed 314 after its first detailed route, and each ECO pass and the marker stage lay about 1,000 routed trunk nets again and add more. Five attempts at the rule are recorded (`runs/017_tree_and_kept_trunks.rst`, `runs/018_trunk_patches.rst`, `runs/020_trunk_retry.rst`).
 - The double spacing of the trunk rule: sign-off holds nets with a non-default rule to the LEF's spacing only, so `make check-trunk-spacing` measures it. On run 024's final database it lists 157 places on 130 of 3,862 trunk nets, 115 corner to corner (run 023: 145 on 119; run 022: 202 on 170; run 020: 122 on 111). The cause is found (`runs/023_registered_ready.rst`): the detailed router holds other nets only to the LEF's 0.3 um from fixed trunk wires, and the places gather where the global route's one-track plan for each trunk leaves too few met4 tracks, which is why run 022 rose above run 020's 122. A probe with routing obstructions grown 0.3 um round the trunk wires cut run 022's 202 places to 6 on the nets it routed again; it is not in the flow.
