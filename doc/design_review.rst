@@ -170,8 +170,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R32
      - Fourth review. After dec_rst_n an LLR source that restarts at a codeword boundary offers its first beat before the firmware can write CONFIG again, so the codeword takes CONFIG's reset value.
      - serious
-     - The integration notes ask the LLR source to offer no beat after dec_rst_n before the firmware has written CONFIG and read it back.
-     - No test yet (a system rule).
+     - The integration notes state the outcome. Firmware that needs another CONFIG holds the demapper until its write has been read back, as for every codeword.
+     - No test yet.
    * - R33
      - Fourth review. The integration notes and the hand-off views still described the former port, with a combinational arc from iss_instr to iss_ready, while the interface lets the core form iss_valid from iss_ready.
      - serious

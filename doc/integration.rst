@@ -94,7 +94,7 @@ The margins are what is left. They differ from the block's sign-off slack by the
 Firmware
 --------
 
-The firmware keeps the base matrices and the pass schedule in its own tables. For each codeword it issues START, one EDGE per block edge and sub-row group in the order of the schedule, and FINISH, whose result it reads from the result port. A codeword takes CONFIG, lifting factor and offset, as it stands when its first LLR beat is first offered. The firmware therefore writes CONFIG for a codeword once the loader has taken the previous codeword's first beat (``specification.rst`` gives the STATUS states that show it), reads it back, and lets the demapper start the codeword only once the value read matches. After dec_rst_n the LLR source must offer no beat before the firmware has written CONFIG and read it back. A write cut by dec_rst_n or hresetn can still complete with OKAY, and after dec_rst_n CONFIG holds its reset value, which the read-back catches.
+The firmware keeps the base matrices and the pass schedule in its own tables. For each codeword it issues START, one EDGE per block edge and sub-row group in the order of the schedule, and FINISH, whose result it reads from the result port. A codeword takes CONFIG, lifting factor and offset, as it stands when its first LLR beat is first offered. The firmware therefore writes CONFIG for a codeword once the loader has taken the previous codeword's first beat (``specification.rst`` gives the STATUS states that show it), reads it back, and lets the demapper start the codeword only once the value read matches. After dec_rst_n, a codeword whose first beat is offered before the firmware has written CONFIG again takes CONFIG's reset value. A write cut by dec_rst_n or hresetn can still complete with OKAY, and after dec_rst_n CONFIG holds its reset value, which the read-back catches.
 
 A START that opens a codeword waits in the issue stage until its buffer is full, and the port stops taking instructions two after it (``specification.rst``). To keep the core from being held at the port, the firmware starts the demapper on a codeword first, and issues its START only once STATUS shows that codeword's buffer full (state 2). A STATUS read from before a dec_rst_n does not count, because the reset empties the buffers. Buffers are opened in the order 0, 1, 0, 1 from reset. At Z = 81 and rate 1/2 the next buffer fills long before the previous codeword ends, so the read finds it full at once. The schedule for Z = 81, rate 1/2 is the one found by the model's search (``schedule.rst``); another order is correct but slower.
 
