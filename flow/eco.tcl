@@ -185,9 +185,30 @@ dict for {name class} [clock_net_classes] {
     }
     $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
     $copy setPlacementStatus PLACED
+
+    # Each antenna diode goes with the register nearest to it. In run 024 the diodes stayed on
+    # the unsplit net, up to 100 um from its one register, and its wire ran out to them
+    # (164 ps of clock slew at tt against 150 ps).
+    set moved_diodes 0
+    foreach iterm [$net getITerms] {
+        if {![antenna_diode [[[$iterm getInst] getMaster] getName]]} continue
+        lassign [[$iterm getInst] getLocation] diode_x diode_y
+        set nearest {}
+        foreach entry $by_distance {
+            lassign $entry distance sink x y
+            set gap [expr {abs($x - $diode_x) + abs($y - $diode_y)}]
+            if {![llength $nearest] || $gap < [lindex $nearest 0]} {
+                set nearest [list $gap $sink]
+            }
+        }
+        if {[lsearch -index 1 $far [lindex $nearest 1]] < 0} continue
+        $iterm disconnect
+        $iterm connect $split_net
+        incr moved_diodes
+    }
     lappend rewired_nets $net $split_net
-    puts $report [format "clock gate split %s: %.3f ns at %s, %d of %d registers to its copy" \
-        [$gate getName] $slew $slow_corner [llength $far] [llength $sinks]]
+    puts $report [format "clock gate split %s: %.3f ns at %s, %d of %d registers and %d diodes to its copy" \
+        [$gate getName] $slew $slow_corner [llength $far] [llength $sinks] $moved_diodes]
 }
 puts $report "clock gates split: $gate_splits"
 
@@ -440,7 +461,24 @@ puts $report "port buffers added: [llength $port_buffers]"
 # and 2 are kept out of every repair of the stage.
 set weak_buffers {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_2}
 set_dont_use $weak_buffers
+
+# Nets routed before this stage are kept out of repair_design. Its wire-length cut reads only a
+# net's shape, and a routed net a little over the cut got one more repeater beside its driver in
+# every pass, which shortens nothing (run 024: a chain of eight such buffers within 15 um on the
+# read select of a register-file entry, 1.9 ns of the worst setup path). Such nets have their
+# extracted parasitics, and the routed-wire repair below buffers those that miss slew or load.
+set routed_nets {}
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend routed_nets $net
+    }
+}
 repair_design -max_wire_length $max_wire_um -slew_margin 10 -cap_margin 10
+foreach net $routed_nets {
+    $net setDoNotTouch 0
+}
+puts $report "nets kept out of repair_design as routed: [llength $routed_nets]"
 
 # ROUTED-WIRE REPAIR
 
