@@ -591,6 +591,11 @@ if {[dict size $changed]} {
     detailed_route -output_drc $report_dir/${eco_name}_drc.rpt -verbose 1 -droute_end_iter $route_passes
     route_lost_trunks $report_dir/${eco_name}_drc.rpt $route_passes $report
     antenna_rounds 4 $report_dir/${eco_name}_drc.rpt $route_passes $report
+} else {
+    # Nothing was routed, so the markers are those of the database read. The next pass and the
+    # marker stage read them under this pass's name (run 025's fourth pass changed no net, and
+    # its marker stage read a report left in the build folder by run 024).
+    file copy -force $report_dir/[file rootname [file tail $::env(ROUTE_ODB)]]_drc.rpt $report_dir/${eco_name}_drc.rpt
 }
 check_antennas -report_file $report_dir/${eco_name}_antennas.txt
 
