@@ -18,7 +18,7 @@ shift mode  25 MHz     40 ns     as above                both clocks, scan_en an
 - hclk has no insertion target, and its budgets count from the block's own mean arrival. Every crossing between hclk and dec_clk inside the block is a two-flop synchronizer or a handshake with held data.
 - The register bridge bounds hclk at both ends, and the derivation is below. While hclk is stopped, BRIDGE stays 1 after a dec_clk reset, but the streaming ports work.
 
-We derive the hclk range at dec_clk 78 MHz (period T_d = 12.82 ns, hclk period T_h) from the bridge's two reset handshakes. Each crossing into a two-flop synchronizer is given the launching flip-flop's clock-to-output, and 1 ns for its wire and the first flip-flop's setup. The flip-flops of one side may see dec_clk up to 0.55 ns apart (the aged corner's skew of 0.552 ns in run 024). hclk's own skew is 0.032 ns there and is left out. A synchronizer that resolves a cycle late does so only because its input changed at the sampling edge, so in time it costs no more than that window, which the 1 ns covers.
+We derive the hclk range at dec_clk 78 MHz (period T_d = 12.82 ns, hclk period T_h) from the bridge's two reset handshakes. Each crossing into a two-flop synchronizer is given the launching flip-flop's clock-to-output, and 1 ns for its wire and the first flip-flop's setup. The flip-flops of one side may see dec_clk up to 0.55 ns apart (the aged corner's skew of 0.528 ns in run 025). hclk's own skew is 0.032 ns there and is left out. A synchronizer that resolves a cycle late does so only because its input changed at the sampling edge, so in time it costs no more than that window, which the 1 ns covers.
 
 The delays of the aged Liberty (``make build/lib/sky130_fd_sc_hd__ss_100C_1v60_aged.lib``) are read at a 0.3 ns edge into 10 fF:
 
@@ -135,12 +135,12 @@ Every clock net above the leaf level is a trunk net. Trunk nets are routed on me
 
 The per-net report is one of the block's own checks, ``make check-clock-trunks``, run on the final database. It writes ``build/flow/reports/clock_trunks.txt`` and fails on any exception. The sign-off command does not judge it.
 
-In run 024, the run of this hand-off, every clock net is in one piece, but the report lists 683 exceptions among the 3,862 trunk nets. They are short met1 and met2 hops at the tree's lowest levels, between the last inverters, the delay cells and the leaf drivers. The rule is therefore not met, and ``runs/017_tree_and_kept_trunks.rst``, ``runs/018_trunk_patches.rst`` and ``runs/020_trunk_retry.rst`` record the attempts at it. Sign-off's routing check holds nets with a non-default rule to the LEF's spacing only, so the double spacing has an own check, ``make check-trunk-spacing``. It takes every met3 and met4 shape of a trunk net more than 5 um from the net's pins and lists each shape of another net, pin or obstruction on the same layer closer than the rule's 0.6 um, corner to corner by the Euclidean distance. On run 024's final database it lists 157 such places on 130 trunk nets, 115 of them corner to corner.
+In run 025, the run of this hand-off, every clock net is in one piece, but the report lists 663 exceptions on 165 of the 3,779 trunk nets. They are met1 and met2 hops at the tree's lowest levels, between the last inverters, the delay cells and the leaf drivers. The rule is therefore not met, and ``runs/017_tree_and_kept_trunks.rst``, ``runs/018_trunk_patches.rst`` and ``runs/020_trunk_retry.rst`` record the attempts at it. Sign-off's routing check holds nets with a non-default rule to the LEF's spacing only, so the double spacing has an own check, ``make check-trunk-spacing``. It takes every met3 and met4 shape of a trunk net more than 5 um from the net's pins and lists each shape of another net, pin or obstruction on the same layer closer than the rule's 0.6 um, corner to corner by the Euclidean distance. On run 025's final database it lists 159 such places on 131 trunk nets, 117 of them corner to corner.
 
 Hand-off views
 --------------
 
-``make handoff RUN=024`` fills ``build/handoff/`` for run 024 (the run name is ``unnamed`` when RUN is not given). It takes the final database, its GDS and the timing model, and reruns no earlier stage. ``flow/handoff.tcl`` writes the abstract and the LVS netlist from the final database, and the other files are copies of the finishing stage's views.
+``make handoff RUN=025`` fills ``build/handoff/`` for run 025 (the run name is ``unnamed`` when RUN is not given). It takes the final database, its GDS and the timing model, and reruns no earlier stage. ``flow/handoff.tcl`` writes the abstract and the LVS netlist from the final database, and the other files are copies of the finishing stage's views.
 
 =========================================  =============================================================================
 file                                       view
@@ -169,15 +169,13 @@ Notes on the views:
 Figures of the hand-off
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-From run 024's final database the abstract is 259,359 bytes with obstructions on li1 (22 shapes), met1 (83), met2 (3,568), met3 (541), met4 (223) and met5 (2). ``make check-abstract`` passes on it (outline, a pin for each terminal, VPWR and VGND on met5, nothing below met5 in the keep-out). The manifest names the run and the commit it was built from.
+From run 025's final database the abstract is 260,066 bytes with obstructions on li1 (22 shapes), met1 (83), met2 (3,584), met3 (541), met4 (223) and met5 (2). ``make check-abstract`` passes on it (outline, a pin for each terminal, VPWR and VGND on met5, nothing below met5 in the keep-out). The manifest names the run and the commit it was built from.
 
 Open items
 ----------
 
-The present RTL is laid out by run 024 (``runs/024_eco_passes.rst``), and the tables of ``doc/integration_tables.rst`` and the hand-off figures above are from its views (``make handoff RUN=024`` on ``9aa63b6``). The hresetn figure of the reset table above and the hclk range derived from it are still from run 022's layout and were not worked again. Run 024's sign-off gave SIGNOFF FAIL with 23 checks passed, and the block is not signed off:
+The present RTL is laid out by run 025 (``runs/025_routed_nets_kept.rst``), and the tables of ``doc/integration_tables.rst`` and the hand-off figures above are from its views (``make handoff RUN=025`` on ``bda4244``). The hresetn figure of the reset table above and the hclk range derived from it are still from run 022's layout and were not worked again. The sign-off command gives SIGNOFF PASS on run 025 (29 checks), but two of the block's own checks fail, so the block is not signed off:
 
-- Register setup: -0.033 ns at the aged corner on one endpoint. Every port endpoint meets its budget.
-- Clock transition at the typical corner: one register clock pin at 164 ps against 150 ps.
-- Trunk rule: 683 exceptions among 3,862 trunk nets. The chip sees no figure of this, but the electromigration margin of those met1 and met2 hops is that of single-width wire.
-- Trunk double spacing: 157 places on 130 trunk nets closer than 0.6 um to another net.
+- Trunk rule: 663 exceptions on 165 of 3,779 trunk nets. The chip sees no figure of this, but the electromigration margin of those met1 and met2 hops is that of single-width wire.
+- Trunk double spacing: 159 places on 131 trunk nets closer than 0.6 um to another net.
 - Every timing figure through an SRAM rests on the flow's scaled views and stays an estimate while the SRAMs have a typical view only.

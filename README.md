@@ -4,7 +4,7 @@ A layered offset min-sum LDPC decoder for the IEEE 802.11 LDPC codes (lifting fa
 
 ![routed layout](runs/layout.png)
 
-The present RTL (`1613d48`) is laid out by run 024 (`runs/024_eco_passes.rst`, picture above from its final database). Run 024 takes run 023's stages up to the antenna stage, built by `make layout` at 12 threads from an empty build folder on `e57ccfe` with the flow of `079d69f`, and runs the ECO, the marker stage and finishing of the flow of `9aa63b6` on them (`make finish` at 12 threads in a copy of run 023's build folder; the earlier stages' inputs are unchanged). `make signoff SIGNOFF_ARGS="--record -j 13" RUN=024` and `make handoff RUN=024` ran on `9aa63b6`. The sign-off command gives **SIGNOFF FAIL** (23 checks passed; `runs/signoff.csv`). Routing, antenna, DRC and LVS now pass and fail only on their run 023 pending rows, which this commit removes. The block is **not signed off**: register setup at the aged corner misses by 0.033 ns on one endpoint, one register clock pin is at 164 ps against the 150 ps clock transition limit at the typical corner, and two of the project's own checks fail, the trunk report and the trunk spacing check. Each stands in `signoff/pending`.
+The present RTL (`1613d48`) is laid out by run 025 (`runs/025_routed_nets_kept.rst`, picture above from its final database). Run 025 takes run 023's stages up to the antenna stage, built by `make layout` at 12 threads from an empty build folder on `e57ccfe` with the flow of `079d69f`, and runs the ECO, the marker stage and finishing of the flow of `d8b9eaf` on them (`make finish` at 10 threads in a copy of an earlier build folder; the earlier stages' inputs are unchanged). `make signoff SIGNOFF_ARGS="--record -j 5" RUN=025` ran on `d8b9eaf`, and `signoff run --record` and `make handoff RUN=025` on `bda4244`, which differs from it only in `signoff/pending` and in scripts outside the make chain. The sign-off command gives **SIGNOFF PASS** (29 checks passed; `runs/signoff.csv`). The block is still **not signed off**, because two of the project's own checks fail: the trunk report (663 exceptions) and the trunk spacing check (159 places), both above the figures listed at run 020. Each stands in `signoff/pending`. The flow at `484f36b` and later differs from `d8b9eaf` only in an ECO pass that routes nothing, which now carries its input's marker report forward (in run 025 the report it read had the same content).
 
 Release 1.0 (tag `v1.0`) was built by run 019 (`runs/019_release.rst`) from `8e21247` with the RTL of `1873086`, before the issue port was repaired. It too was not signed off (trunk report), and its hand-off views are of that older RTL.
 
@@ -12,27 +12,27 @@ RTL freeze: the RTL (`rtl/`) was frozen at `b7a9c1e`. It changed once since, at 
 
 ## Targets
 
-Figures of run 024 (RTL `1613d48`, ECO and finishing of the flow of `9aa63b6`, sign-off on `9aa63b6`) and, for comparison, of run 023 (the same RTL and stages up to the antenna stage, flow of `079d69f`, sign-off on `e57ccfe`). Release 1.0 (run 019) is in `runs/019_release.rst`.
+Figures of run 025 (RTL `1613d48`, ECO and finishing of the flow of `d8b9eaf`, sign-off on `bda4244`) and, for comparison, of run 024 (the same RTL and stages up to the antenna stage, flow of `9aa63b6`). Release 1.0 (run 019) is in `runs/019_release.rst`.
 
-| target | specification | run 024 (present RTL) | run 023 | from |
+| target | specification | run 025 (present RTL) | run 024 | from |
 |---|---|---|---|---|
 | Throughput, Z = 81, rate 1/2, 8 iterations | 3,000 cycles a codeword | 2,478 | 2,478 | sign-off, bench |
-| dec_clk setup, aged corner | 12.82 ns | **WNS -0.033 ns** on 1 register endpoint; every port endpoint meets | WNS -0.214 ns on 4 register endpoints | sign-off, slack |
-| Hold | 50 ps uncertainty | WNS +0.099 ns | WNS +0.083 ns | sign-off, slack |
-| dec_clk insertion delay, aged | 3.5 ns mean, within 0.175 ns | 3.528 ns | 3.579 ns | `check_clock_tree.tcl` on the final database |
-| Skew | 0.6 ns | 0.552 ns aged, 0.283 ns tt, 0.185 ns ff | 0.779 ns aged; tt and ff not measured | `check_clock_tree.tcl` |
-| Trunk rule | no exception | **683 exceptions among 3,862 trunk nets** | 1,359 among 4,526 | `check_clock_trunks.py` |
-| Trunk double spacing | 0.6 um on met3 and met4 | **157 places on 130 trunk nets**, 115 corner to corner | 145 on 119 | `check_trunk_spacing.py` |
-| Max transition | 1.0 ns data, 0.5 ns clock | none over; **one clock pin at 164 ps against sign-off's 150 ps at tt** | none over | sign-off, electrical and clocks |
+| dec_clk setup, aged corner | 12.82 ns | WNS +0.108 ns over 51,523 endpoints | WNS -0.033 ns on 1 register endpoint | sign-off, slack |
+| Hold | 50 ps uncertainty | WNS +0.100 ns | WNS +0.099 ns | sign-off, slack |
+| dec_clk insertion delay, aged | 3.5 ns mean, within 0.175 ns | 3.509 ns | 3.528 ns | `check_clock_tree.tcl` on the final database |
+| Skew | 0.6 ns | 0.528 ns aged, 0.260 ns tt, 0.174 ns ff | 0.552 ns aged, 0.283 ns tt, 0.185 ns ff | `check_clock_tree.tcl` |
+| Trunk rule | no exception | **663 exceptions on 165 of 3,779 trunk nets** | 683 on 176 of 3,862 | `check_clock_trunks.py` |
+| Trunk double spacing | 0.6 um on met3 and met4 | **159 places on 131 trunk nets**, 117 corner to corner | 157 on 130 | `check_trunk_spacing.py` |
+| Max transition | 1.0 ns data, 0.5 ns clock | none over; clock pins within sign-off's 150 ps at tt | one clock pin at 164 ps at tt | sign-off, electrical and clocks |
 | Starting utilization | 45% | 45.1% | 45.1% | `check_floorplan.py` |
 | Global-route overflow | 0 | 0 | 0 | route stage |
-| Detailed-route markers | 0 | 0 after the marker stage; routing check passes | 139 | marker stage log; sign-off, routing |
-| DRC of the GDS | 0 | 0 | 25 | sign-off, drc |
-| LVS | clean | clean | 12 shorts | sign-off, lvs |
-| Antenna rule | no violation | none | 1 net | sign-off, antenna |
-| Static IR drop | 2% per rail | 0.047% (0.84 mV) worst, VGND 0.838 mV, VPWR 0.835 mV | 0.046% (0.84 mV) | sign-off, ir |
-| Cells | about 37,000 (estimate) | 53,000 after synthesis; 746,163 um2 routed | 53,000; 748,778 um2 | synthesis and sign-off |
-| Power, sustained workload | (none) | 186.1 mW | 187.7 mW | sign-off, power |
+| Detailed-route markers | 0 | 0 after the marker stage; routing check passes | 0 | marker stage log; sign-off, routing |
+| DRC of the GDS | 0 | 0 | 0 | sign-off, drc |
+| LVS | clean | clean | clean | sign-off, lvs |
+| Antenna rule | no violation | none | none | sign-off, antenna |
+| Static IR drop | 2% per rail | 0.047% (0.84 mV) worst | 0.047% (0.84 mV) | sign-off, ir |
+| Cells | about 37,000 (estimate) | 53,000 after synthesis; 744,799 um2 routed | 53,000; 746,163 um2 | synthesis and sign-off |
+| Power, sustained workload | (none) | 185.9 mW | 186.1 mW | sign-off, power |
 
 ## Status
 
@@ -42,18 +42,17 @@ Closed:
 - Register-file entry 21: the case `full_pass` uses the IEEE 802.11 rate 5/6 code at Z = 27, whose four block rows have degree 22, so every pass holds RF_DEPTH row-cycles. The bench plays it in its `split` run.
 - Hold repair puts no delay cells on paths from the scan controls: no mode times a path from them, so the flow gives them no minimum input delay (`runs/016_trunks_first.rst`).
 - Mutant survivors 92 (`u_loader.drain` stuck at 1 in the stage write) and 90 of earlier draws (`u_issue.issue_next` stuck at 1 in the message read enable) are proved equivalent by induction with SymbiYosys and Yosys's equivalence passes (`make mutant-proofs`). Each proof rejects a port-visible change in the same logic (`make mutant-proofs-fault`).
-- Review finding R14: `make peer-reset-paths` finds every path from each domain's reset into the other domain ending at a synchronizer's first stage, and fails on a netlist with one synchronizer stage left out (`make peer-reset-paths-fault`); the check passes on the synthesized netlist of `1613d48` (run 024's own checks), and its fault test was last run on that of `05d54c4`. The bench checks the bridge's reset handshake.
-- The flow from synthesis to a final database, GDS, netlist, parasitics and timing view of the full design (`make layout`; in run 022 the stages from the diodes to the final database took 3.6 hours at 12 threads, one ECO restart included): all ten SRAMs upright, a global route that plans the trunks without their rule and gives the repair and the guides (`runs/022_route_plan.rst`), every net cut at 600 um, the trunk nets drawn first and alone on met3 and met4 with the full rule and fixed, the trunk nets left with a marker routed once more with met2 for pin access, every clock net in one piece after each stage that routes again, an ECO in four passes with faster delay cells for late clock leaves, skew and insertion trims, clock gate copies, port buffers and repair on the routed parasitics, and a last route of the nets that the ECO leaves with a marker, followed by antenna rounds.
-- Run 024 (present RTL): 23 sign-off checks pass. Routing, antenna, DRC and LVS have no failing item and fail only because their run 023 pending rows were still listed, which this commit removes. Among the checks that pass are routing, DRC, LVS and antennas, the slack of every output and input endpoint, hold in both modes and corners, electrical, equivalence, gate-level simulation, mutants, coverage, crossings, power and IR drop.
-- Clock tree on run 024's final database: `make check-clock-tree` passes at all three corners (dec_clk skew 0.552 ns aged, 0.283 ns tt, 0.185 ns ff; mean insertion 3.528 ns aged). The late leaf of run 023 sat behind a balancing delay cell driving a long wire; the ECO now makes such a cell faster before its skew trim.
-- Hand-off of run 024: `make handoff RUN=024` builds GDS, an abstract with the keep-out open below met5, the aged timing model, both netlists, SPEF at three corners and the SDC of each mode with a manifest (commit `9aa63b6`, made with the block not signed off); `doc/integration_tables.rst` is generated from those views (`make integration-tables`).
-- The project's own checks on run 024's final database, apart from the trunk report and the trunk spacing check: floorplan and scan targets, drawn wire stubs, the scan shift through all 40 chains of the routed netlist, the four-state reset simulation, the peer-reset check, the clock tree and the hand-off abstract. `make own-faults` passes on run 024's final database: each of these checks fails on its damaged input.
+- Review finding R14: `make peer-reset-paths` finds every path from each domain's reset into the other domain ending at a synchronizer's first stage, and fails on a netlist with one synchronizer stage left out (`make peer-reset-paths-fault`); the check passes on the synthesized netlist of `1613d48` (run 025's own checks), and its fault test was last run on that of `05d54c4`. The bench checks the bridge's reset handshake.
+- The flow from synthesis to a final database, GDS, netlist, parasitics and timing view of the full design (`make layout`; in run 022 the stages from the diodes to the final database took 3.6 hours at 12 threads, one ECO restart included): all ten SRAMs upright, a global route that plans the trunks without their rule and gives the repair and the guides (`runs/022_route_plan.rst`), every net cut at 600 um, the trunk nets drawn first and alone on met3 and met4 with the full rule and fixed, the trunk nets left with a marker routed once more with met2 for pin access, every clock net in one piece after each stage that routes again, an ECO in four passes with faster delay cells for late clock leaves, skew and insertion trims, clock gate copies that take the antenna diodes nearer their registers, port buffers, and repair on the routed parasitics that leaves routed nets to the routed-wire repair, and a last route of the nets that the ECO leaves with a marker, followed by antenna rounds.
+- Run 025 (present RTL): the sign-off command gives SIGNOFF PASS, 29 checks, among them slack in both modes at every corner, clocks, electrical, routing, DRC, LVS, antennas, equivalence, gate-level simulation, mutants, coverage, crossings, power and IR drop. Run 024's two misses are mended at their causes: the ECO's wire-length repair no longer stacks repeaters beside the driver of a routed net (worst slack from any of the 22 read-select registers +0.251 ns, against -0.035 ns), and a gate split hands each antenna diode to the net of the nearer register.
+- Clock tree on run 025's final database: `make check-clock-tree` passes at all three corners (dec_clk skew 0.528 ns aged, 0.260 ns tt, 0.174 ns ff; mean insertion 3.509 ns aged).
+- Hand-off of run 025: `make handoff RUN=025` builds GDS, an abstract with the keep-out open below met5, the aged timing model, both netlists, SPEF at three corners and the SDC of each mode with a manifest (commit `bda4244`, made with the block not signed off); `doc/integration_tables.rst` is generated from those views (`make integration-tables`).
+- The project's own checks on run 025's final database, apart from the trunk report and the trunk spacing check: floorplan and scan targets, drawn wire stubs, the scan shift through all 40 chains of the routed netlist, the four-state reset simulation, the peer-reset check, the clock tree and the hand-off abstract. `make own-faults` last ran on run 024's final database, where each of these checks failed on its damaged input; it was not run on run 025's.
 
 Open (each miss of sign-off or of an own check is a row in `signoff/pending`):
-- Register setup at the aged corner: -0.033 ns on one endpoint in run 024, from the register file's read select to the inverse rotator's input register, through a chain of placement and wire buffers on the select's fanout. Attempts on this netlist: the two ECO passes of run 023 (-0.282 and -0.212 ns) and the four of run 024 (-0.287, -0.202, -0.082 and -0.035 ns). A fifth pass, tried after run 024's sign-off, went to -0.141 ns and is not in the flow.
-- Clock transition at the typical corner: one register clock pin at 164 ps against sign-off's 150 ps. The ECO's second pass split its clock gate, but the three antenna diodes of the unsplit net stayed on it, up to about 100 um from its one register. The gate split does not yet hand diodes to the nearer net.
-- The trunk rule: the trunk report lists 683 exceptions among 3,862 trunk nets on run 024's final database (run 023: 1,359 among 4,526; run 022: 521 on 154 of 4,458; run 020: 546 on 214). Run 023 listed 314 after its first detailed route, and each ECO pass and the marker stage lay about 1,000 routed trunk nets again and add more. Five attempts at the rule are recorded (`runs/017_tree_and_kept_trunks.rst`, `runs/018_trunk_patches.rst`, `runs/020_trunk_retry.rst`).
-- The double spacing of the trunk rule: sign-off holds nets with a non-default rule to the LEF's spacing only, so `make check-trunk-spacing` measures it. On run 024's final database it lists 157 places on 130 of 3,862 trunk nets, 115 corner to corner (run 023: 145 on 119; run 022: 202 on 170; run 020: 122 on 111). The cause is found (`runs/023_registered_ready.rst`): the detailed router holds other nets only to the LEF's 0.3 um from fixed trunk wires, and the places gather where the global route's one-track plan for each trunk leaves too few met4 tracks, which is why run 022 rose above run 020's 122. A probe with routing obstructions grown 0.3 um round the trunk wires cut run 022's 202 places to 6 on the nets it routed again; it is not in the flow.
+- The trunk rule: the trunk report lists 663 exceptions on 165 of 3,779 trunk nets on run 025's final database (run 024: 683 on 176; run 020: 546 on 214). Run 023's first detailed route leaves 314 on 131 nets, the antenna stage 445 on 148, and the ECO adds more on the trunk nets whose pins it changes, which it lays again among routed signal nets. Attempts are recorded in `runs/017_tree_and_kept_trunks.rst`, `runs/018_trunk_patches.rst`, `runs/020_trunk_retry.rst`, `runs/022_route_plan.rst` and `runs/025_routed_nets_kept.rst`.
+- The double spacing of the trunk rule: sign-off holds nets with a non-default rule to the LEF's spacing only, so `make check-trunk-spacing` measures it. On run 025's final database it lists 159 places on 131 of 3,779 trunk nets, 117 corner to corner (run 024: 157 on 130; run 020: 122 on 111). The cause is found (`runs/023_registered_ready.rst`): the detailed router holds other nets only to the LEF's 0.3 um from fixed trunk wires, and the places gather where the global route's one-track plan for each trunk leaves too few met4 tracks.
+- A trunk repair stage after the marker stage, which lays the trunk nets with hops again alone and then routes the nets round them with clearance obstructions on the fixed trunk wires (`flow/trunk_neighbours.py`, `flow/trunk_repair.tcl`, `flow/trunk_clearance.tcl`), is not in the make chain. Its make rule is in `flow/backend.mk` at `d23fffd`. Tried on run 024's marker database, its trunk route left no trunk-rule exception on the nets it laid again but ended at 214 markers, and its clearance route started at 29,385 markers; it was not finished or signed off (`runs/025_routed_nets_kept.rst`).
 - Release 1.0 (run 019) is of the RTL of `1873086` and was made with the block not signed off, without `signoff run --release`. No release has been made of the present RTL.
 
 ## Use
@@ -65,7 +64,7 @@ The tools come with the machine: Yosys with read_slang, SymbiYosys with Yices, O
 | `make ci` | the test command: sign-off of lock, design, testbench and mutants; the model's self-check; the mutant proofs; the flow through global placement; `signoff --early` on that database; the floorplan and scan check |
 | `make place` | synthesis, floorplan, power grid and placement into `build/flow/` |
 | `make layout` | clock tree, routing, ECO, the final database, GDS, netlist, parasitics and timing model |
-| `make handoff RUN=024` | the chip's copy of every view in `build/handoff/`, with a manifest naming the run and commit (`doc/integration.rst`) |
+| `make handoff RUN=025` | the chip's copy of every view in `build/handoff/`, with a manifest naming the run and commit (`doc/integration.rst`) |
 | `make signoff` | every stage from a clean checkout, the sign-off command and the project's own checks (`SIGNOFF_ARGS` passes options to the command) |
 | `make own-checks` | the project's own checks on the final database; every check runs, and those that fail are named |
 | `make own-faults` | each own check on a damaged input, where it must fail |
