@@ -61,6 +61,8 @@ Own checks (``make own-checks`` within ``make signoff`` on ``d8b9eaf``)::
     dec_clk registers 11015 sram_pins 20 mean_ns 1.279 min_ns 1.205 max_ns 1.380 skew_ns 0.174   (ff_n40C_1v95)
     own checks failed: check-clock-trunks check-trunk-spacing
 
+``make own-faults`` on the same build folder passed ("fault tests passed").
+
 A script on the final databases (``report`` of every path from the 22 read-select registers at the aged corner, on the finishing stage's parasitics) gives the worst slack from any of them as +0.251 ns in run 025 (``read_select[9]``) against -0.035 ns in run 024 (``read_select[19]``). The same script counted buffers that drive a single buffer less than 20 um away: 91 in run 025 against 116 in run 024. That count also takes in buffers in series that are there for a reason, such as hold buffers, so it shows no more than that the chains are fewer.
 
 Trunk figures
@@ -75,13 +77,12 @@ A trunk repair stage after the marker stage (``d23fffd``: ``flow/trunk_neighbour
 - Trunk route. The 176 trunk nets with hops lose their wires, and so do the 4,364 other nets with a met2 to met4 shape within 1.5 um of their pins or named by the spacing check; those keep their guides in a file. The trunk nets are then routed alone on met3 and met4. The trunk report on the result gave 0 exceptions, but the route ended at 214 markers (157 metal spacing, 57 shorts) after 10 passes and 70 minutes, and the 140 trunk nets with a marker keep routed wires, which the next route lays again from their guides.
 - Clearance route. The other nets get their guides back and are routed with obstructions grown by the layer spacing (0.3 um) over the 8,399 double-width segments of fixed trunk wires away from pins. The first pass ended at 29,385 markers and the second at 5,309. The probe was stopped there, since the stage could not be finished and signed off in the time left.
 
-The same stage (``d23fffd``) was then started at 10 threads on run 025's marker database, beside sign-off: 165 trunk nets with hops and 4,205 other nets (4,143 at their pins, 135 beside a trunk wire). Its trunk route ended at 185 markers after 10 passes, and 125 of the 165 trunk nets kept routed wires for their markers. Its clearance route, over 8,556 obstructions, started at 28,767 markers and had not finished its second pass when this record was written. The stage is therefore taken out of the make chain again (``bda4244``), and run 025's final database is the marker stage's. Both routes need fewer markers before the stage can serve: the trunk route among routed signal nets converges slowly, and 0.3 um of obstruction round every fixed trunk segment makes most of the 4,205 nets' first routes illegal.
+The same stage (``d23fffd``) was then started at 10 threads on run 025's marker database, beside sign-off: 165 trunk nets with hops and 4,205 other nets (4,143 at their pins, 135 beside a trunk wire). Its trunk route ended at 185 markers after 10 passes, and 125 of the 165 trunk nets kept routed wires for their markers. Its clearance route, over 8,556 obstructions, went from 28,767 markers to 5,428 and 4,354 in its first three passes, and was stopped in its fourth to give the machine to the CI run. The stage is therefore taken out of the make chain again (``bda4244``), and run 025's final database is the marker stage's. Both routes need fewer markers before the stage can serve: the trunk route among routed signal nets converges slowly, and 0.3 um of obstruction round every fixed trunk segment makes most of the 4,205 nets' first routes illegal.
 
 Not done or not checked
 -----------------------
 
 - The trunk figures stay above run 020's. The trunk repair stage is not in the make chain; its scripts run from ``d23fffd``.
 - The stages before the ECO were not run again from an empty build folder with this flow. Their inputs are unchanged since run 023, which ran them from an empty folder.
-- ``make own-faults`` was not run on this layout.
 - The hresetn figure in the integration notes' reset table, and the hclk range derived from it, are still from run 022's layout.
 - ``signoff run --release`` was not run, and no release was made.

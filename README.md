@@ -47,12 +47,12 @@ Closed:
 - Run 025 (present RTL): the sign-off command gives SIGNOFF PASS, 29 checks, among them slack in both modes at every corner, clocks, electrical, routing, DRC, LVS, antennas, equivalence, gate-level simulation, mutants, coverage, crossings, power and IR drop. Run 024's two misses are mended at their causes: the ECO's wire-length repair no longer stacks repeaters beside the driver of a routed net (worst slack from any of the 22 read-select registers +0.251 ns, against -0.035 ns), and a gate split hands each antenna diode to the net of the nearer register.
 - Clock tree on run 025's final database: `make check-clock-tree` passes at all three corners (dec_clk skew 0.528 ns aged, 0.260 ns tt, 0.174 ns ff; mean insertion 3.509 ns aged).
 - Hand-off of run 025: `make handoff RUN=025` builds GDS, an abstract with the keep-out open below met5, the aged timing model, both netlists, SPEF at three corners and the SDC of each mode with a manifest (commit `bda4244`, made with the block not signed off); `doc/integration_tables.rst` is generated from those views (`make integration-tables`).
-- The project's own checks on run 025's final database, apart from the trunk report and the trunk spacing check: floorplan and scan targets, drawn wire stubs, the scan shift through all 40 chains of the routed netlist, the four-state reset simulation, the peer-reset check, the clock tree and the hand-off abstract. `make own-faults` last ran on run 024's final database, where each of these checks failed on its damaged input; it was not run on run 025's.
+- The project's own checks on run 025's final database, apart from the trunk report and the trunk spacing check: floorplan and scan targets, drawn wire stubs, the scan shift through all 40 chains of the routed netlist, the four-state reset simulation, the peer-reset check, the clock tree and the hand-off abstract. `make own-faults` passes on run 025's final database: each of these checks fails on its damaged input.
 
 Open (each miss of sign-off or of an own check is a row in `signoff/pending`):
 - The trunk rule: the trunk report lists 663 exceptions on 165 of 3,779 trunk nets on run 025's final database (run 024: 683 on 176; run 020: 546 on 214). Run 023's first detailed route leaves 314 on 131 nets, the antenna stage 445 on 148, and the ECO adds more on the trunk nets whose pins it changes, which it lays again among routed signal nets. Attempts are recorded in `runs/017_tree_and_kept_trunks.rst`, `runs/018_trunk_patches.rst`, `runs/020_trunk_retry.rst`, `runs/022_route_plan.rst` and `runs/025_routed_nets_kept.rst`.
 - The double spacing of the trunk rule: sign-off holds nets with a non-default rule to the LEF's spacing only, so `make check-trunk-spacing` measures it. On run 025's final database it lists 159 places on 131 of 3,779 trunk nets, 117 corner to corner (run 024: 157 on 130; run 020: 122 on 111). The cause is found (`runs/023_registered_ready.rst`): the detailed router holds other nets only to the LEF's 0.3 um from fixed trunk wires, and the places gather where the global route's one-track plan for each trunk leaves too few met4 tracks.
-- A trunk repair stage after the marker stage, which lays the trunk nets with hops again alone and then routes the nets round them with clearance obstructions on the fixed trunk wires (`flow/trunk_neighbours.py`, `flow/trunk_repair.tcl`, `flow/trunk_clearance.tcl`), is not in the make chain. Its make rule is in `flow/backend.mk` at `d23fffd`. Tried on run 024's marker database, its trunk route left no trunk-rule exception on the nets it laid again but ended at 214 markers, and its clearance route started at 29,385 markers; it was not finished or signed off (`runs/025_routed_nets_kept.rst`).
+- A trunk repair stage after the marker stage, which lays the trunk nets with hops again alone and then routes the nets round them with clearance obstructions on the fixed trunk wires (`flow/trunk_neighbours.py`, `flow/trunk_repair.tcl`, `flow/trunk_clearance.tcl`), is not in the make chain. Its make rule is in `flow/backend.mk` at `d23fffd`. Tried on run 024's marker database, its trunk route left no trunk-rule exception on the nets it laid again but ended at 214 markers, and its clearance route started at 29,385 markers. On run 025's marker database the two routes ended at 185 markers and went from 28,767 to 4,354 in three passes, and the stage was stopped. It has not been finished or signed off (`runs/025_routed_nets_kept.rst`).
 - Release 1.0 (run 019) is of the RTL of `1873086` and was made with the block not signed off, without `signoff run --release`. No release has been made of the present RTL.
 
 ## Use
