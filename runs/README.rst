@@ -93,3 +93,5 @@ The same on commit 54384d3 (after the floorplan change of run 007) took 26 minut
 ``.ci/run`` on commit b05de5e (the registered iss_ready, its bench and run 023's records), from a fresh worktree with an empty build folder and an empty HOME at 12 threads, ran to its last step (the mutant proofs' fault variants) in 17 minutes.
 
 ``.ci/run`` on ``991a654`` (run 024's records) from a worktree with an empty build folder, run with an empty environment apart from PATH and a new empty HOME, passed in 16 minutes (exit status 0), with nothing else running.
+
+``.ci/run`` on ``a601b15`` (run 025's records) in the same way, from an empty build folder with an empty environment apart from PATH and a new empty HOME, passed in 17 minutes beside no other run (make reported no error).
