@@ -21,6 +21,22 @@ while {[gets $guides line] >= 0} {
 close $guides
 puts "guides restored: $restored"
 
+# Signal nets that the trunk route's markers named keep their guides and lose their wires, so
+# that this route lays them again clear of the trunk wires, which are now fixed.
+set taken 0
+set listing [open $::env(TRUNK_REPAIR_NETS)]
+while {[gets $listing line] >= 0} {
+    lassign [split $line] kind name
+    if {$kind ne "marker"} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr taken
+    }
+}
+close $listing
+puts "signal nets at the trunk route's markers taken up: $taken"
+
 # CLEARANCE ROUND FIXED TRUNK WIRES
 
 # The detailed router holds other nets only to the layer's 0.3 um from a fixed wire, since it

@@ -66,81 +66,161 @@ def clearance(block, tech, path):
     print("clearance boxes on fixed trunk segments: %d" % len(boxes))
 
 
-def main():
-    args = sys.argv[1:]
-    if len(args) == 3 and args[0] == "clearance":
-        database, block = load(args[1])
-        clearance(block, database.getTech(), args[2])
-        return
-    if len(args) != 5 or args[0] != "nets":
-        sys.exit("usage: trunk_neighbours.py nets DATABASE TRUNK_REPORT SPACING_REPORT NET_LIST\n"
-                 "       trunk_neighbours.py clearance DATABASE BOX_LIST")
-    sys.argv[1:] = args[1:]
-    database, block = load(sys.argv[1])
+def changed_trunks(route_block, block):
+    """Trunk nets whose pins (instance, pin and place) differ from the route stage's database:
+    the nets that a later stage changed and the detailed router laid again among routed nets"""
+    def pins(chosen):
+        found = {}
+        for name, (net, kind) in clock_nets(chosen).items():
+            if kind == "trunk":
+                found[name] = sorted((iterm.getInst().getName(), iterm.getMTerm().getName(),
+                                      tuple(iterm.getInst().getLocation())) for iterm in net.getITerms())
+        return found
+    before = pins(route_block)
+    return {name for name, now in pins(block).items() if before.get(name) != now}
+
+
+class ShapeIndex:
+    """Shapes of the routed wires of every signal net, binned for area queries"""
+
+    def __init__(self, block, skip, layers, bin_size):
+        self.bin_size = bin_size
+        self.bins = {}
+        for net in block.getNets():
+            name = net.getName()
+            if net.isSpecial() or name in skip or net.getWire() is None:
+                continue
+            for layer_name, box in net_shapes(net, layers):
+                for key in self.keys(box):
+                    self.bins.setdefault(key, []).append((name, layer_name, box))
+
+    def keys(self, box):
+        for bx in range(box[0] // self.bin_size, box[2] // self.bin_size + 1):
+            for by in range(box[1] // self.bin_size, box[3] // self.bin_size + 1):
+                yield bx, by
+
+    def nets_in(self, area, layers):
+        found = set()
+        for key in self.keys(area):
+            for name, layer_name, box in self.bins.get(key, ()):
+                if layer_name in layers and box[0] < area[2] and area[0] < box[2] \
+                        and box[1] < area[3] and area[1] < box[3]:
+                    found.add(name)
+        return found
+
+
+def nets_mode(route_path, path, trunk_report, spacing_report, listing_path):
+    database, block = load(path)
+    route_database, route_block = load(route_path)
     dbu = block.getDbUnitsPerMicron()
     classes = clock_nets(block)
     trunks = {name for name, (net, kind) in classes.items() if kind == "trunk"}
 
-    hops = trunk_report_nets(sys.argv[2])
-    unknown = [name for name in hops if name not in trunks]
+    listed = trunk_report_nets(trunk_report)
+    unknown = [name for name in listed if name not in trunks]
     if unknown:
         sys.exit("trunk report names nets that are not trunk nets here: %s" % ", ".join(unknown[:5]))
+    changed = changed_trunks(route_block, block)
+    hops = sorted(name for name in listed if name in changed)
 
     # Nets beside a trunk wire; trunk nets keep their wires, and a pin or obstruction is no net
     beside = set()
-    for name in spacing_report_nets(sys.argv[3]):
+    for name in spacing_report_nets(spacing_report):
         net = block.findNet(name)
         if net is None or name in trunks or net.isSpecial():
             continue
         beside.add(name)
 
-    # PIN AREAS OF THE TRUNKS WITH HOPS
+    # Every other net with a shape near a pin of the nets laid again, or on their trunk-layer
+    # guides, where their new wires will run
+    index = ShapeIndex(block, trunks, CLEAR_LAYERS, int(BIN_UM * dbu))
     margin = int(CLEAR_UM * dbu)
-    bin_size = int(BIN_UM * dbu)
-    bins = {}
-    areas = []
+    at_pins = set()
+    on_guides = set()
     for name in hops:
         net = block.findNet(name)
         for iterm in net.getITerms():
             box = iterm.getBBox()
-            area = (box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin)
-            index = len(areas)
-            areas.append(area)
-            for bx in range(area[0] // bin_size, area[2] // bin_size + 1):
-                for by in range(area[1] // bin_size, area[3] // bin_size + 1):
-                    bins.setdefault((bx, by), []).append(index)
+            at_pins |= index.nets_in((box.xMin() - margin, box.yMin() - margin,
+                                      box.xMax() + margin, box.yMax() + margin), CLEAR_LAYERS)
+        for guide in net.getGuides():
+            layer = guide.getLayer()
+            if layer is None or layer.getName() not in TRUNK_LAYERS:
+                continue
+            box = guide.getBox()
+            on_guides |= index.nets_in((box.xMin(), box.yMin(), box.xMax(), box.yMax()), (layer.getName(),))
 
-    # EVERY OTHER NET WITH A SHAPE IN ONE OF THOSE AREAS
-    hop_set = set(hops)
-    crowding = set()
-    for net in block.getNets():
-        name = net.getName()
-        if net.isSpecial() or name in hop_set or name in trunks or net.getWire() is None:
-            continue
-        found = False
-        for layer_name, box in net_shapes(net, CLEAR_LAYERS):
-            for bx in range(box[0] // bin_size, box[2] // bin_size + 1):
-                for by in range(box[1] // bin_size, box[3] // bin_size + 1):
-                    for index in bins.get((bx, by), ()):
-                        area = areas[index]
-                        if box[0] < area[2] and area[0] < box[2] and box[1] < area[3] and area[1] < box[3]:
-                            found = True
-                            break
-                    if found:
-                        break
-                if found:
-                    break
-            if found:
-                crowding.add(name)
-                break
-
-    with open(sys.argv[4], "w") as listing:
-        for name in sorted(hop_set):
+    with open(listing_path, "w") as listing:
+        for name in hops:
             listing.write("trunk %s\n" % name)
-        for name in sorted(crowding | beside):
+        for name in sorted(at_pins | on_guides | beside):
             listing.write("other %s\n" % name)
-    print("trunk nets with hops: %d, other nets within %.1f um of their pins: %d, beside a trunk wire: %d, "
-          "other nets in all: %d" % (len(hop_set), CLEAR_UM, len(crowding), len(beside), len(crowding | beside)))
+    print("trunk nets changed since the route stage: %d, of them with an exception: %d (%d listed in all)" % (
+        len(changed), len(hops), len(listed)))
+    print("other nets within %.1f um of their pins: %d, on their met3 or met4 guides: %d, beside a trunk wire: %d, "
+          "other nets in all: %d" % (CLEAR_UM, len(at_pins), len(on_guides), len(beside),
+                                      len(at_pins | on_guides | beside)))
+
+
+def read_markers(path):
+    """The markers of a detailed route's report, each as its lines and the nets it names"""
+    markers = []
+    with open(path) as report:
+        for line in report:
+            if line.startswith("violation type:"):
+                markers.append([[line], set()])
+            elif not markers:
+                sys.exit("%s: line before the first marker: %s" % (path, line.rstrip()))
+            else:
+                markers[-1][0].append(line)
+                if line.strip().startswith("srcs:"):
+                    markers[-1][1].update(source[4:] for source in line.split()[1:] if source.startswith("net:"))
+    return markers
+
+
+def markers_mode(path, drc_in, drc_out, listing_path):
+    """A marker between a trunk net laid again and a signal net is left to the signal net, which
+    the clearance route lays again; every other marker on a trunk net stays in the report, so that
+    trunk_wires.py leaves that net's wire routed for the next detailed route to mend."""
+    database, block = load(path)
+    trunks = {name for name, (net, kind) in clock_nets(block).items() if kind == "trunk"}
+    kept = []
+    moved = set()
+    handed = 0
+    for lines, names in read_markers(drc_in):
+        own = names & trunks
+        others = names - trunks
+        signal = own and others and all(
+            block.findNet(name) is not None and not block.findNet(name).isSpecial() for name in others) and not any(line.strip().startswith("srcs:") and
+                                            any(not source.startswith("net:") for source in line.split()[1:])
+                                            for line in lines)
+        if signal:
+            moved |= others
+            handed += 1
+        else:
+            kept.append("".join(lines))
+    with open(drc_out, "w") as report:
+        report.write("".join(kept))
+    with open(listing_path, "a") as listing:
+        for name in sorted(moved):
+            listing.write("marker %s\n" % name)
+    print("markers of the trunk route: %d, left to %d signal nets: %d, kept on the trunk nets: %d" % (
+        handed + len(kept), len(moved), handed, len(kept)))
+
+
+def main():
+    args = sys.argv[1:]
+    if len(args) == 3 and args[0] == "clearance":
+        database, block = load(args[1])
+        clearance(block, database.getTech(), args[2])
+    elif len(args) == 6 and args[0] == "nets":
+        nets_mode(*args[1:])
+    elif len(args) == 5 and args[0] == "markers":
+        markers_mode(*args[1:])
+    else:
+        sys.exit("usage: trunk_neighbours.py nets ROUTE_DATABASE DATABASE TRUNK_REPORT SPACING_REPORT NET_LIST\n"
+                 "       trunk_neighbours.py markers DATABASE DRC_REPORT KEPT_DRC_REPORT NET_LIST\n"
+                 "       trunk_neighbours.py clearance DATABASE BOX_LIST")
 
 
 if __name__ == "__main__":
