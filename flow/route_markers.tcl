@@ -46,8 +46,14 @@ if {[llength $released]} {
     route_lost_trunks $report_dir/7_2_markers_drc.rpt 10 stdout
 
     # In run 023 this route left one net at an antenna ratio of 400.45 against 400, so the
-    # rounds of the ECO follow it here too.
+    # rounds of the ECO follow it here too. The ECO placed the fillers, and the antenna repair
+    # cannot place a diode among them (run 026's trunk repair stage: DPL-0036), so they come off
+    # for the rounds and go back after them.
+    remove_fillers
     antenna_rounds 2 $report_dir/7_2_markers_drc.rpt 10 stdout
+    filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+    global_connect
+    check_placement -verbose
 }
 check_antennas -report_file $report_dir/7_2_markers_antennas.txt
 write_db $::env(MARKER_ODB)

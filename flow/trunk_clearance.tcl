@@ -62,7 +62,8 @@ set_thread_count $::env(ROUTE_THREADS)
 puts "routed trunk wires removed before the detailed route: [remove_trunk_wires]"
 detailed_route -output_drc $report_dir/7_3_trunk_repair_drc.rpt -verbose 1 -droute_end_iter 10
 route_lost_trunks $report_dir/7_3_trunk_repair_drc.rpt 10 stdout
-antenna_rounds 2 $report_dir/7_3_trunk_repair_drc.rpt 10 stdout
+
+# The markers left here, and the antenna rounds, are the next stage's (flow/trunk_markers.tcl).
 
 foreach obstruction $obstructions {
     odb::dbObstruction_destroy $obstruction
