@@ -164,7 +164,7 @@ $(MARKER_ODB): $(call stamp,markers) $(ECO4_ODB)
 	$(OPENROAD) flow/route_markers.tcl > $(FLOW_LOGS)/7_2_markers.log 2>&1 || (tail -20 $(FLOW_LOGS)/7_2_markers.log; exit 1)
 	$(call clock_opens,7_2_markers)
 
-# Trunk nets that the ECO changed and that have met1 or met2 hops are laid again alone, after the
+# Trunk nets with five or more exceptions outside a crowded area are laid again alone, after the
 # signal wires at their pins and on their guides have been taken up; those signal nets, the nets
 # at the trunk route's markers and the nets beside a trunk wire are then routed with clearance
 # round the fixed trunk wires (flow/trunk_repair.tcl, flow/trunk_clearance.tcl). The trunk report
@@ -175,10 +175,10 @@ define judged_report
 	    || grep -qx FAIL $(2) || { tail -20 $(FLOW_LOGS)/$(basename $(notdir $(2))).log; exit 1; }
 endef
 
-$(TRUNK_REPAIR_ODB): $(call stamp,trunk_repair) $(MARKER_ODB) $(ROUTE_ODB)
+$(TRUNK_REPAIR_ODB): $(call stamp,trunk_repair) $(MARKER_ODB)
 	$(call judged_report,check_clock_trunks.py,$(FLOW_BUILD)/reports/7_2_markers_trunks.txt)
 	$(call judged_report,check_trunk_spacing.py,$(FLOW_BUILD)/reports/7_2_markers_spacing.txt)
-	openroad -python -no_init -exit flow/trunk_neighbours.py nets $(ROUTE_ODB) $(MARKER_ODB) \
+	openroad -python -no_init -exit flow/trunk_neighbours.py nets $(MARKER_ODB) \
 	    $(FLOW_BUILD)/reports/7_2_markers_trunks.txt $(FLOW_BUILD)/reports/7_2_markers_spacing.txt $(TRUNK_REPAIR_NETS) \
 	    > $(FLOW_LOGS)/7_3_nets.log 2>&1 || (tail -20 $(FLOW_LOGS)/7_3_nets.log; exit 1)
 	openroad -python -no_init -exit flow/trunk_wires.py FIXED $(MARKER_ODB) $(TRUNK_REPAIR_IN) > $(FLOW_LOGS)/7_3_0_fixed.log 2>&1 \

@@ -11,18 +11,16 @@ CLEAR_LAYERS = ("met2", "met3", "met4")
 CLEAR_UM = 1.5
 BIN_UM = 20.0
 
+# A trunk net is laid again when the trunk report gives it at least this many exceptions: on run
+# 025's marker database the 30 such nets outside the crowded area below carry 226 of the 663.
+# Taking up the signal wires round every listed net (165 nets, 4,205 signal nets) left routes
+# that did not converge (runs/025_routed_nets_kept.rst).
+MIN_EXCEPTIONS = 5
 
-def trunk_report_nets(path):
-    """Trunk nets with an exception in the trunk report"""
-    names = []
-    with open(path) as report:
-        for line in report:
-            fields = line.split()
-            if len(fields) > 2 and fields[0] == "trunk" and fields[-1] == "EXCEPTION":
-                names.append(fields[1])
-    if not any(line.startswith(("PASS", "FAIL")) for line in open(path)):
-        sys.exit("%s has no verdict line: the trunk report is incomplete" % path)
-    return names
+# Trunk nets with a pin in this area (um) keep their wires. It holds 77 clock cells and 96 antenna
+# diodes in 180 by 60 um, and with four trunk nets laid again there on met3 and met4 the routes
+# after them ended at 226 and then 404 markers, all in it (run 026, first trial).
+CROWDED_AREAS_UM = ((940.0, 520.0, 1120.0, 580.0),)
 
 
 def spacing_report_nets(path):
@@ -66,18 +64,32 @@ def clearance(block, tech, path):
     print("clearance boxes on fixed trunk segments: %d" % len(boxes))
 
 
-def changed_trunks(route_block, block):
-    """Trunk nets whose pins (instance, pin and place) differ from the route stage's database:
-    the nets that a later stage changed and the detailed router laid again among routed nets"""
-    def pins(chosen):
-        found = {}
-        for name, (net, kind) in clock_nets(chosen).items():
-            if kind == "trunk":
-                found[name] = sorted((iterm.getInst().getName(), iterm.getMTerm().getName(),
-                                      tuple(iterm.getInst().getLocation())) for iterm in net.getITerms())
-        return found
-    before = pins(route_block)
-    return {name for name, now in pins(block).items() if before.get(name) != now}
+def trunk_report_counts(path):
+    """Exceptions of each trunk net in the trunk report"""
+    counts = {}
+    name = None
+    verdict = False
+    with open(path) as report:
+        for line in report:
+            if line.startswith(("PASS", "FAIL")):
+                verdict = True
+            fields = line.split()
+            if fields and fields[0] in ("trunk", "leaf"):
+                name = fields[1] if fields[0] == "trunk" else None
+            elif line.startswith("      ") and name is not None:
+                counts[name] = counts.get(name, 0) + 1
+    if not verdict:
+        sys.exit("%s has no verdict line: the trunk report is incomplete" % path)
+    return counts
+
+
+def in_crowded_area(net, dbu):
+    for iterm in net.getITerms():
+        box = iterm.getBBox()
+        for x1, y1, x2, y2 in CROWDED_AREAS_UM:
+            if box.xMax() > x1 * dbu and box.xMin() < x2 * dbu and box.yMax() > y1 * dbu and box.yMin() < y2 * dbu:
+                return True
+    return False
 
 
 class ShapeIndex:
@@ -109,19 +121,18 @@ class ShapeIndex:
         return found
 
 
-def nets_mode(route_path, path, trunk_report, spacing_report, listing_path):
+def nets_mode(path, trunk_report, spacing_report, listing_path):
     database, block = load(path)
-    route_database, route_block = load(route_path)
     dbu = block.getDbUnitsPerMicron()
     classes = clock_nets(block)
     trunks = {name for name, (net, kind) in classes.items() if kind == "trunk"}
 
-    listed = trunk_report_nets(trunk_report)
-    unknown = [name for name in listed if name not in trunks]
+    counts = trunk_report_counts(trunk_report)
+    unknown = [name for name in counts if name not in trunks]
     if unknown:
         sys.exit("trunk report names nets that are not trunk nets here: %s" % ", ".join(unknown[:5]))
-    changed = changed_trunks(route_block, block)
-    hops = sorted(name for name in listed if name in changed)
+    crowded = {name for name in counts if in_crowded_area(block.findNet(name), dbu)}
+    hops = sorted(name for name, count in counts.items() if count >= MIN_EXCEPTIONS and name not in crowded)
 
     # Nets beside a trunk wire; trunk nets keep their wires, and a pin or obstruction is no net
     beside = set()
@@ -155,8 +166,9 @@ def nets_mode(route_path, path, trunk_report, spacing_report, listing_path):
             listing.write("trunk %s\n" % name)
         for name in sorted(at_pins | on_guides | beside):
             listing.write("other %s\n" % name)
-    print("trunk nets changed since the route stage: %d, of them with an exception: %d (%d listed in all)" % (
-        len(changed), len(hops), len(listed)))
+    print("trunk nets with exceptions: %d (%d exceptions), with a pin in the crowded area: %d (%d), "
+          "laid again: %d (%d)" % (len(counts), sum(counts.values()), len(crowded), sum(counts[name] for name in crowded),
+                                   len(hops), sum(counts[name] for name in hops)))
     print("other nets within %.1f um of their pins: %d, on their met3 or met4 guides: %d, beside a trunk wire: %d, "
           "other nets in all: %d" % (CLEAR_UM, len(at_pins), len(on_guides), len(beside),
                                       len(at_pins | on_guides | beside)))
@@ -213,12 +225,12 @@ def main():
     if len(args) == 3 and args[0] == "clearance":
         database, block = load(args[1])
         clearance(block, database.getTech(), args[2])
-    elif len(args) == 6 and args[0] == "nets":
+    elif len(args) == 5 and args[0] == "nets":
         nets_mode(*args[1:])
     elif len(args) == 5 and args[0] == "markers":
         markers_mode(*args[1:])
     else:
-        sys.exit("usage: trunk_neighbours.py nets ROUTE_DATABASE DATABASE TRUNK_REPORT SPACING_REPORT NET_LIST\n"
+        sys.exit("usage: trunk_neighbours.py nets DATABASE TRUNK_REPORT SPACING_REPORT NET_LIST\n"
                  "       trunk_neighbours.py markers DATABASE DRC_REPORT KEPT_DRC_REPORT NET_LIST\n"
                  "       trunk_neighbours.py clearance DATABASE BOX_LIST")
 

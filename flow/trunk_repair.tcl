@@ -6,14 +6,15 @@ set block [ord::get_db_block]
 
 # NETS TO LAY AGAIN
 
-# A trunk net that a stage after the route stage changes (the ECO's skew trims, late-leaf cells
-# and gate splits) loses its fixed wire and is laid again by the detailed route among routed
-# signal nets, which reach its pins through met1 and met2 hops (run 025: 203 of the final 663
-# exceptions on 18 such nets, 77 on one). Each such net that the trunk report lists is laid
+# A trunk net that the detailed route lays among routed signal nets reaches its pins through met1
+# and met2 hops: the trunk nets with markers in the trunk route, and those that the antenna
+# stage or the ECO changed (run 025: 663 exceptions on 165 nets, 203 of them on 18 nets that the
+# ECO changed). Each trunk net with five or more exceptions, outside one crowded area, is laid
 # again alone, on met3 and met4 as in the trunk route, after the signal wires near its pins and
 # on its met3 and met4 guides have been taken up (flow/trunk_neighbours.py). Those nets, and the
 # nets that the spacing check found beside a trunk wire, keep their guides in a file and are
 # routed afterwards (flow/trunk_clearance.tcl).
+
 set trunk_names {}
 set other_names {}
 set listing [open $::env(TRUNK_REPAIR_NETS)]
