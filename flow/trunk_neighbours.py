@@ -17,9 +17,12 @@ BIN_UM = 20.0
 # that did not converge (runs/025_routed_nets_kept.rst).
 MIN_EXCEPTIONS = 5
 
-# Trunk nets with a pin in this area (um) keep their wires. It holds 77 clock cells and 96 antenna
-# diodes in 180 by 60 um, and with four trunk nets laid again there on met3 and met4 the routes
-# after them ended at 226 and then 404 markers, all in it (run 026, first trial).
+# Trunk nets with a pin in this area (um) keep their wires, and so do the signal nets with a shape
+# in it, and no clearance obstruction is put in it. It holds 77 clock cells and 96 antenna diodes
+# in 180 by 60 um. With four trunk nets laid again there on met3 and met4, the routes after them
+# ended at 226 and then 404 markers, all in it (run 026, first trial); with those trunks kept but
+# 1,722 signal nets taken up, 51 of the clearance route's markers were in or beside it, and
+# routing their nets again stalled at 129 markers (run 026, second trial).
 CROWDED_AREAS_UM = ((940.0, 520.0, 1120.0, 580.0),)
 
 
@@ -44,6 +47,7 @@ def clearance(block, tech, path):
     """Each double-width trunk-layer segment of a fixed trunk wire more than the pin-access reach
     from the net's pins, grown by the layer's spacing"""
     reach = PIN_ACCESS_UM * block.getDbUnitsPerMicron()
+    crowded = crowded_boxes(block.getDbUnitsPerMicron())
     boxes = set()
     for name, (net, kind) in sorted(clock_nets(block).items()):
         wire = net.getWire()
@@ -55,6 +59,8 @@ def clearance(block, tech, path):
             if min(box[2] - box[0], box[3] - box[1]) < 2 * layer.getWidth():
                 continue
             if any(within(odb.Rect(*box), pin, reach) for pin in pins):
+                continue
+            if any(box[2] > x1 and box[0] < x2 and box[3] > y1 and box[1] < y2 for x1, y1, x2, y2 in crowded):
                 continue
             grow = layer.getSpacing()
             boxes.add((layer_name, box[0] - grow, box[1] - grow, box[2] + grow, box[3] + grow))
@@ -81,6 +87,10 @@ def trunk_report_counts(path):
     if not verdict:
         sys.exit("%s has no verdict line: the trunk report is incomplete" % path)
     return counts
+
+
+def crowded_boxes(dbu):
+    return [tuple(int(value * dbu) for value in area) for area in CROWDED_AREAS_UM]
 
 
 def in_crowded_area(net, dbu):
@@ -144,7 +154,10 @@ def nets_mode(path, trunk_report, spacing_report, listing_path):
 
     # Every other net with a shape near a pin of the nets laid again, or on their trunk-layer
     # guides, where their new wires will run
-    index = ShapeIndex(block, trunks, CLEAR_LAYERS, int(BIN_UM * dbu))
+    index = ShapeIndex(block, trunks, ("met1",) + CLEAR_LAYERS, int(BIN_UM * dbu))
+    kept = set()
+    for area in crowded_boxes(dbu):
+        kept |= index.nets_in(area, ("met1",) + CLEAR_LAYERS)
     margin = int(CLEAR_UM * dbu)
     at_pins = set()
     on_guides = set()
@@ -161,6 +174,9 @@ def nets_mode(path, trunk_report, spacing_report, listing_path):
             box = guide.getBox()
             on_guides |= index.nets_in((box.xMin(), box.yMin(), box.xMax(), box.yMax()), (layer.getName(),))
 
+    at_pins -= kept
+    on_guides -= kept
+    beside -= kept
     with open(listing_path, "w") as listing:
         for name in hops:
             listing.write("trunk %s\n" % name)
@@ -169,6 +185,7 @@ def nets_mode(path, trunk_report, spacing_report, listing_path):
     print("trunk nets with exceptions: %d (%d exceptions), with a pin in the crowded area: %d (%d), "
           "laid again: %d (%d)" % (len(counts), sum(counts.values()), len(crowded), sum(counts[name] for name in crowded),
                                    len(hops), sum(counts[name] for name in hops)))
+    print("signal nets kept for a shape in the crowded area: %d" % len(kept))
     print("other nets within %.1f um of their pins: %d, on their met3 or met4 guides: %d, beside a trunk wire: %d, "
           "other nets in all: %d" % (CLEAR_UM, len(at_pins), len(on_guides), len(beside),
                                       len(at_pins | on_guides | beside)))
