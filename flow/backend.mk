@@ -21,14 +21,6 @@ ECO2_ODB := $(FLOW_BUILD)/7_1_eco.odb
 ECO3_ODB := $(FLOW_BUILD)/7_1_eco_pass3.odb
 ECO4_ODB := $(FLOW_BUILD)/7_1_eco_pass4.odb
 MARKER_ODB := $(FLOW_BUILD)/7_2_markers.odb
-TRUNK_REPAIR_IN := $(FLOW_BUILD)/7_3_0_fixed.odb
-TRUNK_REPAIR_ROUTED := $(FLOW_BUILD)/7_3_1_trunks.odb
-TRUNK_REPAIR_FIXED := $(FLOW_BUILD)/7_3_2_fixed.odb
-TRUNK_REPAIR_ODB := $(FLOW_BUILD)/7_3_trunk_repair.odb
-TRUNK_MARKER_ODB := $(FLOW_BUILD)/7_4_trunk_markers.odb
-TRUNK_REPAIR_NETS := $(FLOW_BUILD)/reports/7_3_nets.txt
-TRUNK_REPAIR_GUIDES := $(FLOW_BUILD)/reports/7_3_guides.txt
-TRUNK_REPAIR_BOXES := $(FLOW_BUILD)/reports/7_3_clearance.txt
 FINAL_DIR := $(FLOW_BUILD)/final
 FINAL_ODB := $(FINAL_DIR)/$(DESIGN).odb
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
@@ -45,7 +37,6 @@ HANDOFF_LEF := $(HANDOFF_VIEWS)/$(DESIGN).lef
 HANDOFF_DIR := build/handoff
 RUN ?= unnamed
 
-export TRUNK_MARKER_ODB TRUNK_REPAIR_IN TRUNK_REPAIR_ROUTED TRUNK_REPAIR_FIXED TRUNK_REPAIR_ODB TRUNK_REPAIR_NETS TRUNK_REPAIR_GUIDES TRUNK_REPAIR_BOXES
 export TYPICAL_CORNER TYPICAL_LIB RCX_RULES ROUTE_THREADS ECO2_ODB ECO3_ODB ECO4_ODB MARKER_ODB CTS_ODB DIODE_ODB TRUNK_ODB TRUNK_RETRY_IN TRUNK_RETRY_ODB TRUNK_FIXED_ODB DROUTE_ODB ROUTE_ODB ECO_ODB FINAL_DIR ECO_SPEF HANDOFF_ODB HANDOFF_VIEWS
 
 STAMP_INPUTS_cts := flow/cts.tcl $(BACKEND_TCL)
@@ -53,9 +44,6 @@ STAMP_INPUTS_route := flow/route_antenna.tcl flow/route.tcl flow/trunk_retry.tcl
 STAMP_INPUTS_antenna := flow/antenna.tcl flow/reroute.tcl $(BACKEND_TCL)
 STAMP_INPUTS_eco := flow/eco.tcl flow/reroute.tcl $(BACKEND_TCL)
 STAMP_INPUTS_markers := flow/route_markers.tcl flow/reroute.tcl $(BACKEND_TCL)
-STAMP_INPUTS_trunk_repair := flow/trunk_repair.tcl flow/trunk_clearance.tcl flow/trunk_neighbours.py flow/trunk_wires.py \
-    flow/check_clock_trunks.py flow/check_trunk_spacing.py flow/reroute.tcl $(BACKEND_TCL)
-STAMP_INPUTS_trunk_markers := flow/trunk_markers.tcl flow/reroute.tcl $(BACKEND_TCL)
 STAMP_INPUTS_finish := flow/finish.tcl flow/wire_stubs.py flow/trunk_wires.py flow/setup.tcl
 STAMP_INPUTS_timing_model := flow/timing_model.tcl constraints/func.sdc
 STAMP_INPUTS_handoff := flow/handoff.tcl flow/abstract_obs.py flow/setup.tcl
@@ -164,44 +152,8 @@ $(MARKER_ODB): $(call stamp,markers) $(ECO4_ODB)
 	$(OPENROAD) flow/route_markers.tcl > $(FLOW_LOGS)/7_2_markers.log 2>&1 || (tail -20 $(FLOW_LOGS)/7_2_markers.log; exit 1)
 	$(call clock_opens,7_2_markers)
 
-# Trunk nets with five or more exceptions outside a crowded area are laid again alone, after the
-# signal wires at their pins and on their guides have been taken up; those signal nets, the nets
-# at the trunk route's markers and the nets beside a trunk wire are then routed with clearance
-# round the fixed trunk wires (flow/trunk_repair.tcl, flow/trunk_clearance.tcl). The trunk report
-# and the spacing check name the nets; each exits 1 on the exceptions it lists, so only a report
-# that ends with its verdict lets the stage go on.
-define judged_report
-	openroad -python -no_init -exit flow/$(1) $(MARKER_ODB) $(2) > $(FLOW_LOGS)/$(basename $(notdir $(2))).log 2>&1 \
-	    || grep -qx FAIL $(2) || { tail -20 $(FLOW_LOGS)/$(basename $(notdir $(2))).log; exit 1; }
-endef
-
-$(TRUNK_REPAIR_ODB): $(call stamp,trunk_repair) $(MARKER_ODB)
-	$(call judged_report,check_clock_trunks.py,$(FLOW_BUILD)/reports/7_2_markers_trunks.txt)
-	$(call judged_report,check_trunk_spacing.py,$(FLOW_BUILD)/reports/7_2_markers_spacing.txt)
-	openroad -python -no_init -exit flow/trunk_neighbours.py nets $(MARKER_ODB) \
-	    $(FLOW_BUILD)/reports/7_2_markers_trunks.txt $(FLOW_BUILD)/reports/7_2_markers_spacing.txt $(TRUNK_REPAIR_NETS) \
-	    > $(FLOW_LOGS)/7_3_nets.log 2>&1 || (tail -20 $(FLOW_LOGS)/7_3_nets.log; exit 1)
-	openroad -python -no_init -exit flow/trunk_wires.py FIXED $(MARKER_ODB) $(TRUNK_REPAIR_IN) > $(FLOW_LOGS)/7_3_0_fixed.log 2>&1 \
-	    || (tail -20 $(FLOW_LOGS)/7_3_0_fixed.log; exit 1)
-	$(OPENROAD) flow/trunk_repair.tcl > $(FLOW_LOGS)/7_3_1_trunks.log 2>&1 || (tail -20 $(FLOW_LOGS)/7_3_1_trunks.log; exit 1)
-	openroad -python -no_init -exit flow/trunk_neighbours.py markers $(TRUNK_REPAIR_ROUTED) \
-	    $(FLOW_BUILD)/reports/7_3_1_trunks_drc.rpt $(FLOW_BUILD)/reports/7_3_1_kept_drc.rpt $(TRUNK_REPAIR_NETS) \
-	    > $(FLOW_LOGS)/7_3_1_markers.log 2>&1 || (tail -20 $(FLOW_LOGS)/7_3_1_markers.log; exit 1)
-	openroad -python -no_init -exit flow/trunk_wires.py FIXED $(TRUNK_REPAIR_ROUTED) $(TRUNK_REPAIR_FIXED) \
-	    $(FLOW_BUILD)/reports/7_3_1_kept_drc.rpt > $(FLOW_LOGS)/7_3_2_fixed.log 2>&1 || (tail -20 $(FLOW_LOGS)/7_3_2_fixed.log; exit 1)
-	openroad -python -no_init -exit flow/trunk_neighbours.py clearance $(TRUNK_REPAIR_FIXED) $(TRUNK_REPAIR_BOXES) \
-	    > $(FLOW_LOGS)/7_3_clearance.log 2>&1 || (tail -20 $(FLOW_LOGS)/7_3_clearance.log; exit 1)
-	$(OPENROAD) flow/trunk_clearance.tcl > $(FLOW_LOGS)/7_3_trunk_repair.log 2>&1 || (tail -20 $(FLOW_LOGS)/7_3_trunk_repair.log; exit 1)
-	$(call clock_opens,7_3_trunk_repair)
-
-# The clearance route's markers gather where the obstructions take tracks from crowded pin
-# areas; their signal nets are routed again without them (flow/trunk_markers.tcl).
-$(TRUNK_MARKER_ODB): $(call stamp,trunk_markers) $(TRUNK_REPAIR_ODB)
-	$(OPENROAD) flow/trunk_markers.tcl > $(FLOW_LOGS)/7_4_trunk_markers.log 2>&1 || (tail -20 $(FLOW_LOGS)/7_4_trunk_markers.log; exit 1)
-	$(call clock_opens,7_4_trunk_markers)
-
-$(FINAL_ODB): $(call stamp,finish) $(TRUNK_MARKER_ODB)
-	ECO_ODB=$(TRUNK_MARKER_ODB) $(OPENROAD) flow/finish.tcl > $(FLOW_LOGS)/8_finish.log 2>&1 || (tail -20 $(FLOW_LOGS)/8_finish.log; exit 1)
+$(FINAL_ODB): $(call stamp,finish) $(MARKER_ODB)
+	ECO_ODB=$(MARKER_ODB) $(OPENROAD) flow/finish.tcl > $(FLOW_LOGS)/8_finish.log 2>&1 || (tail -20 $(FLOW_LOGS)/8_finish.log; exit 1)
 
 $(FINAL_LIB): $(call stamp,timing_model) $(FINAL_ODB)
 	$(OPENROAD) flow/timing_model.tcl > $(FLOW_LOGS)/8_timing_model.log 2>&1 || (tail -20 $(FLOW_LOGS)/8_timing_model.log; exit 1)
@@ -328,5 +280,5 @@ check-wire-stubs-fault: $(FINAL_ODB)
 
 clean-backend:
 	rm -rf $(CTS_ODB) $(DIODE_ODB) $(TRUNK_ODB) $(TRUNK_RETRY_IN) $(TRUNK_RETRY_ODB) $(TRUNK_FIXED_ODB) $(DROUTE_ODB) $(ROUTE_ODB) $(ECO_ODB) $(FINAL_DIR) $(FLOW_BUILD)/5_1_tree.odb $(FLOW_BUILD)/6_route.* \
-	    $(FLOW_BUILD)/6_route_*.spef $(FLOW_BUILD)/7_eco.* $(FLOW_BUILD)/7_eco_*.spef $(FLOW_BUILD)/7_1_eco.* $(FLOW_BUILD)/7_1_eco_*.spef $(FLOW_BUILD)/7_1_eco_pass3.* $(FLOW_BUILD)/7_1_eco_pass4.* $(FLOW_BUILD)/7_2_markers.* $(FLOW_BUILD)/7_3_*.odb $(FLOW_BUILD)/7_4_*.odb \
+	    $(FLOW_BUILD)/6_route_*.spef $(FLOW_BUILD)/7_eco.* $(FLOW_BUILD)/7_eco_*.spef $(FLOW_BUILD)/7_1_eco.* $(FLOW_BUILD)/7_1_eco_*.spef $(FLOW_BUILD)/7_1_eco_pass3.* $(FLOW_BUILD)/7_1_eco_pass4.* $(FLOW_BUILD)/7_2_markers.* \
 	    $(FLOW_BUILD)/handoff_views

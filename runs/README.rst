@@ -68,11 +68,13 @@ run  change                      stage reached   WNS     TNS      hold         o
 025  routed nets kept, pass 1    ECO             +0.071  n/a      +0.098 (ff)  0         44      n/a
 025  ECO passes 2 to 4           ECO             +0.111  n/a      +0.100 (ff)  0         1       n/a
 025  marker stage, sign-off      final           +0.108  0        +0.100       0         0       744,799
+026  trunk stage, 18 nets        trunk repair    n/a     n/a      n/a          n/a       226     n/a
+026  trunk stage, 30 nets        trunk repair    n/a     n/a      n/a          n/a       51      n/a
 ===  ==========================  ==============  ======  =======  ===========  ========  ======  =======
 
 ``*`` run 009: a probe with three congestion iterations; the full global route had not converged after 74 extra iterations. Runs 013, 014 and 015: DRC of the GDS by sign-off; the router's own count after the ECO was 817, 643 and 0, and sign-off's routing and LVS checks find no open or short. Run 017: the router's count after each ECO pass was 0, and sign-off found 41 (first pass) and 44 (second pass) met3 spacing violations in the GDS between fixed trunk wires and signal nets. Runs 018 and 019: the router's count after the first detailed route was 23 and 0 after every later route; sign-off's DRC of the GDS found none. Run 020: the router's count was 7 after the first detailed route and 2 (one met2 short) after the antenna stage and each ECO pass, and 0 after the marker stage; its first three rows give the flow's figures, hold at ff. Its first-pass row gives the flow's extraction, hold at ff. Run 021: the timing columns are the tree stage's; the global route reached no overflow only by taking the trunk rule off one net (second row) and three nets (third row), on which the stage stops.
 
-Records: ``001_register_file_depth.rst``, ``002_mutants.rst`` (testbench), ``003_placement.rst``, ``004_congestion_probe.rst``, ``005_clock_tree.rst``, ``006_sram_edge_overflow.rst``, ``007_south_row_fix.rst``, ``008_tree_and_route.rst``, ``009_upright_srams.rst``, ``010_trunk_reroute.rst``, ``011_gate_clusters.rst``, ``012_write_back_select.rst``, ``013_write_back_retimed.rst``, ``014_route_without_trunk_rule.rst``, ``015_bridge_handshake_layout.rst``, ``016_trunks_first.rst``, ``017_tree_and_kept_trunks.rst``, ``018_trunk_patches.rst``, ``019_release.rst``, ``020_trunk_retry.rst``, ``021_port_repair.rst``, ``022_route_plan.rst``, ``023_registered_ready.rst``, ``024_eco_passes.rst``, ``025_routed_nets_kept.rst``. ``signoff.csv`` holds the figures of the last recorded ``signoff run`` (run 025), and each recorded run rewrites it.
+Records: ``001_register_file_depth.rst``, ``002_mutants.rst`` (testbench), ``003_placement.rst``, ``004_congestion_probe.rst``, ``005_clock_tree.rst``, ``006_sram_edge_overflow.rst``, ``007_south_row_fix.rst``, ``008_tree_and_route.rst``, ``009_upright_srams.rst``, ``010_trunk_reroute.rst``, ``011_gate_clusters.rst``, ``012_write_back_select.rst``, ``013_write_back_retimed.rst``, ``014_route_without_trunk_rule.rst``, ``015_bridge_handshake_layout.rst``, ``016_trunks_first.rst``, ``017_tree_and_kept_trunks.rst``, ``018_trunk_patches.rst``, ``019_release.rst``, ``020_trunk_retry.rst``, ``021_port_repair.rst``, ``022_route_plan.rst``, ``023_registered_ready.rst``, ``024_eco_passes.rst``, ``025_routed_nets_kept.rst``, ``026_trunk_repair_stage.rst``. ``signoff.csv`` holds the figures of the last recorded ``signoff run`` (run 025), and each recorded run rewrites it.
 
 ``make ci`` from a clean clone (empty ``build/``, empty HOME) took 22 minutes with the function checks beside the flow, and repeated the placed figures of run 003 exactly (WNS +0.000 ns at the aged corner, +1.915 ns at ff), because every tool runs with a pinned thread count and seed.
 

@@ -4,7 +4,7 @@ A layered offset min-sum LDPC decoder for the IEEE 802.11 LDPC codes (lifting fa
 
 ![routed layout](runs/layout.png)
 
-The present RTL (`1613d48`) is laid out by run 025 (`runs/025_routed_nets_kept.rst`, picture above from its final database). Run 025 takes run 023's stages up to the antenna stage, built by `make layout` at 12 threads from an empty build folder on `e57ccfe` with the flow of `079d69f`, and runs the ECO, the marker stage and finishing of the flow of `d8b9eaf` on them (`make finish` at 10 threads in a copy of an earlier build folder; the earlier stages' inputs are unchanged). `make signoff SIGNOFF_ARGS="--record -j 5" RUN=025` ran on `d8b9eaf`, and `signoff run --record` and `make handoff RUN=025` on `bda4244`, which differs from it only in `signoff/pending` and in scripts outside the make chain. The sign-off command gives **SIGNOFF PASS** (29 checks passed; `runs/signoff.csv`). The block is still **not signed off**, because two of the project's own checks fail: the trunk report (663 exceptions) and the trunk spacing check (159 places), both above the figures listed at run 020. Each stands in `signoff/pending`. The flow at `484f36b` and later differs from `d8b9eaf` only in an ECO pass that routes nothing, which now carries its input's marker report forward (in run 025 the report it read had the same content).
+The present RTL (`1613d48`) is laid out by run 025 (`runs/025_routed_nets_kept.rst`, picture above from its final database). Run 025 takes run 023's stages up to the antenna stage, built by `make layout` at 12 threads from an empty build folder on `e57ccfe` with the flow of `079d69f`, and runs the ECO, the marker stage and finishing of the flow of `d8b9eaf` on them (`make finish` at 10 threads in a copy of an earlier build folder; the earlier stages' inputs are unchanged). `make signoff SIGNOFF_ARGS="--record -j 5" RUN=025` ran on `d8b9eaf`, and `signoff run --record` and `make handoff RUN=025` on `bda4244`, which differs from it only in `signoff/pending` and in scripts outside the make chain. The sign-off command gives **SIGNOFF PASS** (29 checks passed; `runs/signoff.csv`). The block is still **not signed off**, because two of the project's own checks fail: the trunk report (663 exceptions) and the trunk spacing check (159 places), both above the figures listed at run 020. Each stands in `signoff/pending`. The flow at `484f36b` and later differs from `d8b9eaf` only in an ECO pass that routes nothing, which now carries its input's marker report forward (in run 025 the report it read had the same content), and in the marker stage's antenna rounds, which now take the fillers off and put them back (run 025's marker stage ran no antenna round). Run 026 (`runs/026_trunk_repair_stage.rst`) tried a narrowed trunk repair stage on run 025's marker database three times; it gave no database without routing markers, so run 025 stays the layout of record.
 
 Release 1.0 (tag `v1.0`) was built by run 019 (`runs/019_release.rst`) from `8e21247` with the RTL of `1873086`, before the issue port was repaired. It too was not signed off (trunk report), and its hand-off views are of that older RTL.
 
@@ -50,9 +50,9 @@ Closed:
 - The project's own checks on run 025's final database, apart from the trunk report and the trunk spacing check: floorplan and scan targets, drawn wire stubs, the scan shift through all 40 chains of the routed netlist, the four-state reset simulation, the peer-reset check, the clock tree and the hand-off abstract. `make own-faults` passes on run 025's final database: each of these checks fails on its damaged input.
 
 Open (each miss of sign-off or of an own check is a row in `signoff/pending`):
-- The trunk rule: the trunk report lists 663 exceptions on 165 of 3,779 trunk nets on run 025's final database (run 024: 683 on 176; run 020: 546 on 214). Run 023's first detailed route leaves 314 on 131 nets, the antenna stage 445 on 148, and the ECO adds more on the trunk nets whose pins it changes, which it lays again among routed signal nets. Attempts are recorded in `runs/017_tree_and_kept_trunks.rst`, `runs/018_trunk_patches.rst`, `runs/020_trunk_retry.rst`, `runs/022_route_plan.rst` and `runs/025_routed_nets_kept.rst`.
+- The trunk rule: the trunk report lists 663 exceptions on 165 of 3,779 trunk nets on run 025's final database (run 024: 683 on 176; run 020: 546 on 214). Run 023's first detailed route leaves 314 on 131 nets, the antenna stage 445 on 148, and the ECO adds more on the trunk nets whose pins it changes, which it lays again among routed signal nets. Attempts are recorded in `runs/017_tree_and_kept_trunks.rst`, `runs/018_trunk_patches.rst`, `runs/020_trunk_retry.rst`, `runs/022_route_plan.rst`, `runs/025_routed_nets_kept.rst` and `runs/026_trunk_repair_stage.rst`.
 - The double spacing of the trunk rule: sign-off holds nets with a non-default rule to the LEF's spacing only, so `make check-trunk-spacing` measures it. On run 025's final database it lists 159 places on 131 of 3,779 trunk nets, 117 corner to corner (run 024: 157 on 130; run 020: 122 on 111). The cause is found (`runs/023_registered_ready.rst`): the detailed router holds other nets only to the LEF's 0.3 um from fixed trunk wires, and the places gather where the global route's one-track plan for each trunk leaves too few met4 tracks.
-- A trunk repair stage after the marker stage, which lays the trunk nets with hops again alone and then routes the nets round them with clearance obstructions on the fixed trunk wires (`flow/trunk_neighbours.py`, `flow/trunk_repair.tcl`, `flow/trunk_clearance.tcl`), is not in the make chain. Its make rule is in `flow/backend.mk` at `d23fffd`. Tried on run 024's marker database, its trunk route left no trunk-rule exception on the nets it laid again but ended at 214 markers, and its clearance route started at 29,385 markers. On run 025's marker database the two routes ended at 185 markers and went from 28,767 to 4,354 in three passes, and the stage was stopped. It has not been finished or signed off (`runs/025_routed_nets_kept.rst`).
+- A trunk repair stage after the marker stage, which lays trunk nets with hops again alone on met3 and met4 and then routes the signal nets round them with clearance obstructions on the fixed trunk wires (`flow/trunk_neighbours.py`, `flow/trunk_repair.tcl`, `flow/trunk_clearance.tcl`, `flow/trunk_markers.tcl`), is not in the make chain; its make rule is in `flow/backend.mk` at `252aeae`. In run 026 it laid again 18, then 30 trunk nets on run 025's marker database, and after its clearance route the trunk report gave 466 and 464 exceptions (run 020's listed figure: 546) and the spacing check 0 places, but the route left 226 and 51 markers in or beside one crowded area near (1,000, 550) um, and routing their nets again stalled at 399 and 116 markers. A third trial that kept that area's signal nets stalled in its trunk route. The stage has not given a database without markers, and was not signed off (`runs/026_trunk_repair_stage.rst`; the earlier trials of `d23fffd` are in `runs/025_routed_nets_kept.rst`).
 - Release 1.0 (run 019) is of the RTL of `1873086` and was made with the block not signed off, without `signoff run --release`. No release has been made of the present RTL.
 
 ## Use
