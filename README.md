@@ -4,7 +4,7 @@ A layered offset min-sum LDPC decoder for the IEEE 802.11 LDPC codes (lifting fa
 
 ![routed layout](runs/layout.png)
 
-The present RTL (`1613d48`) is laid out by run 025 (`runs/025_routed_nets_kept.rst`, picture above from its final database). Run 025 takes run 023's stages up to the antenna stage, built by `make layout` at 12 threads from an empty build folder on `e57ccfe` with the flow of `079d69f`, and runs the ECO, the marker stage and finishing of the flow of `d8b9eaf` on them (`make finish` at 10 threads in a copy of an earlier build folder; the earlier stages' inputs are unchanged). `make signoff SIGNOFF_ARGS="--record -j 5" RUN=025` ran on `d8b9eaf`, and `signoff run --record` and `make handoff RUN=025` on `bda4244`, which differs from it only in `signoff/pending` and in scripts outside the make chain. The sign-off command gives **SIGNOFF PASS** (29 checks passed; `runs/signoff.csv`). The block is still **not signed off**, because two of the project's own checks fail: the trunk report (663 exceptions) and the trunk spacing check (159 places), both above the figures listed at run 020. Each stands in `signoff/pending`. The flow at `484f36b` and later differs from `d8b9eaf` only in an ECO pass that routes nothing, which now carries its input's marker report forward (in run 025 the report it read had the same content), and in the marker stage's antenna rounds, which now take the fillers off and put them back (run 025's marker stage ran no antenna round). Run 026 (`runs/026_trunk_repair_stage.rst`) tried a narrowed trunk repair stage on run 025's marker database three times; it gave no database without routing markers, so run 025 stays the layout of record.
+The present RTL (`1613d48`) is laid out by run 025 (`runs/025_routed_nets_kept.rst`, picture above from its final database). Run 025 takes run 023's stages up to the antenna stage, built by `make layout` at 12 threads from an empty build folder on `e57ccfe` with the flow of `079d69f`, and runs the ECO, the marker stage and finishing of the flow of `d8b9eaf` on them (`make finish` at 10 threads in a copy of an earlier build folder; the earlier stages' inputs are unchanged). `make signoff SIGNOFF_ARGS="--record -j 5" RUN=025` ran on `d8b9eaf`, and `signoff run --record` and `make handoff RUN=025` on `bda4244`, which differs from it only in `signoff/pending` and in scripts outside the make chain. The sign-off command gives **SIGNOFF PASS** (29 checks passed; `runs/signoff.csv`). The block is still **not signed off**, because two of the project's own checks fail: the trunk report (663 exceptions) and the trunk spacing check (159 places), both above the figures listed at run 020. Each stands in `signoff/pending`. The flow at `484f36b` and later differs from `d8b9eaf` only in an ECO pass that routes nothing, which now carries its input's marker report forward (in run 025 the report it read had the same content), and in the marker stage's antenna rounds, which now take the fillers off and put them back (run 025's marker stage ran no antenna round), apart from scripts outside the make chain. Run 026 (`runs/026_trunk_repair_stage.rst`) tried a narrowed trunk repair stage on run 025's marker database three times; it gave no database without routing markers, so run 025 stays the layout of record.
 
 Release 1.0 (tag `v1.0`) was built by run 019 (`runs/019_release.rst`) from `8e21247` with the RTL of `1873086`, before the issue port was repaired. It too was not signed off (trunk report), and its hand-off views are of that older RTL.
 
