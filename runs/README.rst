@@ -96,4 +96,4 @@ The same on commit 54384d3 (after the floorplan change of run 007) took 26 minut
 
 ``.ci/run`` on ``991a654`` (run 024's records) from a worktree with an empty build folder, run with an empty environment apart from PATH and a new empty HOME, passed in 16 minutes (exit status 0), with nothing else running.
 
-``.ci/run`` on ``a601b15`` (run 025's records) in the same way, from an empty build folder with an empty environment apart from PATH and a new empty HOME, passed in 17 minutes beside no other run (make reported no error).
+``.ci/run`` on ``0c31d0e`` (run 026's records, make chain as at ``67bbf2b``) in the same way, from an empty build folder with an empty environment apart from PATH and a new empty HOME, passed in 16 minutes beside no other run (make reported no error).
